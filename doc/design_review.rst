@@ -1,0 +1,186 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and worked concrete cases through it (R1 to R11). A second review of the plan
+added six cases (S1 to S6). Every fault below was fixed in the plan, and
+:doc:`plan` holds the rules as they now stand. Runs named "later" do not
+exist yet and are listed with the run that will cover them.
+
+Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
+``make model`` (``model/murphi/link_messages.m`` for the messages and
+``model/murphi/sc_pipeline.m`` for the SC pipeline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A tag write replaces both ways. Two gathers miss two new tiles of one
+       set in consecutive cycles, the second writes its stale way 0 over the
+       first's allocation, and after the refill the evicted tile's lookups
+       return the new tile's samples. Two recon blocks of a new tile lose a
+       valid bit the same way.
+     - high
+     - Every tag write is a read-modify-write in pipeline order, with the
+       last three writes of each bank forwarded into TC. Marks and store
+       valid bits are tag operations (rule 2).
+     - * ``sc_pipeline.m``
+       * ``+test=tag_hazards``
+   * - R2
+     - A gather held at SC keeps its old tag copy, its victim's entry is freed
+       meanwhile, and it issues against a slot that now holds another tile.
+       A refill entry freed before its mark is visible lets the next gathers
+       refill the same tile again.
+     - high
+     - A gather SC cannot finish replays from TR with all behind it (rule 4).
+       A refill entry is freed when its mark is written (rule 7).
+     - * ``sc_pipeline.m``
+       * ``+test=misses``
+   * - R3
+     - Three-beat stores at the 8K60 4:4:4 recon rate fill 99.5% of the
+       transmit lane, so refills starve or rcn_ready drops.
+     - high
+     - Stores to one tile leave as one message with a block mask, 2.25 beats
+       a block and 75% of the lane. Tile reads go first.
+     - ``+test=workload`` (mixed_blocks_per_kcycle at least 334, and
+       tx_load_pct)
+   * - R4
+     - Store entries held until acknowledged fill all 16 entries once the
+       frame store's round trip passes about 180 cycles, and hits stall
+       behind store allocation.
+     - medium
+     - A store entry is freed once marked and sent. The acknowledgment table
+       keeps the tile key, and a tile read waits for it at the transmit
+       queue (rule 9).
+     - ``+test=misses`` (400-cycle latency with recon at the 8K60 rate)
+   * - R5
+     - A lane reset zeroes its Gray write pointer in several bits at once, and
+       the core reads a false occupancy and merges old beats before the
+       lane's reset status arrives.
+     - high
+     - A lane reset never moves the pointers. The core stops merging on the
+       held status and drains. Only a core reset clears pointers, with a
+       report from every write side.
+     - * ``+test=lane_reset``
+       * The crossing check of ``signoff`` (later, in the first whole
+         sign-off run)
+   * - R6
+     - pred_ready falls after a gather issued but before it read. A refill
+       that rule 6 now allows overwrites the slot, and the gather returns the
+       new tile.
+     - high
+     - Issue only with room in the 4-entry prediction buffer, so nothing
+       stalls between DA and OUT. A starved bank write holds the issue for
+       one cycle.
+     - ``+test=backpressure``
+   * - R7
+     - A core reset between a store header and its data beats leaves the
+       frame store taking SYNC as data. The echo never comes and the link
+       hangs.
+     - high
+     - Every transmit beat carries its kind, and the frame store drops a
+       message cut short by a header or SYNC.
+     - * ``+test=core_reset`` (reset inside a tile store, beat kinds
+         checked)
+       * ``link_messages.m``
+   * - R8
+     - SYNC without a number lets lanes end their discard on different
+       echoes after a second lane reset, and they stay misaligned.
+     - medium
+     - SYNC and its echo carry an 8-bit number.
+     - * ``link_messages.m``
+       * ``+test=lane_reset`` (second reset during resynchronization)
+   * - R9
+     - Channels of 13 um and edge strips of 15 um leave rows under 14 um
+       beside macros, which get no taps. At 24 entries a channel needs about
+       94% of its rows.
+     - high
+     - No edge strips. Outer columns stand flush with the core edges,
+       channels are 20 um with rows of 14.4 um, and the through-bus stages
+       sit in the channels of banks 0 and 3.
+     - * ``signoff --early`` on the placed design and the floorplan
+         check in CI
+       * The trial placement at SB_ENTRIES = 24
+   * - R10
+     - An outline frozen from the synthesized area ends near 55% once scan
+       flops, taps, the tree and repair are added.
+     - medium
+     - The outline is fixed at RTL freeze from the cell area of the first
+       full pass.
+     - the utilization script on the first full pass (later, with the first
+       routed build)
+   * - R11
+     - The SC loop at RVT needs about 1,050 ps against 862 ps available.
+     - medium
+     - The SC cone is SLVT, about 15% of the cells, within the 35% cap.
+     - * Placed timing at SS with the SLVT share reported
+       * Sign-off timing at the first routed build (later)
+   * - S1
+     - Refills of a large missing PU take every entry, the decoder waits for
+       rcn_ready before it accepts predictions, the prediction buffer fills,
+       and rule 6 keeps every refill out of the SRAM. The block hangs.
+     - high
+     - The last entry is kept for stores, and a store that gets no entry or
+       way is written around to the frame store. Mark and store operations
+       enter TR ahead of replays, so a replaying gather can block neither.
+     - * ``+test=backpressure`` (decoder holds pred_ready until its
+         recon is taken)
+       * Deadlock check of ``sc_pipeline.m``
+   * - S2
+     - A recon block waits for an entry, a gather that references it reaches
+       SC first, refills the tile, and gets the samples from before the
+       block.
+     - high
+     - A gather enters TR only after every store taken before its command,
+       replays included.
+     - * ``+test=store_order``
+       * ``sc_pipeline.m``
+   * - S3
+     - A tag operation one stage behind another on the same set carries the
+       word from before it and writes back the evicted tile as valid. After
+       the entry is freed a gather of the evicted tile returns the new one.
+     - high
+     - An operation at SC whose set was written by the previous cycle's SC
+       operation replays, stores and marks included.
+     - * ``+test=tag_hazards``
+       * ``sc_pipeline.m``
+   * - S4
+     - A lane reset short enough to fall between core_clk samples is missed,
+       and the lane has dropped a beat. All later blocks take that lane's row
+       from the wrong beat.
+     - high
+     - The lane holds its reset status until the core acknowledges it
+       through a synchronized handshake, so every reset is seen and followed
+       by a resynchronization.
+     - * ``+test=lane_reset`` (one-cycle pulses)
+       * ``link_messages.m``
+       * The crossing check of ``signoff`` (later, in the first whole
+         sign-off run)
+   * - S5
+     - A tile is stored in part, evicted and stored again. A gather needing a
+       block that the new store entry lacks waits on the entry and then reads
+       the previous tile's samples.
+     - high
+     - Such a gather turns the store entry into refill and store, and waits
+       for it.
+     - * ``+test=store_order``
+       * ``sc_pipeline.m``
+   * - S6
+     - The transmit budget assumed core_clk's falling edge at exactly half the
+       period. At 45% duty a path that passes at 337 ps meets only 320 ps at
+       the pins.
+     - high
+     - The SoC guarantees 45 to 55% duty on core_clk, and the constraints
+       deduct 44.4 ps on each side, which leaves +/-70 ps before uncertainty
+       and OCV.
+     - * The tx_data window in the ``func`` constraints (+/-374.4 ps
+         against tx_fclk)
+       * Sign-off timing and the transmit spread script at the first
+         routed build (later)

@@ -1,0 +1,896 @@
+===================
+Hailsham-IBC design
+===================
+
+Hailsham-IBC predicts intra-block-copy blocks for one HEVC screen-content
+decoder core. It turns prediction-unit commands into 4x4 gathers, reads them
+from a 64 KB cache of the current picture's reconstructed, pre-deblocking
+samples, and delivers one 4x4 prediction block per cycle on hits
+(16 samples at 1.125 GHz, 18 Gsamples/s, against the 6.0 Gsamples/s of
+all-IBC 8K60 4:4:4). Reconstructed blocks are written into the cache and sent
+on to the frame store. Misses are read from the frame store over a receive
+link of four lanes.
+
+The block is one flat level, ``hailsham_ibc``, in ASAP7 with 20 SRAM macros,
+and core_clk runs at 1.125 GHz (888.8 ps). We keep it flat because the paths
+that set timing (bank reads into the aligner, the scoreboard loop and the
+through bus) would cross any boundary we could draw.
+
+The port and register level (bit layouts, handshakes, reset behaviour and the
+outcome where requests meet) is in :doc:`interface`. This document covers the
+function behind the ports and the physical design.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Work
+   * - intake
+     - command skid register, decode, gathers per component, legality check
+   * - tags
+     - four tag SRAMs by tile parity, compare, FIFO replacement, forwarding
+   * - scoreboard
+     - entries for refills and stores, the one-cycle check, allocation,
+       landing slots, acknowledgment table
+   * - gather queue
+     - in-order queue of 32 held gathers with the entries they wait for
+   * - data
+     - four banks of four data SRAMs, bank arbitration, bank mux and read
+       register
+   * - aligner
+     - 512 bits of bank data to one 4x4 block, 4-entry prediction buffer,
+       output register
+   * - store path
+     - recon FIFO of 4, store operations into the pipeline, transmit queue
+   * - link
+     - transmit framer and forwarded clock, four receive lanes, lane merge,
+       synchronization
+   * - registers
+     - register port, control, status and counters
+   * - through bus
+     - two register stages of the SoC's 576-bit entropy-to-transform bus
+
+SRAMs, clock gates and synchronizers are used only through their wrappers
+(``sram_tag``, ``sram_data``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``). The instance names that the floorplan finds are
+``u_intake``, ``u_core`` (tags, scoreboard, gather queue, store path),
+``u_data``, ``u_link``, ``u_regs`` and ``u_thru``.
+
+Geometry and keys
+=================
+
+Samples are 8 bits and the format is 4:4:4 (components 0 to 2). The picture
+is at most 7680 x 4320 samples and its real size comes from the PIC_SIZE
+register. The CTU is fixed at 64 x 64, so CTU x is below 120 and CTU y below
+68, and the raster address of a CTU is ``ctu_y * pic_w_ctus + ctu_x``
+(13 bits) with ``pic_w_ctus`` the width in CTUs, rounded up.
+
+* A block is an aligned 4x4 of samples. Block x is sample x >> 2 (11 bits).
+* A tile is an aligned 8x8 of samples, 2 x 2 blocks. Tile x is block x >> 1
+  (10 bits).
+* The bank of a block is its index inside its tile,
+  ``{block_y[0], block_x[0]}``: bank 0 top left, 1 top right, 2 bottom left,
+  3 bottom right.
+* The tile key is 22 bits, ``{comp[1:0], tile_y[9:0], tile_x[9:0]}``.
+* The tag bank of a tile is ``{tile_y[0], tile_x[0]}``.
+
+The four blocks around any unaligned 4x4 position have four different banks,
+so one read of all four banks gives any 4x4 reference block.
+
+Pipeline and hit latency
+========================
+
+A command accepted in cycle 0 gives its first prediction in cycle 7. The
+decoder allows 8 cycles without contention, so one cycle is in reserve.
+Neither the SC check nor the latency can be pipelined further.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - IN
+     - command registered in the intake
+   * - 1
+     - TR
+     - first gather formed, tag bank addresses driven, tag SRAMs read
+   * - 2
+     - TC
+     - tag compare for each tile and way, block-valid bits, forwarding,
+       registered
+   * - 3
+     - SC
+     - scoreboard check, issue or queue, allocation, tag write decided
+   * - 4
+     - DA
+     - issue register drives the data SRAM addresses
+   * - 5
+     - DR
+     - SRAM read, bank mux in the bank channel, bank read register
+   * - 6
+     - AL
+     - aligner, result registered in the prediction output register
+   * - 7
+     - OUT
+     - pred_valid and pred_data at the port
+
+The intake decodes commands ahead of the gather generator, so segment and
+coding-unit commands take no gather cycle and gathers of consecutive
+prediction units follow each other without a gap. On pure hits the block
+delivers one prediction per cycle.
+
+Gathers are issued and delivered in command order. A gather issues only when
+the 4-entry prediction buffer after AL has room for it and for every gather
+already past DA, so nothing stalls between DA and OUT. A gather that issues
+has therefore read its data before anything can overwrite it.
+
+Memories
+========
+
+Tags
+----
+
+Four ``fakeram7_128x64`` macros hold the tags, one per tag bank. A word holds
+the two ways of one set, ``{way1[31:0], way0[31:0]}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Meaning
+   * - valid
+     - 31
+     - way holds a tile
+   * - comp
+     - 30:29
+     - component
+   * - tile_y
+     - 28:19
+     - tile y
+   * - tile_x
+     - 18:9
+     - tile x
+   * - blk_valid
+     - 8:5
+     - one bit per block (bank) whose samples in the SRAM are current
+   * - fifo
+     - 4
+     - way 0 only (0 in way 1): the way to replace next in this set
+   * - zero
+     - 3:0
+     - always 0
+
+The set index is seven bits::
+
+  ctu_x = tile_x >> 3
+  ctu_y = tile_y >> 3
+  set   = { (ctu_x[2:0] + 3*comp + 4*ctu_y[0]) mod 8, tile_y[2:1], tile_x[2:1] }
+
+A CTU holds 8 x 8 tiles, 4 x 4 of them in each tag bank, and the low four
+bits of the set place these 16 tiles in 16 different sets. The top three bits
+separate CTUs and components. For the current CTU (x) and the one to its left
+in the three components they take the values x, x-1, x+3, x+2, x+6 and x+5
+(mod 8), which are all different, so these six CTU-components never compete
+for a set. The cache holds 16 CTU-components (1024 tiles of 64), so ten more
+fit beside them in the second ways and the three unused values, which covers
+the CTU two to the left and part of the CTU row above.
+
+The macro has no bit mask, so every tag write writes the whole 64-bit word.
+After a core reset and before each new picture all 128 words of all four tag
+macros are written to zero, which takes 128 cycles.
+
+Data
+----
+
+Sixteen ``fakeram_256x128`` macros form four banks of four. Data bank b holds
+block b of every tile, so a tile's four blocks lie in the four banks at one
+slot address of 10 bits::
+
+  slot = { tag_bank[1:0], set[6:0], way }
+
+In bank b the macro is ``slot[9:8]`` and the word is ``slot[7:0]``. A word is
+one aligned block of 128 bits, in the sample order of the ports. The cache
+holds 1024 tiles of 64 bytes, 64 KB.
+
+A tag or data write takes its macro's single port for one cycle. In each bank
+a write goes in any cycle in which the read does not use the same macro. A
+write that has waited 16 cycles is granted by holding the issue for one cycle,
+so that no read uses the bank in the write's cycle.
+
+Landing slots
+-------------
+
+Each scoreboard entry owns a landing slot of 4 x 128 bits in flip-flops, split
+by bank so that each bank channel holds its own 128-bit slice. Returns and
+stored blocks wait there until their SRAM write. The store path reads the
+whole slot (512 bits) while it sends a tile store.
+
+Commands and gathers
+====================
+
+The command word has four kinds, set by bits 63:62. The bit layout of each
+kind is given in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Kind
+     - Carries
+   * - segment
+     - new-picture flag, the tile rectangle in CTUs, the raster address of
+       the slice's first CTU
+   * - coding unit
+     - origin in samples and size (8, 16, 32 or 64)
+   * - prediction unit
+     - offset in the CU, size in blocks, block vector in samples, component
+       mask, last-PU flag
+   * - reserved
+     - accepted, dropped and counted in CNT_BADCMD
+
+A prediction unit becomes one gather per block and per component. The
+components in its mask are taken in order 0, 1, 2 and, inside a component,
+the blocks in raster order. Block (i, j) of the PU (column i, row j) predicts
+from the 4x4 reference whose top-left sample is::
+
+  ( cu_x + 4*off_x + 4*i + bv_x ,  cu_y + 4*off_y + 4*j + bv_y )
+
+pred_last marks the last gather of the PU. A PU with an empty component mask
+gives no gather. The last-PU flag changes no prediction.
+
+A new-picture segment waits, with cmd_ready low, until the cache is idle:
+no entry in use, the gather queue empty, no store operation waiting and the
+transmit queue empty. The tags are then cleared (128 cycles), and the
+segment is taken.
+
+Legality
+--------
+
+The intake holds every prediction unit to the constraints that ITU-T
+Rec. H.265 (screen content coding extensions) places on a block vector whose
+reference is the current picture. The check covers the whole PU, and all its
+blocks are flagged alike. With the PU rectangle P = [px, px+w-1] x
+[py, py+h-1], where px = cu_x + 4*off_x and py = cu_y + 4*off_y, the
+reference rectangle is R = P + bv, and the PU is legal only when all of these
+hold:
+
+1. R lies inside the picture.
+2. R lies inside the current tile, whose rectangle is the segment's CTU range
+   times 64, clipped to the picture.
+3. The CTUs of R's top-left and bottom-right samples have raster addresses no
+   lower than the slice's first CTU.
+4. R's top-left and bottom-right blocks each precede the current CU in
+   decoding order. Their CTU is earlier in raster order than the CU's CTU, or
+   it is the same CTU and the block's z-scan index in the CTU is below that of
+   the CU's top-left block. The z-scan index interleaves y[5:2] and x[5:2]
+   with each y bit above the x bit of the same weight.
+5. R does not overlap P: ``bv_x + w <= 0`` or ``bv_y + h <= 0``.
+6. CTU-row constraint:
+   ``(R_right >> 6) - (cu_x >> 6) <= (cu_y >> 6) - (R_bottom >> 6)``.
+7. ``R_bottom >> 6 <= cu_y >> 6`` (the right-edge bound that goes with it is
+   already covered by rule 1).
+
+The gathers of an illegal PU pass through the pipeline in order, read
+nothing, allocate nothing, and come out with pred_error set and pred_data
+zero. CNT_ILLEGAL counts illegal PUs.
+
+Scoreboard and ordering
+=======================
+
+The scoreboard has ``SB_ENTRIES`` entries (16 planned, 8 to 24 allowed). One
+kind of entry covers refills, stores and both. An entry holds:
+
+* valid, the tile key and the slot address
+* refill (a tile read is owed or outstanding) and read_sent
+* returned[3:0] and stored[3:0], one bit per block
+* keep[3:0], blocks that were valid in the tag when the refill was requested,
+  whose newest samples the SRAM already holds
+* dropped[3:0], blocks that the entry must neither write nor mark (see
+  `Entries that share a key`_)
+* new_slot (allocated on a victim slot, so rule 6 applies) and alloc_seq
+* written, the state of the send and sent
+
+Gathers are numbered in the order they pass SC, and alloc_seq is that
+number at allocation. A separate acknowledgment table of 32 tile keys,
+without slots, holds the store messages that the frame store has not yet
+acknowledged. Its index is the ack index of the message.
+
+The SC check compares each of the gather's up to four tiles with every entry
+in one cycle, decides, and allocates at most one entry. Entries written in
+cycle n are seen by the check in cycle n+1, so the loop itself needs no
+bypass.
+
+Rules
+-----
+
+1. A gather issues only when every tile it reads hits its tag with the needed
+   blocks valid, and no entry with that key is refilling or holds a store that
+   is not yet marked. Otherwise it is queued with a mask of the entries it
+   waits for.
+2. Tag writes are read-modify-writes of the whole word. Allocations, store
+   valid bits and refill marks all enter the pipeline as tag operations and
+   are decided at SC in pipeline order. The write is registered and reaches
+   the macro in the cycle after SC, and a TR read of that bank in that cycle
+   is held for one cycle. TC forwards the words written in the last three
+   cycles by bank and set, so a lookup sees the newest word of its set. This
+   is the first bypass.
+3. SC treats a tile whose slot matches an entry with another key as a miss,
+   and a tile whose key matches an entry as dependent on it. This is the
+   second bypass. It covers a gather that read its tag before an allocation
+   in flight.
+4. An operation that SC cannot finish in one cycle (a second new entry, no
+   entry it may take, both ways held, a full gather queue, a needed block
+   dropped from its entry, or the set written by the previous cycle's SC
+   operation) goes back to TR with every operation behind it. The operations in SC, TC and TR enter a 3-operation replay
+   buffer in order and read their tags again. Nothing holds a tag copy across
+   a stall.
+5. The victim is the set's FIFO way, or the other way if an entry holds the
+   FIFO way's slot. If both are held, rule 4 applies.
+6. An entry with new_slot set writes the data SRAMs only after every gather
+   numbered below its alloc_seq has issued. Returns wait in the landing slot
+   until then.
+7. A refill writes only the blocks that were not valid when it was requested
+   and were not stored since, then marks all four valid.
+8. Stores to one tile join one entry while it has not been handed to the
+   transmit queue. The entry is freed when its blocks are marked and sent.
+   Its message stays counted in the acknowledgment table until acknowledged.
+9. A tile read is sent only when the acknowledgment table holds no store to
+   that tile, because the frame store may answer a read ahead of an earlier
+   write. The check is made at the transmit queue, outside the SC loop.
+10. A return lands in the slot of the entry named by its tag, so the receive
+    path never stalls.
+
+Entry life
+----------
+
+* A store to a tile with an entry joins it (stored[b] set, block into slice b
+  of the landing slot). A return beat for bank b is written into the landing
+  slot only while the entry is refilling and stored[b] and dropped[b] are
+  clear.
+* A gather that needs a block that is invalid in the tag, on a tile with a
+  store-only entry, turns that entry into refill and store (its tile read is
+  requested, keep is taken from the tag) and depends on it. A gather never
+  issues against a block that nothing will supply.
+* An entry is complete when refill is clear or
+  ``(returned | stored | keep | dropped) == 4'b1111``. A complete entry writes
+  the banks ``(stored | (returned & ~keep)) & ~dropped`` (after rule 6 when
+  new_slot is set) and then enters a mark operation, which at SC sets
+  blk_valid for ``(stored | returned | keep) & ~dropped``. The entry stops
+  blocking gathers when its mark is written. A store that joins after the
+  write adds a further write and mark.
+* A refill-only entry is freed at its mark. An entry with stores is freed
+  when it is marked and its send is done. No entry is freed while its tile
+  read is outstanding (sent and not all four beats returned), so a late
+  return can never land in a reused entry. A resynchronization ends that
+  wait, because the echo follows every earlier return.
+* The entry is handed to the transmit queue when all four blocks are
+  stored, 32 cycles after its last store joined, when its refill completes,
+  or when no more than 2 entries are free. Its block mask is then fixed.
+  Tile stores, write-arounds included, leave in the order they were handed
+  to the transmit queue.
+
+Reservation and write-around
+----------------------------
+
+A gather may not allocate when only one entry is free, so the last entry is
+kept for stores. A store operation that can get no entry, or no way (both ways
+of its set held by entries), is sent alone to the frame store as a one-block
+tile store through a one-block buffer in the core (send entry 31). If its
+tile is cached, its block's valid bit is cleared by that operation's tag
+write. The recon port therefore never waits on the prediction port.
+
+Entries that share a key
+------------------------
+
+A store that arrives after its tile's entry was handed to the transmit queue
+cannot join it. It allocates a new entry for the same key, or is written
+around. A tile may then be sent twice, and the frame store takes both
+messages. Two rules keep the older entry from undoing the newer store:
+
+* The new entry sets keep[b] in every older entry with that key, so the
+  older entry no longer writes block b. The new entry takes the key's slot.
+  If an older entry has new_slot set and has not yet written, the new entry
+  also sets new_slot and takes that entry's alloc_seq, so that it too waits
+  as rule 6 says.
+* A write-around sets dropped[b] in every entry with that key. Such an entry
+  neither writes nor marks block b, and a gather that needs block b while it
+  is invalid in the tag goes back to TR (rule 4) until that entry is freed.
+  It then misses and refills, and rule 9 holds the read until the frame
+  store has acknowledged the write-around.
+
+These rules rely on the decoder sending each block position only once in a
+picture, as :doc:`interface` requires.
+
+Operation order at TR
+---------------------
+
+TR takes one operation a cycle. The replay buffer goes ahead of new gathers.
+Mark and store operations go ahead of both, because a mark is the only way to
+free an entry and the recon port must never wait behind a gather that
+replays. A gather whose command was accepted with recon count S enters TR
+only when every store operation numbered below S has entered TR. The count
+includes a block accepted in the same cycle as the command. Replays keep
+order, so that store operation also passes SC first.
+
+Settled cases
+-------------
+
+The second review of the plan worked six cases through it. These rules settle
+them:
+
+* Refills can no longer hold every entry while the decoder waits for
+  rcn_ready. The last entry is reserved for stores, a store that gets no
+  entry or way is written around, and stores enter TR ahead of replays.
+* A gather cannot overtake an accepted recon block that it references,
+  because of the recon count rule at TR.
+* An operation at SC whose set was written by the previous cycle's SC
+  operation replays, so back-to-back tag operations on one set lose nothing.
+* A lane reset is held until the core acknowledges it (see
+  `Resets and link state`_), so a pulse of any length is seen and the link
+  resynchronizes.
+* A gather that needs a block no store supplies turns the store entry into a
+  refill.
+* The transmit window is derived with core_clk's duty cycle of 45 to 55% on
+  both sides (see `Clocking and budgets`_).
+
+Link
+====
+
+The receive link has four lanes of 36 bits at 1.125 GHz, each with its own
+forwarded clock (rx_lclk0 to rx_lclk3). A beat on lane k is a 2-bit kind,
+a 2-bit slice of the 8-bit tag and 32 data bits. A message is striped across
+all four lanes: every lane carries the same kind in the same beat, the tag is
+the four slices together, and lane k carries row k of a block.
+
+Each lane's capture flops take the data on the falling edge of the lane
+clock, in the middle of the eye, and a rising-edge stage writes it into an
+8-deep elastic buffer. The core pops the four buffers together when all four
+hold a beat, which absorbs the skew of up to one period between lanes and the
+few cycles of pointer synchronization.
+
+The transmit lane sends one 72-bit beat per cycle on the rising edge of
+core_clk. tx_fclk is core_clk inverted through the clock-gate wrapper at the
+north edge, whose enable is held high, so every bit changes near the middle
+of the tx_fclk period. Every beat carries its own 3-bit kind.
+
+Messages
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Message
+     - Beats
+     - Content
+   * - tile read
+     - 1 (tx)
+     - tile key and the scoreboard entry that takes the return
+   * - tile store
+     - 1 + 2 per block (tx)
+     - header with the tile key, an ack index and a 4-bit block mask, then
+       two data beats (rows 0-1, rows 2-3) for each block in the mask, in
+       block order
+   * - SYNC
+     - 1 (tx)
+     - 8-bit sequence number
+   * - return
+     - 4 (rx)
+     - tag is the entry, beat i is the tile's block for bank i
+   * - acknowledgment
+     - 1 (rx)
+     - tag is the ack index of one tile store
+   * - echo
+     - 1 (rx)
+     - the SYNC number, on every lane
+
+Beats of one message are consecutive. Between messages tile reads go first.
+A full tile store costs 9 beats for 4 blocks, 2.25 beats a block.
+
+Frame store obligations
+-----------------------
+
+The frame store must:
+
+* answer every tile read with a return, in any order with other reads and
+  acknowledgments, holding every store that it has acknowledged
+* acknowledge every tile store with its ack index once later reads see its
+  blocks
+* echo every SYNC with its number on all four lanes after every earlier
+  message has been answered
+* drop a message cut short by a header or SYNC, and ignore idle beats
+* send the same kind on all four lanes in each beat, and the four beats of a
+  return back to back
+
+Resets and link state
+=====================
+
+Every flop has a synchronous reset or none. core_rst_n and rx_rst_n0 to
+rx_rst_n3 are asynchronous pins, each synchronized in its own clock domain by
+two flops and one more register (``reset_sync``), and distributed as a
+registered reset. A port never accepts a transfer while the logic behind it
+is in reset.
+
+Core reset
+----------
+
+core_rst_n resets the whole core domain, then the tags are cleared for 128
+cycles. cmd_ready, rcn_ready, pred_valid and reg_ack stay low through the
+reset and the clear, and tx_data sends idle beats. Gathers, predictions,
+entries, queued stores and the acknowledgment table are lost. Each lane's
+write side (capture stage and pointers) is reset through a reset synchronizer
+in that lane's domain, and the core's read side waits until every write side
+reports that it has reset. The through bus has no reset and passes data
+during a core reset.
+
+After a core reset the link is down. Once every write side has reported and
+no lane is held, the core sends SYNC 1.
+
+Lane reset
+----------
+
+rx_rst_nK alone clears lane K's capture stage, which then writes nothing.
+The elastic buffer's pointers never move on a lane reset, so the core never
+sees a Gray pointer jump. The lane raises a held status and keeps it until
+the core acknowledges:
+
+1. The core sees held through its synchronizer, stops merging, marks the link
+   down, drains lane K's buffer up to its write pointer, and raises its
+   acknowledge.
+2. The lane drops held only when the acknowledge has arrived and its reset
+   has ended.
+3. The core then drops its acknowledge.
+
+A reset pulse of any length that the lane's synchronizer samples is
+therefore seen by the core. A pulse that no lane clock edge samples has no
+effect.
+
+Link down and resynchronization
+-------------------------------
+
+While the link is down, tile reads and stores wait in the transmit queue,
+rcn_ready is low, and hits go on. Clearing CTRL link enable takes the link
+down in the same way.
+
+When link enable is set and no lane is held, the core empties the four
+buffers, sends SYNC with the next number (8 bits, wrapping from 255 to 1,
+never 0), and discards each lane's beats on its own until that lane shows
+the echo of that number. When all four lanes have shown it, the link is up,
+the acknowledgment table is cleared (the echo retires every earlier store),
+and every entry with a refill outstanding clears its returned mask and sends
+its tile read again. A message that was being sent when the link went down
+is finished first. If a lane is reset again during resynchronization, the
+procedure starts over with the next number.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 20 32
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - core_clk
+     - south pin, SoC PLL
+     - 888.8 ps
+     - all core logic and the 20 SRAMs
+   * - rx_lclk0-3
+     - north pin of each lane
+     - 888.8 ps, phase unknown
+     - capture flops and elastic buffer write side of that lane
+   * - tx_fclk
+     - generated from core_clk, inverted, output port
+     - 888.8 ps
+     - forwarded with tx_data
+
+The lane clocks come from the same source as core_clk but are asynchronous to
+it and to each other. The crossings are the elastic buffers (Gray pointers
+through two-flop synchronizers, data qualified by them), the held status and
+its acknowledge, and core reset into each lane domain.
+
+The modes are ``func`` and ``shift``. In shift the tester drives core_clk and
+rx_lclk0-3 at 10 ns with scan_en high. There are 20 chains, 16 on core_clk and
+one on each lane clock, and each lane chain starts with its falling-edge
+capture flops so that it shifts on one clock. Clock gates take scan_en as
+their test enable.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+* Macros: 16 x (16.72 x 84.0) = 22,472 um2 and 4 x (16.72 x 21.6) =
+  1,445 um2, so 23,916 um2.
+* Cells: about 10,000 um2 after scan, taps, the tree and repair. Of this,
+  19,050 flops at 0.365 um2 as scan flops take 6,944 um2.
+* Utilization is cells, taps and macros over the core.
+* Core: 285 x 237 um (67,545 um2, 1.20:1). The width is set by the macro
+  field below. At 10,000 um2 of cells this is 50% utilization, and 52% is
+  reached at 11,200 um2.
+
+The outline is fixed at RTL freeze from the cell area of the first full pass
+(scan flops, taps, tree and repair included), as (macros + cells) / 0.52 at
+1.2:1. A smaller outline narrows the centre column first, because the
+channels must keep rows over 14 um long.
+
+Macro field
+-----------
+
+The SRAM field runs from y = 30 to 198 um (two macros of 84.0 um, abutted).
+West to east it holds bank 0, bank 1, the centre column, bank 2 and bank 3.
+
+* A bank group is 2 x 2 macros of one bank. The pins of both columns face a
+  common channel of 20 um (west column mirrored MY, east column R0), so a group
+  is 2 x 16.72 + 20 = 53.4 um wide.
+* The outer columns of banks 0 and 3 stand flush with the west and east core
+  edges. The width left, 285 - 4 x 53.4 - 60 = 11.2 um, forms four gaps of
+  2.8 um between the groups and the centre column. That is also the keep-out
+  around each macro, so a channel keeps rows of 20 - 2 x 2.8 = 14.4 um, which
+  get taps.
+* rd_out lies in the bottom 37 um of each macro, so the bank mux and read
+  register sit at the channel's south end.
+* Each channel also holds its bank's slice of the landing slots. We estimate
+  the channel's rows (14.4 x 168 um) at 42% full at 16 entries and 61% at 24,
+  and 51% and 70% in banks 0 and 3, which also hold a through-bus stage.
+  These figures take the unit estimates of `Sizing`_, scan flops at
+  0.365 um2 and other cells at 0.1 um2. The trial placement at
+  SB_ENTRIES = 24 checks them.
+
+Centre column
+-------------
+
+The centre column is 60 um wide. From south to north it holds the aligner,
+prediction buffer and output register, then the intake, scoreboard and gather
+queue, then the four tag SRAMs in a 2 x 2 group at mid height (y = 92.4 to
+135.6 um, pins facing an inner channel of 26.6 um), and the lane merge and
+refill distribution at the north end.
+
+Bands
+-----
+
+* South band, 30 um: command, recon, prediction, register, clock, reset and
+  scan pins with their port registers. The 474 pins at 0.58 um take 275 um
+  of the 285 um edge.
+* North band, 28 um at the top edge: each lane's 38 pins (clock in the
+  middle of its group), its capture flops at the edge and its elastic buffer,
+  and the transmit framer and output flops beside the tx_fclk gate. The
+  225 pins at 1.2 um take 270 um. At 237 um the core leaves 11 um of rows
+  between the field and this band, which the lane merge and transmit queue
+  may use.
+* Through bus: 576 pins on each of the west and east edges, on M6 at 0.40 um,
+  take 230 um and are centred on the edge. The outer macro columns block only
+  M1 to M4, so M6 passes over them. Stage 1 lies in bank 0's channel and
+  stage 2 in bank 3's, between y = 60 um and the top of the field, ordered
+  by pin, so a pin is up to about 60 um along the channel and 27 um across
+  from its flop. The hop between the stages (231.6 um) crosses on M6 above
+  y = 60 um, which keeps it out of the south end of the centre column where
+  the bank reads converge.
+
+Power and routing
+-----------------
+
+M1 and M2 carry the rails and M8 and M9 a mesh, joined by via stacks. The
+SRAM M4 supply pins are joined to M8, and the block's supply pins are on M9.
+Signals route on M2 to M7.
+
+Clocking and budgets
+====================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5%
+OCV. Setup is checked at SS (0.63 V, 100 C), and hold at SS and FF. A full
+cycle after setup
+uncertainty is 888.8 - 27 = 861.8 ps. core_clk skew is at most 80 ps and
+insertion at most 350 ps. Each lane clock has insertion of at most 120 ps and
+skew within the lane of at most 25 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Path
+     - Budget
+   * - SC loop
+     - 861.8 ps less the derate, clock-to-Q and setup leaves about 700 ps for
+       64 key and slot compares, the decision and one allocation. At RVT the
+       cone needs about 1,050 ps, so it is built from SLVT cells, about 15%
+       of the cells.
+   * - data read
+     - SRAM clock-to-Q 218 ps plus 10% for its typical-only view is 240 ps,
+       which leaves 622 ps for up to 120 um from rd_out to the channel's south
+       end, the 4:1 macro select and setup.
+   * - receive capture
+     - Data is valid from 60 ps after a rising edge of the lane clock to
+       60 ps before the next. The falling edge comes 400.0 to 488.8 ps after
+       the rising edge (45 to 55% duty), so the pin leaves
+       828.8 - 488.8 = 340 ps on the setup side and 400 - 60 = 340 ps on the
+       hold side. A clock insertion 100 ps above the data delay moves 100 ps
+       from setup to hold, leaving 340 - 100 - 27 = 213 ps before the flop's
+       setup time.
+   * - transmit
+     - Each bit must be valid from 330 ps before to 330 ps after the tx_fclk
+       rising edge, which comes at core_clk's falling edge. At 50% duty the
+       pin spread d - c (data arrival minus tx_fclk arrival) may be
+       +/-114.4 ps. core_clk's duty of 45 to 55% moves the edge by 44.4 ps
+       either way, which leaves +/-70 ps, or +43 ps and -62 ps after
+       uncertainty and before OCV. The SoC must guarantee that duty range
+       (see :doc:`integration`). The constraints therefore set tx_data's
+       output delay against tx_fclk to +/-374.4 ps, 330 plus 44.4.
+   * - transmit load
+     - 8K60 4:4:4 needs 0.332 recon blocks a cycle
+       (7680 x 4320 x 3 x 60 / 16 / 1.125 GHz). At 2.25 beats a block that
+       is 75% of the lane, which leaves a quarter for tile reads.
+   * - through bus
+     - pin to stage 1 and stage 2 to pin have 888.8 - 480 - 27 = 381.8 ps
+       each. Stage 1 to stage 2 spans 231.6 um and needs about 650 ps.
+   * - ports
+     - Each interface's budget is the external share of the cycle, counted
+       from the mean clock arrival at the port registers. The block keeps
+       461.8 ps for commands, 511.8 for recon, 416.8 for predictions and
+       541.8 for the register port.
+
+The receive constraints deduct the lane clocks' duty cycle the same way as
+the transmit ones, with rx_data's input delay at +/-104.4 ps (60 plus 44.4)
+against the lane clock.
+
+In shift mode the scan ports have 2,000 ps of the 10 ns, which leaves 7,973 ps.
+
+The SLVT share is at most 35% of the cells.
+
+Sizing
+======
+
+``SB_ENTRIES`` sizes the block, because every entry carries a 512-bit landing
+slot. Our estimates at 16 entries, before the tree, repair and taps, are
+these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Flops
+     - Cells
+   * - landing slots (16 x 512) and write-back mux
+     - 8,200
+     - 15,600
+   * - gather queue
+     - 2,300
+     - 4,000
+   * - receive lanes and merge
+     - 1,600
+     - 3,000
+   * - transmit
+     - 1,300
+     - 2,500
+   * - through bus
+     - 1,150
+     - 1,700
+   * - intake, tags, scoreboard, acknowledgment table
+     - 1,900
+     - 9,500
+   * - data banks, aligner, output
+     - 1,500
+     - 5,500
+   * - store path, registers
+     - 1,100
+     - 3,000
+   * - total
+     - 19,050
+     - 44,800
+
+Each entry costs about 975 cells (15,600 / 16), so the allowed range of 8 to
+24 moves the count by about 7,800 cells either way.
+
+We set SB_ENTRIES from the placed-instance count, which we define as every
+standard-cell instance of the placed design that has a logic function:
+logic, flops (as scan flops), clock gates, synchronizers, clock-tree buffers
+and the buffers added by repair. Tap and endcap cells, fill and decap are not
+counted, and neither are the 20 macros. Tap cells are left out because their
+number follows the row cuts of the floorplan and not the design. The field's
+622 rows are each cut into five segments, which alone gives 6,220 endcaps.
+At the first synthesis the count is the synthesized cell count, since scan
+replacement swaps flops one for one. The tree and repair buffers are added at
+each later stage and recorded in runs/.
+
+Power and IR drop
+=================
+
+Static IR drop is at most 3% of the supply on each rail (21 mV at 0.7 V).
+Drops add across levels, so the block's own drop counts against the 3% that
+the SoC shares out between its levels (see :doc:`integration`). The analysis takes 1.4 mW for each ``fakeram_256x128`` and 0.6 mW for
+each ``fakeram7_128x64``, 24.8 mW for the 20 macros, and the cells' power
+from the activity of the workload run.
+
+Verification
+============
+
+A reference model gives the expected predictions, legality outcomes and link
+traffic from a stimulus. The self-checking testbench (``tb/hibc_tb.sv``, top
+``hibc_tb``) is written from this specification by someone other than the
+RTL's author. It never reaches inside the design, prints ``BENCH PASS`` as
+its last line, and has at most twelve runs, under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - the figures below and the activity for power
+   * - ``+test=misses``
+     - refills against a frame store with latency up to 400 cycles,
+       out-of-order returns, lane skew up to a full period, all entries busy,
+       gathers straddling four missed tiles, recon at the 8K60 rate with a
+       long frame-store latency
+   * - ``+test=illegal``
+     - illegal references, picture, tile and slice edges, the CTU-row and
+       z-scan rules, the reserved command kind
+   * - ``+test=core_reset``
+     - core reset in mid-traffic and inside a tile store, a transfer on every
+       port in the first cycle after reset and after the tag clear
+   * - ``+test=lane_reset``
+     - each lane reset alone in mid-traffic, one-cycle pulses, a second lane
+       reset during resynchronization, a transfer in the first cycle after
+   * - ``+test=backpressure``
+     - random pred_ready while refills evict tiles that older gathers read,
+       a decoder that holds pred_ready low until its recon blocks are taken
+   * - ``+test=registers``
+     - every register, a write and a read in consecutive cycles, an access
+       in the first cycle after reset and during the tag clear
+   * - ``+test=new_picture``
+     - a new picture with refills and stores outstanding
+   * - ``+test=thru_bus``
+     - the through bus, also during core reset
+   * - ``+test=tag_hazards``
+     - back-to-back misses into one set, back-to-back recon blocks of one new
+       tile, back-to-back tag operations on one set, the SC-pipeline model's
+       counterexamples
+   * - ``+test=store_order``
+     - a gather after an accepted recon block it references, a gather that
+       needs a block its store entry lacks, a store and a refill of one tile,
+       two stores of one tile, a command in the same cycle as its recon block
+   * - ``+test=random +seed=7``
+     - a random mix of everything
+
+The workload run prints:
+
+* ``FIGURE hit_latency_cycles``: cycles from the one that accepts a command
+  to the one that presents its first prediction, on a hit with the pipeline
+  idle (at most 8).
+* ``FIGURE hit_blocks_per_kcycle``: predictions per 1,000 cycles with
+  commands always available, predictions always accepted, prediction units
+  from 8x8 to 64x64 and every gather hitting (at least 995).
+* ``FIGURE mixed_blocks_per_kcycle``: the same with recon blocks offered every
+  third cycle, nine references in ten within the current CTU and the one to
+  its left, one in ten in the CTU row above, and a frame-store latency of 64
+  cycles (at least 334).
+* ``FIGURE tx_load_pct``: the transmit lane's load in that run.
+
+Both rates are taken over at least 2,000 cycles after the pipeline has
+filled.
+
+Our own scripts report what sign-off does not measure: utilization, core_clk
+skew and insertion, lane clock insertion and skew within each lane, the SLVT
+share, the transmit spread at the pins, a scan shift through every chain and
+a four-state reset simulation in which no control output is unknown.
+
+Model-checking results
+======================
+
+The message protocol and the SC pipeline with both bypasses are model-checked
+in Murphi (``make model``). The models, what they leave out and what they
+found are described in :doc:`model_check`.
