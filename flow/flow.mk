@@ -1,0 +1,59 @@
+include tools/tools.mk
+
+BUILD ?= build/hailsham_ibc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+FUNC_SDC ?= constraints/func.sdc
+THREADS ?= 8
+OPENROAD ?= openroad
+
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
+
+.PHONY: synth floorplan pdn scan place picture check-floorplan check-floorplan-bad FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+place: $(BUILD)/placed.def
+
+# STAGE INPUTS
+# A stage runs again when the content of one of its inputs changes, not on a new time stamp alone.
+$(BUILD)/synth.sum: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/settings.tcl flow/floorplan.tcl $(FUNC_SDC)
+$(BUILD)/pdn.sum: $(BUILD)/floorplan.odb flow/settings.tcl flow/pdn.tcl
+$(BUILD)/scan.sum: $(BUILD)/pdn.odb flow/settings.tcl flow/scan_swap.tcl
+$(BUILD)/place.sum: $(BUILD)/scan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
+
+$(BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# STAGES
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(BUILD)/rtl_files.f
+	$(SYNTHESIS) $(BUILD)/rtl_files.f $(FUNC_SDC) $(BUILD) $(THREADS) > $(BUILD)/synth.log 2>&1 || { tail -n 40 $(BUILD)/synth.log; exit 1; }
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -n 40 $(BUILD)/floorplan.log; exit 1; }
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sum
+	$(LAYOUT_ENV) $(LAYOUT) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || { tail -n 40 $(BUILD)/pdn.log; exit 1; }
+
+$(BUILD)/scan.odb: $(BUILD)/scan.sum
+	$(LAYOUT_ENV) $(LAYOUT) flow/scan_swap.tcl > $(BUILD)/scan.log 2>&1 || { tail -n 40 $(BUILD)/scan.log; exit 1; }
+
+$(BUILD)/placed.def: $(BUILD)/place.sum
+	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -n 40 $(BUILD)/place.log; exit 1; }
+
+# CHECKS AND PICTURE
+check-floorplan: $(BUILD)/placed.def
+	$(LAYOUT_ENV) DEF=$(BUILD)/placed.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+picture: $(BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) DEF=$(BUILD)/placed.def IMAGE=$(BUILD)/placed.png \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl
+
+check-floorplan-bad: $(BUILD)/placed.def
+	$(LAYOUT_ENV) tests/cases/check_floorplan_bad.sh $(BUILD)/placed.def
