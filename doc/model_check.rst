@@ -1,0 +1,466 @@
+Protocol model checking
+=======================
+
+We check two parts of the design in Murphi before the scoreboard RTL is
+final: the messages of the link and the frame store, and the SC pipeline
+that reads and writes the tags, entries and landing slots. Both models are
+in ``model/murphi/`` and are checked with rumur. ``make model`` runs
+``model/murphi/run_models.sh``, which builds every variant of both models,
+runs each for at most five minutes on four threads, prints one ``MODEL``
+line per variant and fails if a variant that must pass fails or one that
+must fail passes. It installs nothing and runs outside CI.
+
+Each model carries a switch for every rule that a review finding or the
+model itself added. The variant with every switch on must pass. The plan's
+rules without those additions, and each addition turned off alone, must
+fail, and their traces are the counterexamples listed below. Every
+counterexample is also a directed test in the bench (see `Directed tests`_).
+
+Link message model
+------------------
+
+``link_messages.m`` holds the core's link state, the transmit queue and
+framer, the acknowledgment table, one refill entry, the receive lanes with
+their reset, held and acknowledge signals, the transmit lane to the frame
+store, and the frame store itself. The frame store may make a write and
+answer a read in either order, echoes a SYNC only after it has answered
+every earlier message, and drops a store cut short by a header or SYNC.
+Resets can occur in any state: a core reset, and each lane reset on its own,
+with any length.
+
+.. list-table:: Size of the link model
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - Receive lanes
+     - 2
+     - 4
+   * - Lane buffer (wire and elastic buffer)
+     - 2 beats
+     - 8 beats and the wire
+   * - Transmit beats in flight
+     - 2
+     - unbounded by the protocol
+   * - SYNC numbers
+     - 1 to 3 (2 bits, never 0)
+     - 1 to 255
+   * - Tiles, refill entries, acknowledgment entries
+     - 1, 1, 1
+     - any, SB_ENTRIES, 32
+   * - Beats of a return
+     - 2
+     - 4
+   * - Store message
+     - header and one data beat
+     - header and two beats per block
+   * - Stores in a run
+     - 2
+     - unbounded
+
+Two lanes stand for four because lanes interact only through the merge,
+which takes one beat from every lane at once. Any disagreement among four
+lanes is a disagreement between two of them. A two-beat return and a
+one-beat store body are enough for a message to be cut short or to arrive
+out of step.
+
+The model checks:
+
+* Messages: every beat that arrives in a state which does not expect it is
+  an error (a return beat for no outstanding read or out of order, an
+  acknowledgment for no store in flight, an echo on a link that is up, store
+  data without a header or a read inside a store at the frame store).
+* Order: the beats merged from all lanes must be the same beat.
+* Data: a return must hold the newest store that the core had handed to the
+  transmit queue before it sent the read. This is stronger than the frame
+  store's promise, because a store written around the cache has no other
+  copy.
+* Deadlock: from every reachable state the link can come up again and the
+  refill can complete (rumur liveness), and no elastic buffer overflows
+  while the core is not reading it.
+
+It leaves out the contents of the samples (a version number stands for
+them), more than one tile, entry or acknowledgment index, the 8-beat depth
+of the elastic buffers (a full lane that the core reads holds the frame
+store back instead), timing between clock domains (every interleaving is
+allowed), and link enable in CTRL.
+
+SC pipeline model
+-----------------
+
+``sc_pipeline.m`` steps the pipeline one core_clk cycle per rule: TR, TC,
+SC, the registered tag write, the gather queue, DA and the prediction
+buffer. It holds the tag word of one set (two ways, FIFO bit, block-valid
+bits), written whole by read-modify-write with the forwarding of earlier
+writes into TC, the entries with every field that the specification gives
+them, the landing slots, the data SRAM slots, the acknowledgment table, the
+recon FIFO and the replay buffer. Between cycles the frame store may make a
+write, a return may land and an entry may be handed to the transmit queue,
+in any order. The decoder offers recon blocks of its choice, each block at
+most once, sends a gather only for a block whose recon block has been
+accepted, and drives pred_ready freely, or, in the variant
+``DECODER_WAITS``, holds pred_ready low while rcn_ready is low.
+
+.. list-table:: Size of the SC pipeline model
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - Tag sets, ways
+     - 1, 2
+     - 512, 2
+   * - Tiles (all in the one set)
+     - 3
+     - any
+   * - Blocks of a tile
+     - 2
+     - 4
+   * - Entries
+     - 2
+     - SB_ENTRIES (16)
+   * - Gather queue
+     - 2
+     - 32
+   * - Prediction buffer, DA included
+     - 1
+     - 4
+   * - Recon FIFO
+     - 1
+     - 4
+   * - Replay buffer
+     - 3
+     - 3
+   * - Recon blocks, gathers in a run
+     - 3, 2
+     - unbounded
+
+Three tiles in one set of two ways is the smallest size at which an
+allocation must evict a cached tile. Two entries is the smallest number at
+which the last entry can be reserved for stores. The counts of recon blocks
+and gathers keep the state space finite and the run under five minutes.
+Two variants need more to reach their failure: the one for the second
+review's S5 takes four recon blocks, and the one for S1 takes five recon
+blocks with a gather queue of one.
+
+The model checks:
+
+* Data: every delivered gather holds the samples of its own tile and the
+  newest version of its block.
+* Ownership: no two entries share a tile or a slot, and the way an entry
+  owns holds that entry's tile in the newest tag word.
+* Order: gathers are delivered in the order the decoder sent them.
+* Deadlock: while work is in flight, the decoder takes predictions (or waits
+  only on rcn_ready) and the frame store and the store sender owe nothing,
+  some gather is delivered, some store passes SC, an entry writes or an
+  entry is freed within 8 cycles. Rumur's own liveness check is too slow at
+  this size, so we use this watchdog.
+
+It leaves out gathers that read more than one tile (SC allocates at most one
+entry a cycle, so a gather over several missing tiles only replays more
+often), more than one set and tag bank, the IN stage and command decoding,
+legality, link resets and resynchronization (the message model covers
+them), the timing of bank write arbitration (a write waits only for the DA
+read of the same cycle), the 16-cycle forced write, and the plan's second
+entry for a key (see `Decisions`_).
+
+Results
+-------
+
+The figures come from ``make model`` on four threads.
+
+.. list-table:: Variants and results
+   :header-rows: 1
+
+   * - Variant
+     - Switches
+     - Expected
+     - States
+     - Time (s)
+     - Error found
+   * - link_fixed
+     - all on
+     - pass
+     - LINK_FIXED_STATES
+     - LINK_FIXED_TIME
+     -
+   * - link_plan
+     - plan rules only
+     - fail
+     - LINK_PLAN_STATES
+     - <1
+     - LINK_PLAN_ERROR
+   * - link_lane_resumes
+     - lane resumes alone after reset
+     - fail
+     - LINK_RESUMES_STATES
+     - <1
+     - lanes merged out of step
+   * - link_unnumbered_sync
+     - SYNC without number
+     - fail
+     - LINK_UNNUMBERED_STATES
+     - <1
+     - LINK_UNNUMBERED_ERROR
+   * - link_ack_at_header
+     - acknowledgment entry taken at the header
+     - fail
+     - LINK_ACKHDR_STATES
+     - <1
+     - refill returned samples older than a store before its read
+   * - link_echo_clears_all
+     - echo clears the whole table
+     - fail
+     - LINK_ECHO_STATES
+     - <1
+     - refill returned samples older than a store before its read
+   * - link_drain_held_only
+     - only the held lane is drained while down
+     - fail
+     - LINK_DRAIN_STATES
+     - <1
+     - elastic buffer overflows while the core is not reading it
+   * - link_sync_after_reset
+     - SYNC 1 as soon as the lanes are ready
+     - fail
+     - LINK_SYNC_STATES
+     - <1
+     - echo on a link that is up
+   * - sc_fixed
+     - all on
+     - pass
+     - SC_FIXED_STATES
+     - SC_FIXED_TIME
+     -
+   * - sc_fixed_decoder_waits
+     - all on, decoder waits on rcn_ready
+     - pass
+     - SC_WAITS_STATES
+     - SC_WAITS_TIME
+     -
+   * - sc_plan
+     - plan rules only
+     - fail
+     - SC_PLAN_STATES
+     - SC_PLAN_TIME
+     - SC_PLAN_ERROR
+   * - sc_r1_no_forwarding
+     - no forwarding into TC
+     - fail
+     - SC_R1_STATES
+     - SC_R1_TIME
+     - an entry's slot holds its tile in the tag (invariant)
+   * - sc_r2_hold_in_sc
+     - hold in SC instead of replay
+     - fail
+     - SC_R2_STATES
+     - SC_R2_TIME
+     - SC_R2_ERROR
+   * - sc_case1_no_write_around
+     - no reservation or write-around
+     - fail
+     - SC_C1_STATES
+     - SC_C1_TIME
+     - no gather delivered and no store accepted
+   * - sc_case3_no_replay
+     - no replay after a same-set write
+     - fail
+     - SC_C3_STATES
+     - SC_C3_TIME
+     - an entry's slot holds its tile in the tag (invariant)
+   * - sc_case5_no_refill
+     - store-only entry never turned into a refill
+     - fail
+     - SC_C5_STATES
+     - SC_C5_TIME
+     - gather delivered samples that are not the newest of its block
+
+Counterexamples
+---------------
+
+Each trace below is the one the model found, shortened to the steps that
+matter. Tiles T0, T1 and T2 share one set, block b0 and b1 are two blocks of
+a tile, way 0 is the set's FIFO way at the start, and cycle numbers count
+from the first operation shown.
+
+Link
+~~~~
+
+**Second review S4, lane reset seen only by sampling** (``link_plan``,
+``link_lane_resumes``). SYNC 1 is sent and its echo is in both lane buffers.
+Lane 0 is reset for one lane-clock cycle. The core discards up to the echo on
+both lanes before its synchronizer has seen the reset, and the link comes up.
+A tile read goes out. Beat 0 of its return arrives while lane 0 is in reset,
+so only lane 1 writes it. Beat 1 arrives on both. The core merges lane 0's
+beat 1 with lane 1's beat 0. Test: bring the link up, send one tile read,
+pulse rx_rst_n0 low for one lane-clock cycle so that it covers the first beat
+of the return on lane 0. The core must raise the held handshake, take the
+link down, resynchronize with SYNC 2, send the read again and deliver the
+correct prediction.
+
+**R8, SYNC without a number** (``link_unnumbered_sync``). SYNC is sent, lane 1
+is reset and released, the core resynchronizes and sends a second SYNC. The
+echo of the first SYNC ends the discard on both lanes, the link comes up, and
+the echo of the second arrives on a link that is up. Test: a second lane
+reset while the first SYNC is unechoed, with the frame store slow to echo.
+The link must come up only on the echo of the second SYNC number.
+
+**Read overtakes a queued store** (``link_ack_at_header``, found by the
+model). The link is down. A recon block of tile T is queued for the frame
+store and a gather of T misses, so a tile read of T is owed. When the link
+comes up the read has priority and goes out ahead of the store header, which
+is where the acknowledgment entry used to be taken. The frame store answers
+the read before it has the store, and the refill holds T's old samples. With
+write-around the cache has no other copy of the block. Test: fill the
+transmit queue with a tile store of another tile, then send a recon block of
+block K of an uncached tile T while no entry is free (write-around), then a
+command that references K. The tile read of T must leave only after K's
+store has been acknowledged, and the prediction must equal K.
+
+**Echo retires a store that has not been sent** (``link_echo_clears_all``,
+found by the model). The same, but the store is queued during
+resynchronization. The echo clears the whole acknowledgment table, the read
+of T goes out first, and the refill returns T's old samples. Test: queue a
+write-around of block K of tile T, reset one lane before the store has left,
+then reference K. After the link comes up, K's store must leave before the
+read of T, and the read must wait for its acknowledgment.
+
+**Other lanes overflow while the link is down** (``link_drain_held_only``,
+found by the model). Lane 0 is held, and the core drains only lane 0. The
+frame store keeps answering the messages sent before the reset, and lane 1
+fills. Test: hold rx_rst_n0 low for 100 cycles while the frame store returns
+eight tile reads and acknowledges stores sent before the reset. No elastic
+buffer may overflow, and the link must come up with correct data.
+
+**Stale echo after a core reset** (``link_sync_after_reset``, found by the
+model). SYNC 1 is sent and the frame store holds its echo. A core reset
+follows, the core sends SYNC 1 again, and the echo of the old SYNC 1 brings
+the link up early. The echo of the new SYNC 1 then arrives on a link that is
+up. With traffic in between, the model also finds a return for no
+outstanding read after the next core reset. Test: frame-store latency of 300
+cycles, core reset 10 cycles after the first SYNC 1. The link must come up
+only after the frame store has answered everything sent before the reset,
+and no return, acknowledgment or echo may arrive that the core does not
+expect (the dropped-return count stays 0).
+
+SC pipeline
+~~~~~~~~~~~
+
+**R1, no forwarding into TC** (``sc_r1_no_forwarding``). Recon block T1.b1
+allocates way 0 as a store-only entry, writes its block and enters a mark
+operation. The gather of T1.b1 reads the tag in TR in the cycle in which the
+mark is at SC, so it sees b1 invalid and, after the entry is freed, allocates
+a refill of T1 on way 0. In cycle n the recon block T2.b0 allocates way 1 at
+SC, and in the same cycle the refill's mark reads the tag in TR. At SC in
+cycle n+2 that mark writes back its whole word without T2, so the tag no
+longer shows the way that T2's entry owns. Test: two tag operations on one
+set two cycles apart, the second reading the tag in the cycle that the first
+decides (a recon block of a new tile, then a mark of another tile of the
+set). After both, the tag must show both tiles, and a gather of T2.b0 must
+return T2.b0.
+
+**Second review S3, back-to-back operations on one set**
+(``sc_case3_no_replay``). The mark of T1 (setting b1 valid) is at SC in
+cycle n. The recon block T2.b1 of a new tile is at SC in cycle n+1 with the
+word from before cycle n, allocates way 1 and writes the word back with T1.b1
+invalid again. Later the recon block T0.b1 evicts T1 from way 0 at SC in
+cycle m, and the mark of T2 at SC in cycle m+1 writes T1 back into way 0.
+T0's entry then owns a slot that the tag gives to T1, and once T0's samples
+land a gather of T1 returns them. Test: a mark and a recon block of a new
+tile of the same set at SC in consecutive cycles, and a recon block of a new
+tile followed by a mark in the next cycle. Every tile's blocks must read back
+correctly afterwards.
+
+**R2, an operation held in SC with its old tag copy**
+(``sc_r2_hold_in_sc``). SC_R2_TRACE
+
+**Second review S5, a store entry that does not supply the gather's block**
+(``sc_case5_no_refill``). T1.b1 and T2.b1 are stored and marked, and T0.b1
+evicts T1. A gather of T1.b1 refills T1 into way 1, which evicts T2. The recon
+block T2.b0 then allocates way 0 for T2 as a store-only entry with only b0.
+A gather of T2.b1 depends on that entry, issues after its mark and reads
+block b1 of way 0, which still holds T0.b1. Test: store one block of a tile,
+evict the tile with two allocations in its set, store another block of it,
+then reference the first block. The prediction must be the first block's
+recon samples, fetched by a refill.
+
+**Second review S1, refills or stores hold every entry while the decoder
+waits** (``sc_case1_no_write_around``). Gather G1 is issued and waits in the
+prediction buffer, and gather G2 waits in the queue behind it. The recon
+blocks of two new tiles allocate both entries on new slots, and rule 6 holds
+their SRAM writes until G2 issues. The next recon block finds no entry and
+replays at SC, the decoder's next recon block waits on rcn_ready, and the
+decoder holds pred_ready low until it is taken. Nothing moves again. Test: a
+decoder that holds pred_ready low while rcn_ready is low, with the
+prediction buffer full, a queued gather, and recon blocks of more new tiles
+than there are free entries. Every recon block must be accepted (written
+around where needed) and every prediction delivered.
+
+Decisions
+---------
+
+We had to settle these points to write the models. Each is either a rule of
+the specification or an assumption that the bench must respect.
+
+Link:
+
+* A store takes its acknowledgment-table entry when it is handed to the
+  transmit queue, not when its header is sent, so that rule 9 also holds a
+  tile read behind a store that is still queued.
+* The echo of a SYNC retires only the stores whose header left before that
+  SYNC. An entry for a store still queued stays.
+* While the link is down, the core pops and drops the beats of every lane,
+  not only those of the held lane, so that the frame store's answers to
+  earlier messages cannot overflow a buffer.
+* After a core reset the SYNC number restarts at 1, so the core sends SYNC 1
+  only once the frame store has answered every message sent before the
+  reset. In the design this is a wait after the reset that is longer than
+  the frame store's longest answer time, which becomes a frame-store
+  obligation. (Keeping the SYNC number across a core reset also passes, but
+  needs a register without reset.)
+* A message being sent when the link goes down is finished. Only a core
+  reset cuts a store short.
+* A lane writes nothing while it is in reset or held.
+* The SYNC number must not wrap while an older SYNC is unechoed. The model
+  cannot send more than three unechoed SYNCs, which its three numbers tell
+  apart. With 255 numbers this needs 254 resynchronizations within one
+  frame-store round trip, which the held handshake alone makes impossible.
+* In the model the frame store takes no message after a SYNC until it has
+  echoed it. This is one legal frame store, not the only one.
+
+SC pipeline:
+
+* A gather that needs a block outside a store-only entry's blocks turns the
+  entry into refill and store only while the entry has not yet written its
+  blocks. After that, and while the tile's entry is marked but not yet freed
+  and the block is invalid, the gather replays until the entry is freed.
+  Without this the model finds a gather that reads a slot that nobody
+  writes.
+* A store to a tile with an entry always joins it. If the entry has already
+  written or sent its blocks, it writes, marks and sends once more. A store
+  that instead waited for the entry to be freed deadlocks with a decoder
+  that waits on rcn_ready. The specification's alternative, a second entry
+  for the key, is not in the model.
+* A mark operation marks its entry only if its blocks cover every block the
+  entry holds at SC, and a mark for an entry that is already freed writes
+  nothing. Both happen when a store joins while a mark is in flight.
+* Mark operations enter TR ahead of replayed and new operations. A replayed
+  mark is owed again by its entry rather than kept in the replay buffer.
+* Store operations enter TR ahead of replayed gathers, and a replayed store
+  waits in the recon FIFO. A gather that replays until an entry is free must
+  not keep the stores behind it from SC.
+* An entry writes the data SRAM no earlier than the cycle after it was
+  allocated, and a gather in DA reads before any write of the same cycle, as
+  bank arbitration gives.
+* The victim is the FIFO way, or the other way if an entry holds the FIFO
+  way's slot. After an allocation the FIFO bit points at the other way.
+* Rule 6 counts the gathers in the queue when the entry is allocated and
+  each issue from the queue counts one down.
+
+Directed tests
+--------------
+
+Every counterexample above is a case of ``+test=lane_reset``,
+``+test=core_reset``, ``+test=tag_hazards``, ``+test=store_order`` or
+``+test=backpressure`` in the bench, as the review table lists.

@@ -1,0 +1,103 @@
+#!/bin/bash
+set -euo pipefail
+
+build=${1:?usage: run_models.sh BUILD_DIR}
+here=$(cd "$(dirname "$0")" && pwd)
+mkdir -p "$build"
+threads=4
+limit=300
+
+# VARIANTS
+# name, model, expected result, then constant overrides separated by commas
+variants=(
+  "link_fixed|link_messages|pass|"
+  "link_plan|link_messages|fail|LANE_HANDSHAKE: 0,ACK_AT_QUEUE: false,ECHO_RETIRES_SENT: false,DISCARD_WHILE_DOWN: false,RESET_QUIET: false"
+  "link_lane_resumes|link_messages|fail|LANE_HANDSHAKE: 1"
+  "link_unnumbered_sync|link_messages|fail|SYNC_NUMBERED: false"
+  "link_ack_at_header|link_messages|fail|ACK_AT_QUEUE: false"
+  "link_echo_clears_all|link_messages|fail|ECHO_RETIRES_SENT: false"
+  "link_drain_held_only|link_messages|fail|DISCARD_WHILE_DOWN: false"
+  "link_sync_after_reset|link_messages|fail|RESET_QUIET: false"
+  "sc_fixed|sc_pipeline|pass|"
+  "sc_fixed_decoder_waits|sc_pipeline|pass|DECODER_WAITS: true"
+  "sc_fixed_four_stores|sc_pipeline|pass|STORES: 4,GATHERS: 1"
+  "sc_fixed_three_gathers|sc_pipeline|pass|GATHERS: 3"
+  "sc_plan|sc_pipeline|fail|RESERVE_FOR_STORES: false,SAME_SET_REPLAY: false,STORE_ENTRY_REFILL: false,STORES_PASS_REPLAY: false"
+  "sc_r1_no_forwarding|sc_pipeline|fail|FORWARD_TC: false"
+  "sc_r2_hold_in_sc|sc_pipeline|fail|REPLAY_TO_TR: false"
+  "sc_case1_no_write_around|sc_pipeline|fail|RESERVE_FOR_STORES: false,DECODER_WAITS: true,STORES: 5,QUEUE_DEPTH: 1"
+  "sc_case3_no_replay|sc_pipeline|fail|SAME_SET_REPLAY: false"
+  "sc_case5_no_refill|sc_pipeline|fail|STORE_ENTRY_REFILL: false,STORES: 4"
+  "sc_stores_behind_gathers|sc_pipeline|fail|STORES_PASS_REPLAY: false,DECODER_WAITS: true,STORES: 4,GATHERS: 3,QUEUE_DEPTH: 1"
+)
+
+# BUILD
+# Symmetry reduction renames tiles along a trace, so the runs that must fail go without it.
+build_variant() {
+  local name=$1 model=$2 expect=$3 overrides=$4
+  local source=$build/$name.m
+  cp "$here/$model.m" "$source"
+  local setting
+  IFS=, read -ra settings <<< "$overrides"
+  for setting in "${settings[@]}"; do
+    local constant=${setting%%:*}
+    local value=${setting#*: }
+    grep -q "^  $constant: " "$source"
+    sed -i -E "s/^  $constant: [^;]*;/  $constant: $value;/" "$source"
+  done
+  local symmetry=heuristic
+  if [ "$expect" = fail ]; then
+    symmetry=off
+  fi
+  rumur --quiet --threads $threads --deadlock-detection stuck --symmetry-reduction $symmetry \
+    --pack-state off --output "$build/$name.c" "$source"
+  cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
+}
+
+# The generated C of the pipeline model takes minutes to compile, so four compile at once.
+running=0
+for variant in "${variants[@]}"; do
+  IFS='|' read -r name model expect overrides <<< "$variant"
+  build_variant "$name" "$model" "$expect" "$overrides" &
+  running=$((running + 1))
+  if [ $running -ge $threads ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+done
+wait
+
+# RUN
+failures=0
+for variant in "${variants[@]}"; do
+  IFS='|' read -r name model expect overrides <<< "$variant"
+  start=$SECONDS
+  code=0
+  timeout $limit "$build/$name" > "$build/$name.log" 2>&1 || code=$?
+  seconds=$((SECONDS - start))
+
+  states=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$build/$name.log" | grep -Eo '^[0-9]+' || echo "?")
+  message=""
+  if [ $code -eq 124 ]; then
+    result=timeout
+  elif grep -q 'No error found' "$build/$name.log"; then
+    result=pass
+  else
+    result=fail
+    message=$(grep -A2 'The following is the error trace' "$build/$name.log" | grep -v '^\s*$' | sed -n 2p | sed 's/^[[:space:]]*//')
+  fi
+
+  verdict=ok
+  if [ "$result" != "$expect" ]; then
+    verdict=WRONG
+    failures=$((failures + 1))
+  fi
+  printf 'MODEL %-26s %-7s expected %-4s %-5s %9s states %4ss  %s\n' \
+    "$name" "$result" "$expect" "$verdict" "$states" "$seconds" "$message"
+done
+
+if [ $failures -ne 0 ]; then
+  echo "MODEL $failures variant(s) gave the wrong result"
+  exit 1
+fi
+echo "MODEL all variants as expected"
