@@ -1,0 +1,65 @@
+// Queue of tile reads waiting for the transmit lane.
+module read_queue (
+  input  logic        clk,
+  input  logic        flush,
+
+  input  logic        push_valid,
+  output logic        push_ready,
+  input  logic [4:0]  push_entry,
+  input  logic [21:0] push_key,
+
+  output logic        head_valid,
+  output logic [4:0]  head_entry,
+  output logic [21:0] head_key,
+  input  logic        head_blocked,    // a write to the head's tile is unacknowledged
+  input  logic        pop
+);
+
+  localparam int DEPTH = 4;
+
+  logic [26:0] slot [DEPTH];
+  logic [2:0]  read_pointer;
+  logic [2:0]  write_pointer;
+  logic        full;
+  logic        push;
+  logic        rotate;
+  logic        write;
+  logic        advance;
+  logic [26:0] write_data;
+
+  assign head_valid = read_pointer != write_pointer;
+  assign full       = (read_pointer[1:0] == write_pointer[1:0]) & (read_pointer[2] != write_pointer[2]);
+  assign push_ready = ~full;
+  assign push       = push_valid & push_ready;
+
+  assign {head_entry, head_key} = slot[read_pointer[1:0]];
+
+  // A blocked head moves to the tail when no new read arrives, so that the
+  // reads behind it are checked in turn.
+  assign rotate     = head_valid & head_blocked & ~push;
+  assign write      = push | rotate;
+  assign advance    = pop | rotate;
+  assign write_data = rotate ? {head_entry, head_key} : {push_entry, push_key};
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      read_pointer  <= 3'd0;
+      write_pointer <= 3'd0;
+    end
+    else begin
+      if (write) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (advance) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      slot[write_pointer[1:0]] <= write_data;
+    end
+  end
+
+endmodule

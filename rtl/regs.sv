@@ -1,0 +1,141 @@
+// Register port with control, status and event counters.
+module regs (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  input  logic        cnt_pred_inc,
+  input  logic        cnt_hit_inc,
+  input  logic        cnt_miss_inc,
+  input  logic        cnt_rcn_inc,
+  input  logic        cnt_illegal_inc,
+  input  logic        cnt_txbeat_inc,
+  input  logic        cnt_replay_inc,
+  input  logic        cnt_badcmd_inc,
+  input  logic        cnt_drop_inc,
+
+  input  logic        link_up,
+  input  logic        clear_busy,
+  input  logic        idle,
+  input  logic [4:0]  entries_used,
+  input  logic [5:0]  gq_count,
+  input  logic [3:0]  lane_held,
+  input  logic [7:0]  sync_sent,
+  input  logic [7:0]  sync_echoed,
+
+  output logic [12:0] pic_w,
+  output logic [12:0] pic_h,
+  output logic        link_enable,
+  output logic        cnt_clear
+);
+
+  // ADDRESS MAP
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_PIC_SIZE    = 12'h008;
+  localparam logic [11:0] ADDR_STATUS      = 12'h00C;
+  localparam logic [11:0] ADDR_SYNC        = 12'h010;
+  localparam logic [11:0] ADDR_CNT_PRED    = 12'h020;
+  localparam logic [11:0] ADDR_CNT_HIT     = 12'h024;
+  localparam logic [11:0] ADDR_CNT_MISS    = 12'h028;
+  localparam logic [11:0] ADDR_CNT_RCN     = 12'h02C;
+  localparam logic [11:0] ADDR_CNT_ILLEGAL = 12'h030;
+  localparam logic [11:0] ADDR_CNT_TXBEAT  = 12'h034;
+  localparam logic [11:0] ADDR_CNT_REPLAY  = 12'h038;
+  localparam logic [11:0] ADDR_CNT_BADCMD  = 12'h03C;
+  localparam logic [11:0] ADDR_CNT_DROP    = 12'h040;
+
+  localparam logic [31:0] BLOCK_ID = 32'h4942_4331;
+
+  // REQUEST
+  // Requests are dropped while the tags are cleared, so no access ever sees the clear running.
+  logic taken;
+  logic write_taken;
+  logic read_taken;
+
+  assign taken       = reg_req && !clear_busy;
+  assign write_taken = taken && reg_write;
+  assign read_taken  = taken && !reg_write;
+
+  // CONTROL REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_enable <= 1'b1;
+      pic_w       <= 13'd7680;
+      pic_h       <= 13'd4320;
+    end
+    else if (write_taken) begin
+      if (reg_addr == ADDR_CTRL) begin
+        link_enable <= reg_wdata[1];
+      end
+      if (reg_addr == ADDR_PIC_SIZE) begin
+        pic_w <= reg_wdata[12:0];
+        pic_h <= reg_wdata[28:16];
+      end
+    end
+  end
+
+  assign cnt_clear = write_taken && (reg_addr == ADDR_CTRL) && reg_wdata[0];
+
+  // EVENT COUNTERS
+  // A clear wins over an increment in the same cycle.
+  logic [8:0]  increments;
+  logic [31:0] counter [9];
+
+  assign increments = {cnt_drop_inc, cnt_badcmd_inc, cnt_replay_inc, cnt_txbeat_inc, cnt_illegal_inc,
+                       cnt_rcn_inc, cnt_miss_inc, cnt_hit_inc, cnt_pred_inc};
+
+  for (genvar index = 0; index < 9; index++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (rst || cnt_clear) begin
+        counter[index] <= 32'd0;
+      end
+      else if (increments[index]) begin
+        counter[index] <= counter[index] + 32'd1;
+      end
+    end
+  end
+
+  // READ DATA
+  // STATUS bit 1 reads 0: a read is refused for as long as the clear runs.
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (reg_addr)
+      ADDR_ID:          read_value = BLOCK_ID;
+      ADDR_CTRL:        read_value = {30'd0, link_enable, 1'b0};
+      ADDR_PIC_SIZE:    read_value = {3'd0, pic_h, 3'd0, pic_w};
+      ADDR_STATUS:      read_value = {4'd0, lane_held, 2'd0, gq_count, 3'd0, entries_used,
+                                      5'd0, idle, 1'b0, link_up};
+      ADDR_SYNC:        read_value = {16'd0, sync_echoed, sync_sent};
+      ADDR_CNT_PRED:    read_value = counter[0];
+      ADDR_CNT_HIT:     read_value = counter[1];
+      ADDR_CNT_MISS:    read_value = counter[2];
+      ADDR_CNT_RCN:     read_value = counter[3];
+      ADDR_CNT_ILLEGAL: read_value = counter[4];
+      ADDR_CNT_TXBEAT:  read_value = counter[5];
+      ADDR_CNT_REPLAY:  read_value = counter[6];
+      ADDR_CNT_BADCMD:  read_value = counter[7];
+      ADDR_CNT_DROP:    read_value = counter[8];
+      default:          read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= 32'd0;
+    end
+    else begin
+      reg_ack   <= taken;
+      reg_rdata <= read_taken ? read_value : 32'd0;
+    end
+  end
+
+endmodule
