@@ -307,8 +307,9 @@ The decoder must:
 * send a command only after every recon block that it references has been
   taken (a block taken in the same cycle as the command counts as taken)
 * send each block position at most once in a picture
-* send no recon block of a new picture before its new-picture segment is
-  taken
+* send a new-picture segment only after every recon block of the previous
+  picture has been taken (rcn_ready then stays low until the new picture's
+  tag clear has ended)
 * write PIC_SIZE only while STATUS shows the block idle, before a
   new-picture segment
 
@@ -591,11 +592,12 @@ Return for an entry that is not outstanding
   The beats are dropped, CNT_DROP counts them, and nothing else changes.
 
 New picture with work outstanding
-  The new-picture segment waits with cmd_ready low until the block is idle.
-  Outstanding refills return and are written, predictions drain, and recon
-  blocks are still taken and sent. Then the tags are cleared for 128 cycles
-  (cmd_ready and rcn_ready low) and the segment is taken. Unacknowledged
-  stores do not hold it.
+  The new-picture segment is taken at the port. From the next cycle
+  cmd_ready and rcn_ready are low until the block is idle: outstanding
+  refills return and are written, predictions drain and stores are sent.
+  Then the tags are cleared for 128 cycles. rcn_ready and the register port
+  open in the first cycle after the clear and cmd_ready one cycle later.
+  Unacknowledged stores do not hold the clear.
 
 Lane reset during resynchronization
   The resynchronization in progress is abandoned. When no lane is held, the

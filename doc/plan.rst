@@ -247,10 +247,13 @@ from the 4x4 reference whose top-left sample is::
 pred_last marks the last gather of the PU. A PU with an empty component mask
 gives no gather. The last-PU flag changes no prediction.
 
-A new-picture segment waits, with cmd_ready low, until the cache is idle:
-no entry in use, the gather queue empty, no store operation waiting and the
-transmit queue empty. The tags are then cleared (128 cycles), and the
-segment is taken.
+A new-picture segment is taken at the port like any other command, because
+cmd_ready comes from a flop and cannot depend on the kind. From the next
+cycle cmd_ready and rcn_ready stay low while the cache drains to idle: no
+entry in use, the gather queue empty, no store operation waiting and the
+transmit queue empty. The tags are then cleared (128 cycles). rcn_ready and
+the register port open in the first cycle after the clear, cmd_ready one
+cycle later.
 
 Legality
 --------
@@ -459,8 +462,9 @@ few cycles of pointer synchronization.
 
 The transmit lane sends one 72-bit beat per cycle on the rising edge of
 core_clk. tx_fclk is core_clk inverted through the clock-gate wrapper at the
-north edge, whose enable is held high, so every bit changes near the middle
-of the tx_fclk period. Every beat carries its own 3-bit kind.
+north edge, so every bit changes near the middle of the tx_fclk period. The
+gate's enable is CTRL link enable, so tx_fclk rests high while the link is
+disabled and the frame store sees no repeated beat. Every beat carries its own 3-bit kind.
 
 Messages
 --------

@@ -1,0 +1,986 @@
+  // TEST STATE
+  bit          mixed_running = 0;
+  bit          background_running = 0;
+  logic [11:0] unmapped[6] = '{12'h014, 12'h018, 12'h01C, 12'h040, 12'h100, 12'hFFC};
+
+  // WORKLOAD
+  task automatic test_workload();
+    rect_t  row_left[$];
+    rect_t  near[$];
+    rect_t  above[$];
+    longint hits_before;
+    longint misses_before;
+    longint replays_before;
+    longint gathers_before;
+    longint start;
+    longint delivered;
+    longint beats;
+    longint reads;
+    int     latency;
+    real    rate;
+
+    power_up();
+    stim::segment(1, 0, 119, 0, 67, 0);
+
+    // CTU row 0 and the first two CTUs of row 1, all components, in decoding order
+    for (int x = 0; x < 8; x++) begin
+      stim::recon_rect(3'b111, 64 * x, 0, 64, 64);
+    end
+    for (int x = 0; x < 2; x++) begin
+      stim::recon_rect(3'b111, 64 * x, 64, 64, 64);
+    end
+    stim::coding_unit(128, 64, 64);
+
+    // Stores may have been written around while entries were busy, so one pass over the two CTUs to the left
+    // brings every tile of them into the cache first.
+    for (int x = 0; x < 2; x++) begin
+      stim::reference(64 * x, 64, 64, 64, 3'b111);
+    end
+    wait_idle();
+    read_counter(REG_CNT_HIT, hits_before);
+    read_counter(REG_CNT_MISS, misses_before);
+    read_counter(REG_CNT_REPLAY, replays_before);
+    gathers_before = hibc_model::legal_gathers;
+
+    // hit latency with the pipeline idle
+    u_checker.arm();
+    stim::reference(72, 72, 8, 8, 3'b001);
+    wait_predictions();
+    latency = int'(u_checker.first_valid - u_decoder.last_command_cycle);
+    $display("FIGURE hit_latency_cycles %0d", latency);
+    if (latency > 8) begin
+      hibc_model::fail($sformatf("hit latency %0d cycles, more than 8", latency));
+    end
+    cycles(20);
+
+    // hits: prediction units from 8x8 to 64x64 on the two cached CTUs to the left
+    row_left.push_back('{0, 64, 128, 64});
+    for (int n = 0; n < 25; n++) begin
+      stim::random_predictions(row_left, 1, 8, 64, 3'b111, 0);
+    end
+    wait_first_prediction();
+    cycles(200);
+    start = cycle;
+    delivered = u_checker.delivered;
+    cycles(3000);
+    rate = real'(u_checker.delivered - delivered) * 1000.0 / real'(cycle - start);
+    $display("FIGURE hit_blocks_per_kcycle %0.1f", rate);
+    if (hibc_model::expected.size() < 64 && stim::commands.size() == 0) begin
+      hibc_model::fail("hit window ran out of commands");
+    end
+    wait_idle();
+    u_regs.expect_read(REG_CNT_HIT, 32'(hits_before + hibc_model::legal_gathers - gathers_before));
+    u_regs.expect_read(REG_CNT_MISS, 32'(misses_before));
+    u_regs.expect_read(REG_CNT_REPLAY, 32'(replays_before));
+
+    // mixed: CTU (2,1) is reconstructed, one block every third cycle, while predictions run ahead
+    u_frame_store.set_latency(64, 64, 64, 64);
+    stim::accepted_only = 1;
+    u_decoder.set_pacing(0, 3, 1, 0);
+    for (int cu = 0; cu < 4; cu++) begin
+      stim::recon_rect(3'b111, 128 + 32 * (cu & 1), 64 + 32 * (cu >> 1), 32, 32);
+    end
+    above.push_back('{64, 0, 192, 64});
+    mixed_running = 1;
+    fork
+      mixed_traffic(above);
+    join_none
+    cycles(200);
+    start = cycle;
+    delivered = u_checker.delivered;
+    beats = u_frame_store.nonidle_beats;
+    reads = u_frame_store.reads;
+    cycles(2100);
+    rate = real'(u_checker.delivered - delivered) * 1000.0 / real'(cycle - start);
+    $display("FIGURE mixed_blocks_per_kcycle %0.1f", rate);
+    $display("FIGURE tx_load_pct %0.1f", real'(u_frame_store.nonidle_beats - beats) * 100.0 / real'(cycle - start));
+    $display("INFO mixed window: %0d tile reads, %0d recon blocks accepted so far", u_frame_store.reads - reads,
+             u_decoder.recons_accepted);
+    mixed_running = 0;
+    u_decoder.set_pacing(0, 1, 1, 0);
+    final_checks();
+  endtask
+
+  // Keeps commands queued: nine references in ten in the current CTU or the one to its left, one in the row
+  // above. The current coding unit is the 32x32 one whose recon blocks are being sent.
+  task automatic mixed_traffic(rect_t above[$]);
+    int current;
+    int base;
+    current = -1;
+    base = int'(u_decoder.recons_accepted);
+    while (mixed_running) begin
+      if (stim::commands.size() < 6) begin
+        rect_t near[$];
+        int    done;
+        near.delete();
+        done = (int'(u_decoder.recons_accepted) - base) / 192;
+        if (done > 3) begin
+          done = 3;
+        end
+        if (done != current) begin
+          current = done;
+          stim::coding_unit(128 + 32 * (current & 1), 64 + 32 * (current >> 1), 32);
+        end
+        near.push_back('{64, 64, 64, 64});
+        for (int cu = 0; cu < current; cu++) begin
+          near.push_back('{128 + 32 * (cu & 1), 64 + 32 * (cu >> 1), 32, 32});
+        end
+        if ($urandom % 10 == 0) begin
+          stim::random_predictions(above, 1, 8, 32, 3'b111, 1);
+        end
+        else begin
+          stim::random_predictions(near, 1, 8, 32, 3'b111, 1);
+        end
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic wait_first_prediction();
+    longint count;
+    int     waited;
+    count = u_checker.delivered;
+    waited = 0;
+    while (u_checker.delivered == count) begin
+      cycles(1);
+      waited++;
+      if (waited > 20000) begin
+        hibc_model::fail("no prediction arrived");
+        finish_now();
+      end
+    end
+  endtask
+
+  // MISSES AND REFILLS
+  task automatic test_misses();
+    rect_t  areas[$];
+    longint misses_before;
+    longint reads_before;
+
+    power_up();
+    u_frame_store.set_latency(20, 400, 20, 400);
+    build_tenants();
+    wait_idle();
+    read_counter(REG_CNT_MISS, misses_before);
+    reads_before = u_frame_store.reads;
+
+    // 4x4 references that straddle four evicted tiles
+    for (int n = 0; n < 24; n++) begin
+      int tx;
+      int ty;
+      tx = stim::pick(0, 7);
+      ty = stim::pick(0, 6);
+      stim::reference(8 * tx + stim::pick(5, 7), 8 * ty + stim::pick(5, 7), 4, 4, 3'b001);
+    end
+
+    // large unaligned units over the evicted area: every entry busy
+    stim::reference(area_old.x + 5, area_old.y + 3, 64, 56, 3'b001);
+    stim::reference(area_old.x + 1, area_old.y + 6, 64, 48, 3'b001, 0, 8);
+    wait_idle();
+    u_regs.expect_read(REG_CNT_MISS, 32'(misses_before + u_frame_store.reads - reads_before));
+
+    // the three areas in turn keep evicting each other
+    areas.push_back(area_old);
+    areas.push_back(area_mid);
+    areas.push_back(area_new);
+    for (int round = 0; round < 4; round++) begin
+      stim::random_predictions(areas, 12, 4, 32, 3'b001);
+    end
+    wait_idle();
+    u_regs.expect_read(REG_CNT_MISS, 32'(misses_before + u_frame_store.reads - reads_before));
+
+    // recon at the 8K60 rate while refills take up to 400 cycles and acknowledgments as long
+    stim::accepted_only = 1;
+    u_decoder.set_pacing(0, 3, 1, 0);
+    stim::recon_rect(3'b111, 320, 128, 64, 32);
+    for (int round = 0; round < 3; round++) begin
+      stim::random_predictions(areas, 10, 4, 32, 3'b001);
+    end
+    final_checks();
+  endtask
+
+  // ILLEGAL REFERENCES
+  task automatic expect_legality(int left, int top, int width, int height, bit legal, logic [2:0] mask = 3'b001,
+                                 int offset_x = 0, int offset_y = 0);
+    if (stim::legal_now(left, top, width, height, offset_x, offset_y) != legal) begin
+      hibc_model::fail($sformatf("bench case at (%0d,%0d) %0dx%0d is not %s by the rules", left, top, width, height,
+                                 legal ? "legal" : "illegal"));
+    end
+    stim::reference(left, top, width, height, mask, offset_x, offset_y);
+  endtask
+
+  task automatic test_illegal();
+    power_up(300, 136);
+
+    // tile of CTU columns 1 to 4, slice from CTU 3, picture of 5 x 3 CTUs with a partial last row and column
+    stim::segment(1, 1, 4, 0, 2, 3);
+    stim::recon_rect(3'b001, 288, 0, 12, 8);
+    stim::recon_rect(3'b001, 192, 0, 64, 16);
+    stim::recon_rect(3'b001, 64, 64, 192, 16);
+    stim::recon_rect(3'b001, 64, 128, 64, 8);
+    stim::recon_rect(3'b011, 128, 128, 8, 8);
+    stim::coding_unit(136, 128, 8);
+
+    // picture edges
+    expect_legality(292, 0, 8, 8, 1);
+    expect_legality(296, 0, 8, 8, 0);
+    expect_legality(-4, 64, 8, 8, 0);
+    expect_legality(200, -4, 8, 8, 0);
+    expect_legality(64, 132, 8, 8, 0);
+    expect_legality(64, 128, 8, 8, 1);
+
+    // tile and slice edges
+    expect_legality(60, 64, 8, 8, 0);
+    expect_legality(64, 64, 8, 8, 1);
+    expect_legality(64, 0, 8, 8, 0);
+    expect_legality(188, 0, 8, 8, 0);
+    expect_legality(192, 0, 8, 8, 1);
+
+    // CTU-row constraint
+    expect_legality(256, 64, 8, 8, 0);
+    expect_legality(252, 64, 8, 8, 0);
+    expect_legality(248, 64, 8, 8, 1);
+
+    // z-scan order inside the CU's own CTU
+    expect_legality(128, 128, 8, 8, 1, 3'b011);
+    expect_legality(132, 128, 4, 4, 1);
+    expect_legality(134, 128, 4, 4, 0);
+    expect_legality(128, 132, 8, 4, 1);
+    expect_legality(136, 124, 8, 8, 0);
+
+    // whole units flagged alike, in every component
+    expect_legality(64, 0, 16, 16, 0, 3'b111);
+    expect_legality(200, 68, 16, 8, 1, 3'b001);
+
+    // reserved command kinds and an empty component mask
+    stim::push_command(64'hC000_0000_0000_0000);
+    stim::push_command(64'hFFFF_FFFF_FFFF_FFFF);
+    expect_legality(72, 64, 8, 8, 1, 3'b000);
+    expect_legality(72, 64, 4, 8, 1, 3'b001, 4, 0);
+
+    // narrower and shorter tile
+    stim::segment(0, 1, 3, 0, 1, 3);
+    expect_legality(252, 0, 8, 8, 0);
+    expect_legality(248, 0, 8, 8, 1);
+    expect_legality(64, 128, 8, 8, 0);
+    expect_legality(66, 70, 8, 8, 1);
+
+    // slice from the first CTU again, and a unit that crosses into the CTU of the current CU
+    stim::segment(0, 0, 4, 0, 2, 0);
+    expect_legality(124, 128, 16, 8, 0);
+    expect_legality(124, 128, 8, 8, 1);
+    expect_legality(120, 128, 8, 8, 1);
+    final_checks();
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    rect_t areas[$];
+    int    waited;
+
+    power_up();
+    u_frame_store.set_latency(10, 120, 10, 120);
+    build_tenants();
+    areas.push_back(area_old);
+    areas.push_back(area_mid);
+    areas.push_back(area_new);
+    stim::random_predictions(areas, 20, 4, 32, 3'b001);
+
+    // reset inside a full-tile store
+    waited = 0;
+    while (!(tx_data[71:69] == TX_HEADER && tx_data[63:60] == 4'hf)) begin
+      cycles(1);
+      waited++;
+      if (waited > 20000) begin
+        hibc_model::fail("no full-tile store seen");
+        finish_now();
+      end
+    end
+    #0.3;
+    reset_with_traffic(12);
+    check_after_reset();
+
+    // reset in mid-traffic with refills outstanding, as a short pulse
+    u_frame_store.set_latency(100, 300, 100, 300);
+    build_tenants();
+    wait_predictions();
+    stim::random_predictions(areas, 10, 8, 32, 3'b001);
+    cycles(150);
+    #0.5;
+    core_rst_n = 1'b0;
+    u_decoder.flush();
+    #(period_ns);
+    core_rst_n = 1'b1;
+    cycles(6);
+    queue_first_transfers();
+    wait_link_up(4000);
+    u_frame_store.set_latency(10, 60, 10, 60);
+    build_tenants(0);
+    stim::random_predictions(areas, 10, 4, 16, 3'b001);
+    final_checks();
+  endtask
+
+  // Everything queued here is offered while the core is still in reset, so it is taken in the first cycle
+  // that each port opens.
+  task automatic queue_first_transfers();
+    stim::segment(1, 0, 119, 0, 67, 0);
+    stim::recon_rect(3'b111, 0, 0, 8, 8);
+    stim::coding_unit(64, 0, 64);
+    stim::reference(0, 0, 8, 8, 3'b111);
+    for (int n = 0; n < 150; n++) begin
+      stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff, 0);
+    end
+  endtask
+
+  task automatic reset_with_traffic(int length);
+    core_rst_n = 1'b0;
+    u_decoder.flush();
+    cycles(length);
+    queue_first_transfers();
+    #0.2;
+    core_rst_n = 1'b1;
+    wait_link_up(4000);
+  endtask
+
+  task automatic check_after_reset();
+    wait_predictions();
+    $display("INFO after reset: cmd_ready at release edge %0d, first reg_ack at release edge %0d", cmd_ready_rise,
+             reg_ack_rise);
+    if (cmd_ready_rise > CLOSED_EDGES + 10 || cmd_ready_rise < 0) begin
+      hibc_model::fail($sformatf("cmd_ready first high at release edge %0d, expected soon after the tag clear",
+                                 cmd_ready_rise));
+    end
+    if (reg_ack_rise > CLOSED_EDGES + 10 || reg_ack_rise < 0) begin
+      hibc_model::fail($sformatf("first reg_ack at release edge %0d, expected soon after the tag clear",
+                                 reg_ack_rise));
+    end
+    u_regs.expect_read(REG_PIC_SIZE, 32'h10E0_1E00);
+    u_regs.expect_read(REG_CTRL, 32'h2);
+  endtask
+
+  // LANE RESETS
+  // Keeps references to the three areas queued, so refills and returns are always in flight.
+  task automatic background_traffic(rect_t areas[$], int depth);
+    while (background_running) begin
+      if (stim::commands.size() < depth) begin
+        stim::random_predictions(areas, 1, 4, 16, 3'b001);
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic lane_pulse(int lane, real length_ns);
+    #(0.05 * stim::pick(1, 17));
+    set_lane_reset(lane, 1'b0);
+    #(length_ns);
+    set_lane_reset(lane, 1'b1);
+  endtask
+
+  task automatic wait_sync_change(longint count, int limit);
+    int waited;
+    waited = 0;
+    while (u_frame_store.sync_messages == count) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        hibc_model::fail("no SYNC after a lane reset");
+        finish_now();
+      end
+    end
+  endtask
+
+  task automatic test_lane_reset();
+    rect_t  areas[$];
+    longint syncs;
+
+    power_up();
+    u_frame_store.set_latency(5, 60, 5, 60);
+    build_tenants();
+    wait_predictions();
+    areas.push_back(area_old);
+    areas.push_back(area_mid);
+    areas.push_back(area_new);
+    stim::accepted_only = 1;
+    u_decoder.set_pacing(0, 3, 1, 0);
+    stim::recon_rect(3'b111, 384, 128, 32, 32);
+    background_running = 1;
+    fork
+      background_traffic(areas, 4);
+    join_none
+
+    // each lane alone, held long enough to read its status
+    for (int lane = 0; lane < 4; lane++) begin
+      cycles(stim::pick(60, 160));
+      syncs = u_frame_store.sync_messages;
+      lane_pulse(lane, 30 * period_ns);
+      u_regs.expect_read(REG_STATUS, 32'h0, 32'h0000_0001);
+      wait_sync_change(syncs, 3000);
+      wait_link_up(3000);
+    end
+
+    // held status while a lane reset lasts
+    cycles(50);
+    set_lane_reset(2, 1'b0);
+    cycles(20);
+    u_regs.expect_read(REG_STATUS, 32'h0400_0000, 32'h0F00_0001);
+    set_lane_reset(1, 1'b0);
+    cycles(20);
+    u_regs.expect_read(REG_STATUS, 32'h0600_0000, 32'h0F00_0001);
+    syncs = u_frame_store.sync_messages;
+    set_lane_reset(1, 1'b1);
+    set_lane_reset(2, 1'b1);
+    wait_sync_change(syncs, 3000);
+    wait_link_up(3000);
+
+    // pulses of one lane clock period
+    for (int lane = 0; lane < 4; lane++) begin
+      cycles(stim::pick(60, 160));
+      syncs = u_frame_store.sync_messages;
+      lane_pulse(lane, period_ns);
+      wait_sync_change(syncs, 3000);
+      wait_link_up(3000);
+    end
+
+    // a second lane reset while the echo of the first is held back
+    cycles(100);
+    syncs = u_frame_store.sync_messages;
+    lane_pulse(2, 3 * period_ns);
+    wait_sync_change(syncs, 3000);
+    u_frame_store.hold_echo = 1;
+    cycles(stim::pick(2, 10));
+    syncs = u_frame_store.sync_messages;
+    lane_pulse(1, period_ns);
+    cycles(60);
+    u_frame_store.hold_echo = 0;
+    wait_link_up(3000);
+    if (u_frame_store.sync_messages == syncs) begin
+      hibc_model::fail("a lane reset during resynchronization sent no new SYNC");
+    end
+
+    // a transfer on every port in the first cycle after a lane reset
+    cycles(80);
+    syncs = u_frame_store.sync_messages;
+    lane_pulse(3, 10 * period_ns);
+    stim::random_predictions(areas, 2, 4, 8, 3'b001);
+    stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff);
+    wait_sync_change(syncs, 3000);
+    wait_link_up(3000);
+
+    background_running = 0;
+    cycles(1);
+    final_checks();
+  endtask
+
+  // PREDICTION BACKPRESSURE
+  task automatic test_backpressure();
+    rect_t areas[$];
+    int    waited;
+
+    power_up();
+    u_frame_store.set_latency(10, 150, 10, 150);
+    build_tenants();
+    wait_predictions();
+    areas.push_back(area_old);
+    areas.push_back(area_mid);
+    areas.push_back(area_new);
+
+    // random pred_ready while refills evict tiles that older gathers read
+    stim::accepted_only = 1;
+    for (int pct = 20; pct <= 80; pct += 30) begin
+      u_checker.set_ready(pct);
+      for (int n = 0; n < 20; n++) begin
+        stim::random_predictions(areas, 1, 4, 16, 3'b001);
+        if (n % 4 == 0) begin
+          stim::random_predictions(areas, 1, 4, 4, 3'b001);
+        end
+      end
+      wait_predictions();
+    end
+    u_checker.set_ready(100);
+    wait_idle();
+
+    // A hits and is queued behind; B misses on 18 tiles in its first row and takes every refill entry. The
+    // decoder then holds pred_ready low until the recon blocks of A's unit are accepted.
+    stim::reference(area_new.x + 8, area_new.y + 8, 16, 16, 3'b001);
+    stim::reference(area_old.x + 5, area_old.y + 5, 64, 56, 3'b001);
+    wait_first_prediction();
+    u_checker.hold_low = 1;
+    stim::recon_rect(3'b001, 256, 128, 16, 16);
+    waited = 0;
+    while (stim::recons.size() != 0 || u_decoder.rcn_valid) begin
+      cycles(1);
+      waited++;
+      if (waited > 20000) begin
+        hibc_model::fail("recon blocks not accepted while pred_ready is held low: deadlock");
+        finish_now();
+      end
+    end
+    cycles(20);
+    u_checker.hold_low = 0;
+    final_checks();
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] value;
+    longint      accepted;
+    longint      taken_at;
+    int          waited;
+
+    // requests from the first cycle after the core reset is released
+    core_rst_n = 1'b0;
+    cycles(12);
+    for (int k = 0; k < 4; k++) begin
+      set_lane_reset(k, 1'b1);
+    end
+    cycles(3);
+    for (int n = 0; n < 160; n++) begin
+      stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff, 0);
+    end
+    #0.3;
+    core_rst_n = 1'b1;
+    wait_link_up(3000);
+    u_regs.finish();
+    $display("INFO first reg_ack at release edge %0d", reg_ack_rise);
+    if (reg_ack_rise < 0 || reg_ack_rise > CLOSED_EDGES + 10) begin
+      hibc_model::fail($sformatf("first reg_ack at release edge %0d, expected soon after the tag clear",
+                                 reg_ack_rise));
+    end
+
+    // reset values
+    u_regs.expect_read(REG_ID, ID_VALUE);
+    u_regs.expect_read(REG_CTRL, 32'h0000_0002);
+    u_regs.expect_read(REG_PIC_SIZE, 32'h10E0_1E00);
+    u_regs.expect_read(REG_STATUS, 32'h0000_0005);
+    u_regs.expect_read(REG_SYNC, 32'h0000_0101);
+    check_counters(0, 0, 0);
+
+    // writes followed by reads in the next cycle
+    stim::post(1, REG_PIC_SIZE, 32'h0438_0780, 32'h0, 32'h0);
+    stim::post(0, REG_PIC_SIZE, 32'h0, 32'h0438_0780, 32'hffff_ffff);
+    stim::post(1, REG_PIC_SIZE, 32'hffff_ffff, 32'h0, 32'h0);
+    stim::post(0, REG_PIC_SIZE, 32'h0, 32'h1fff_1fff, 32'hffff_ffff);
+    stim::post(1, REG_PIC_SIZE, 32'h0001_0001, 32'h0, 32'h0);
+    stim::post(0, REG_PIC_SIZE, 32'h0, 32'h0001_0001, 32'hffff_ffff);
+    stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff);
+    stim::post(1, REG_PIC_SIZE, 32'h10E0_1E00, 32'h0, 32'h0);
+    stim::post(0, REG_PIC_SIZE, 32'h0, 32'h10E0_1E00, 32'hffff_ffff);
+    u_regs.finish();
+
+    // read-only and unmapped addresses
+    stim::post(1, REG_ID, 32'h0, 32'h0, 32'h0);
+    stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff);
+    stim::post(1, REG_STATUS, 32'hffff_ffff, 32'h0, 32'h0);
+    stim::post(0, REG_STATUS, 32'h0, 32'h5, 32'hffff_ffff);
+    stim::post(1, REG_SYNC, 32'hffff_ffff, 32'h0, 32'h0);
+    stim::post(0, REG_SYNC, 32'h0, 32'h0101, 32'hffff_ffff);
+    stim::post(1, REG_CNT_PRED, 32'h1234, 32'h0, 32'h0);
+    stim::post(0, REG_CNT_PRED, 32'h0, 32'h0, 32'hffff_ffff);
+    foreach (unmapped[a]) begin
+      stim::post(1, unmapped[a], 32'hffff_ffff, 32'h0, 32'h0);
+      stim::post(0, unmapped[a], 32'h0, 32'h0, 32'hffff_ffff);
+    end
+    u_regs.finish();
+
+    // counters over a little traffic: hits, an illegal unit, a reserved command
+    stim::segment(1, 0, 119, 0, 67, 0);
+    stim::recon_rect(3'b111, 0, 0, 16, 16);
+    stim::coding_unit(64, 0, 64);
+    wait_idle();
+    stim::reference(2, 3, 8, 8, 3'b111);
+    stim::reference(0, 0, 16, 16, 3'b001);
+    stim::reference(100, 0, 8, 8, 3'b001);
+    stim::push_command(64'hC123_4567_89AB_CDEF);
+    wait_idle();
+    check_counters(hibc_model::legal_gathers, 0, -1);
+
+    // counter clear, and CTRL reads back with bit 0 clear
+    clear_counters();
+    u_regs.expect_read(REG_CTRL, 32'h2);
+    check_counters(0, 0, 0);
+
+    // link enable clear: nothing is sent and recon blocks wait
+    u_regs.write(REG_CTRL, 32'h0);
+    link_disabled = 1;
+    link_disabled_at = cycle;
+    u_frame_store.silent_from = cycle + 4;
+    stim::recon_rect(3'b001, 16, 0, 8, 8);
+    cycles(40);
+    u_regs.expect_read(REG_CTRL, 32'h0);
+    u_regs.expect_read(REG_STATUS, 32'h0, 32'h0000_0001);
+    if (stim::recons.size() == 0) begin
+      hibc_model::fail("recon block accepted while link enable is clear");
+    end
+    u_frame_store.silent_from = -1;
+    link_disabled = 0;
+    u_regs.write(REG_CTRL, 32'h2);
+    wait_link_up(3000);
+    stim::reference(17, 1, 4, 4, 3'b001);
+    wait_idle();
+    u_regs.expect_read(REG_SYNC, {16'h0, 8'(u_frame_store.last_echo), 8'(u_frame_store.last_sync)});
+
+    // status with refills outstanding: four entries and sixteen held gathers
+    build_tenants();
+    wait_idle();
+    u_frame_store.pause(1);
+    stim::reference(area_old.x, area_old.y, 16, 16, 3'b001);
+    cycles(80);
+    u_regs.expect_read(REG_STATUS, 32'h0010_0401, 32'h003f_1f07);
+    u_frame_store.pause(0);
+    wait_idle();
+
+    // requests during the tag clear of a new picture are not answered
+    for (int n = 0; n < 400; n++) begin
+      stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff, 0);
+    end
+    picture_pending = 1;
+    accepted = u_decoder.commands_accepted;
+    stim::segment(1, 0, 119, 0, 67, 0);
+    waited = 0;
+    while (u_decoder.commands_accepted == accepted) begin
+      cycles(1);
+      waited++;
+      if (waited > 3000) begin
+        hibc_model::fail("new-picture segment not taken");
+        finish_now();
+      end
+    end
+    taken_at = cycle;
+    if (!closed_between(reg_ack_history, 124, 4)) begin
+      hibc_model::fail("reg_ack during the tag clear of a new picture");
+    end
+    picture_pending = 0;
+    u_regs.finish();
+
+    // a core reset returns every register to its reset value
+    write_picture_size(1920, 1080);
+    u_regs.write(REG_CTRL, 32'h2);
+    core_reset(8);
+    for (int n = 0; n < 160; n++) begin
+      stim::post(0, REG_PIC_SIZE, 32'h0, 32'h10E0_1E00, 32'hffff_ffff, 0);
+    end
+    wait_link_up(3000);
+    u_regs.finish();
+    u_regs.expect_read(REG_CTRL, 32'h2);
+    check_counters(0, 0, 0);
+    final_checks();
+  endtask
+
+  // NEW PICTURE
+  task automatic test_new_picture();
+    rect_t  areas[$];
+    longint accepted;
+    longint taken_at;
+    int     waited;
+
+    power_up();
+    u_frame_store.set_latency(50, 200, 50, 200);
+    build_tenants();
+    wait_predictions();
+    areas.push_back(area_old);
+    areas.push_back(area_mid);
+
+    // refills and stores outstanding when the new picture is offered
+    stim::accepted_only = 1;
+    u_decoder.set_pacing(0, 2, 1, 0);
+    stim::recon_rect(3'b111, 384, 128, 16, 16);
+    stim::random_predictions(areas, 6, 8, 32, 3'b001);
+    cycles(40);
+    for (int n = 0; n < 600; n++) begin
+      stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff, 0);
+    end
+    picture_pending = 1;
+    accepted = u_decoder.commands_accepted + stim::commands.size();
+    stim::accepted_only = 0;
+    stim::segment(1, 0, 119, 0, 67, 0);
+    waited = 0;
+    while (u_decoder.commands_accepted <= accepted) begin
+      cycles(1);
+      waited++;
+      if (waited > 20000) begin
+        hibc_model::fail("new-picture segment not taken");
+        finish_now();
+      end
+    end
+    taken_at = cycle;
+
+    // cache idle before the clear: every read answered, every accepted block sent
+    if (u_frame_store.in_return) begin
+      hibc_model::fail("new picture taken while a return is on the lanes");
+    end
+    if (u_frame_store.jobs.size() != 0) begin
+      foreach (u_frame_store.jobs[j]) begin
+        if (!u_frame_store.jobs[j].is_ack) begin
+          hibc_model::fail("new picture taken while a tile read is unanswered");
+          break;
+        end
+      end
+    end
+    if (hibc_model::delivered_since_reset != hibc_model::accepted_since_reset) begin
+      hibc_model::fail($sformatf("new picture taken with %0d accepted blocks not yet stored",
+                                 hibc_model::accepted_since_reset - hibc_model::delivered_since_reset));
+    end
+    if (!closed_between(rcn_ready_history, 124, 4) || !closed_between(reg_ack_history, 124, 4)) begin
+      hibc_model::fail("rcn_ready or reg_ack high during the tag clear of a new picture");
+    end
+    picture_pending = 0;
+    u_regs.finish();
+
+    // the new picture reuses the positions of the old one
+    u_decoder.set_pacing(0, 1, 1, 0);
+    build_tenants(0);
+    stim::random_predictions(areas, 10, 4, 32, 3'b001);
+    final_checks();
+  endtask
+
+  // THROUGH BUS
+  task automatic test_thru_bus();
+    power_up();
+    for (int mode = 1; mode <= 4; mode++) begin
+      thru_mode = mode;
+      cycles(600);
+    end
+    thru_mode = 0;
+    core_rst_n = 1'b0;
+    cycles(40);
+    thru_mode = 3;
+    cycles(20);
+    core_rst_n = 1'b1;
+    cycles(10);
+    thru_mode = 0;
+    wait_link_up(3000);
+    final_checks();
+  endtask
+
+  // TAG HAZARDS
+  // Component 0 of CTUs (0,0), (4,1), (0,2) and (4,3) shares its tag sets, tile position by tile position.
+  function automatic int tenant_x(int tenant, int position);
+    int ctu[4] = '{0, 256, 0, 256};
+    return ctu[tenant] + 8 * (position % 8);
+  endfunction
+
+  function automatic int tenant_y(int tenant, int position);
+    int ctu[4] = '{0, 64, 128, 192};
+    return ctu[tenant] + 8 * (position / 8);
+  endfunction
+
+  task automatic tenant_tile(int tenant, int position);
+    stim::recon_rect(3'b001, tenant_x(tenant, position), tenant_y(tenant, position), 8, 8);
+  endtask
+
+  task automatic tenant_reference(int tenant, int position, int dx = 0, int dy = 0);
+    stim::reference(tenant_x(tenant, position) + dx, tenant_y(tenant, position) + dy, 4, 4, 3'b001);
+  endtask
+
+  task automatic test_tag_hazards();
+    power_up();
+    u_frame_store.set_latency(4, 24, 4, 24);
+    stim::segment(1, 0, 119, 0, 67, 0);
+
+    // back-to-back misses into one set: tenants 0 and 1 evicted by 2 and 3
+    for (int p = 0; p < 16; p++) begin
+      for (int t = 0; t < 4; t++) begin
+        tenant_tile(t, p);
+      end
+    end
+    stim::coding_unit(320, 192, 64);
+    wait_predictions();
+    for (int p = 0; p < 16; p++) begin
+      tenant_reference(0, p);
+      tenant_reference(1, p);
+      tenant_reference(2, p, 4, 4);
+      tenant_reference(3, p, 4, 0);
+      tenant_reference(0, p, 0, 4);
+      tenant_reference(1, p, 4, 4);
+    end
+    wait_predictions();
+    for (int n = 0; n < 64; n++) begin
+      tenant_reference(stim::pick(0, 3), stim::pick(0, 15), stim::pick(0, 4), stim::pick(0, 4));
+    end
+    wait_idle();
+
+    // back-to-back recon blocks of one new tile, which must then hit
+    for (int q = 0; q < 8; q++) begin
+      stim::recon_rect(3'b001, 128 + 16 * q, 0, 8, q < 4 ? 8 : 4);
+    end
+    wait_predictions();
+    for (int q = 0; q < 8; q++) begin
+      stim::reference(128 + 16 * q, 0, q < 4 ? 8 : 8, 4, 3'b001);
+      if (q < 4) begin
+        stim::reference(128 + 16 * q + 2, 2, 4, 4, 3'b001);
+      end
+    end
+    wait_idle();
+    for (int q = 0; q < 8; q++) begin
+      int key;
+      key = tile_key(0, 16 + 2 * q, 0);
+      if (u_frame_store.reads_per_key.exists(key)) begin
+        hibc_model::fail($sformatf("tile (%0d,0) was read although its stored blocks are cached", 16 + 2 * q));
+      end
+    end
+
+    // a store that replaces one way while a refill mark for the other way is right behind it
+    u_frame_store.set_latency(12, 12, 12, 12);
+    for (int r = 16; r < 48; r++) begin
+      tenant_tile(1, r);
+      tenant_tile(0, r);
+      tenant_tile(3, r);
+    end
+    wait_idle();
+    for (int r = 16; r < 48; r++) begin
+      tenant_reference(1, r);
+      cycles(14 + (r % 20));
+      tenant_tile(2, r);
+      cycles(40);
+      tenant_reference(3, r);
+      tenant_reference(0, r, 4, 4);
+      tenant_reference(2, r, 2, 2);
+      tenant_reference(1, r, 4, 0);
+    end
+    final_checks();
+  endtask
+
+  // STORE ORDER
+  task automatic test_store_order();
+    int tile_x;
+
+    power_up();
+    u_frame_store.set_latency(20, 80, 20, 80);
+    build_tenants();
+    wait_idle();
+
+    // every entry busy, then a recon block and at once a gather that reads it
+    u_frame_store.pause(1);
+    stim::reference(area_old.x + 5, area_old.y + 5, 64, 56, 3'b001);
+    cycles(120);
+    stim::recon_rect(3'b001, 128, 0, 4, 4);
+    stim::reference(128, 0, 4, 4, 3'b001);
+    stim::recon_rect(3'b001, 144, 0, 4, 4);
+    stim::recon_rect(3'b001, 160, 0, 4, 4);
+    stim::reference(144, 0, 4, 4, 3'b001);
+    stim::reference(160, 0, 4, 4, 3'b001);
+    cycles(150);
+    u_frame_store.pause(0);
+    wait_idle();
+
+    // a partial tile sent, evicted, then completed: a gather of its first blocks must refill
+    for (int t = 0; t < 4; t++) begin
+      tile_x = 136 + 16 * t;
+      stim::recon_rect(3'b001, tile_x, 16, 8, 4);
+      cycles(80);
+      stim::recon_rect(3'b001, tile_x, 16 + 128, 8, 8);
+      stim::recon_rect(3'b001, tile_x + 256, 16 + 64, 8, 8);
+      cycles(80);
+      stim::recon_rect(3'b001, tile_x, 20, 8, 4);
+      stim::reference(tile_x + 4 * (t & 1), 16, 4, 4, 3'b001);
+      stim::reference(tile_x + 2, 18, 4, 4, 3'b001);
+    end
+    wait_idle();
+
+    // a store into a tile whose refill is outstanding
+    u_frame_store.set_latency(150, 250, 20, 40);
+    for (int t = 0; t < 4; t++) begin
+      tile_x = 136 + 16 * t;
+      stim::recon_rect(3'b001, tile_x, 32, 8, 4);
+      cycles(60);
+      stim::recon_rect(3'b001, tile_x, 32 + 128, 8, 8);
+      stim::recon_rect(3'b001, tile_x + 256, 32 + 64, 8, 8);
+      wait_predictions();
+      cycles(60);
+      stim::reference(tile_x, 32, 4, 4, 3'b001);
+      cycles(30);
+      stim::recon_rect(3'b001, tile_x, 36, 4, 4);
+      stim::reference(tile_x, 36, 4, 4, 3'b001);
+      stim::reference(tile_x, 34, 4, 4, 3'b001);
+    end
+    wait_idle();
+
+    // two stores of one tile in consecutive cycles, which then hit
+    u_frame_store.set_latency(20, 80, 20, 80);
+    for (int t = 0; t < 4; t++) begin
+      stim::recon_rect(3'b001, 136 + 16 * t, 48, 8, 4);
+    end
+    wait_predictions();
+    for (int t = 0; t < 4; t++) begin
+      stim::reference(136 + 16 * t + 1, 48, 4, 4, 3'b001);
+    end
+    wait_idle();
+    for (int t = 0; t < 4; t++) begin
+      if (u_frame_store.reads_per_key.exists(tile_key(0, 17 + 2 * t, 6))) begin
+        hibc_model::fail($sformatf("tile (%0d,6) was read although its stored blocks are cached", 17 + 2 * t));
+      end
+    end
+
+    // a command accepted in the same cycle as the recon block it references
+    for (int t = 0; t < 4; t++) begin
+      cycles(20);
+      stim::recon_block(0, 2 * (24 + t), 2 * 7);
+      stim::push_command(cmd_pu(0, 0, 4, 4, 8 * (24 + t) - stim::plan.cu_x, 8 * 7 - stim::plan.cu_y, 3'b001, 1), 1, 1);
+      wait_predictions();
+      if (u_decoder.last_recon_cycle != u_decoder.last_command_cycle) begin
+        $display("INFO same-cycle case %0d: recon taken in cycle %0d and command in cycle %0d", t,
+                 u_decoder.last_recon_cycle, u_decoder.last_command_cycle);
+      end
+    end
+    final_checks();
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    rect_t areas[$];
+    int    next_chunk;
+
+    power_up();
+    u_frame_store.set_latency(5, 300, 5, 300);
+    build_tenants();
+    wait_predictions();
+    areas.push_back(area_old);
+    areas.push_back(area_mid);
+    areas.push_back(area_new);
+    stim::accepted_only = 1;
+    next_chunk = 0;
+    for (int step = 0; step < 160; step++) begin
+      case ($urandom % 10)
+        0, 1, 2, 3: stim::random_predictions(areas, stim::pick(1, 3), 4, 32, 3'b111);
+        4: begin
+          // a new 16x16 chunk of row 2, all components, referenced once it is in
+          if (next_chunk < 32) begin
+            stim::recon_rect(3'b111, 128 + 16 * (next_chunk % 8), 128 + 16 * (next_chunk / 8), 16, 16);
+            areas.push_back('{128 + 16 * (next_chunk % 8), 128 + 16 * (next_chunk / 8), 16, 16});
+            next_chunk++;
+          end
+        end
+        5: begin
+          // a reference anywhere, kept only when it is illegal or reads reconstructed blocks
+          int left;
+          int top;
+          int width;
+          int height;
+          left = stim::pick(-40, 400);
+          top = stim::pick(-40, 200);
+          width = 4 * stim::pick(1, 4);
+          height = 4 * stim::pick(1, 4);
+          if (!stim::legal_now(left, top, width, height) || stim::blocks_ready(3'b111, left, top, width, height)) begin
+            stim::reference(left, top, width, height, 3'b111);
+          end
+        end
+        6: u_checker.set_ready(stim::pick(30, 100));
+        7: u_frame_store.set_latency(5, stim::pick(10, 300), 5, stim::pick(10, 300));
+        8: begin
+          if ($urandom % 4 == 0) begin
+            stim::push_command({2'b11, 62'($urandom)});
+          end
+          stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff);
+          stim::post(0, REG_PIC_SIZE, 32'h0, 32'h10E0_1E00, 32'hffff_ffff);
+        end
+        default: begin
+          if (step == 80) begin
+            lane_pulse(stim::pick(0, 3), period_ns * stim::pick(1, 20));
+          end
+        end
+      endcase
+      cycles(stim::pick(10, 120));
+    end
+    u_checker.set_ready(100);
+    final_checks();
+  endtask
