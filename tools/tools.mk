@@ -1,2 +1,82 @@
 SYNTHESIS = gatesyn --run-record $(BUILD)/synth.run.json tools/synth.tcl
 LAYOUT = laypnr -exit
+
+# EQUIVALENCE
+# eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real build
+# folder, with its inputs in eqcheck/ and the synthesis stages in stages/ one level below.
+EQ_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+EQ_LIBS = $(foreach vt,R L SL,\
+	$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz))) \
+	$(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+	$(EQ_LIB_DIR)/fakeram_256x128.lib $(EQ_LIB_DIR)/fakeram7_128x64.lib
+EQ_CLOCKS = core_clk rx_lclk0 rx_lclk1 rx_lclk2 rx_lclk3
+EQ_BUDGET_S = 1800
+comma := ,
+space := $(subst ,, )
+
+# Job file: $(1) name, $(2) reference, $(3) netlist, $(4) extra line
+define eq_job
+	{ echo "input_paths:"; \
+	  echo "  - ['eqcheck/$(2)', 'eqcheck/$(2).boxes']"; \
+	  echo "  - ['eqcheck/$(3)', 'eqcheck/$(2).boxes']"; \
+	  echo "verilog_design1_top: 'hailsham_ibc'"; \
+	  echo "verilog_design2_top: 'hailsham_ibc'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(EQ_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
+	  echo "report_json: eqcheck/$(1).json"; \
+	  echo "log_file: eqcheck/$(1).log"; \
+	  $(if $(4),echo "$(4)";) } > $(BUILD)/eqcheck/$(1).yaml
+endef
+
+.PHONY: eqcheck eqcheck-synth eqcheck-placed early ci
+
+eqcheck: eqcheck-synth eqcheck-placed
+
+$(BUILD)/eqcheck/ref.v: $(BUILD)/synth.v
+	@mkdir -p $(@D)
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) -o $@ --findings $@.findings \
+	    $(abspath $(RTL_FILES)) > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+# The scan outputs are rewired by the stitching, so both sides leave them out.
+$(BUILD)/eqcheck/ref_scan.v: $(BUILD)/synth.v
+	@mkdir -p $(@D)
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $@ \
+	    --findings $@.findings $(abspath $(RTL_FILES)) > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+eqcheck-synth: $(BUILD)/eqcheck/ref.v
+	cp $(BUILD)/synth.v $(BUILD)/eqcheck/synth.v
+	$(call eq_job,synth,ref.v,synth.v,)
+	cd $$(realpath $(BUILD)) && eqcheck --config eqcheck/synth.yaml > eqcheck/synth.out 2>&1; \
+	    status=$$?; grep -h "Verdict" eqcheck/synth.out; exit $$status
+
+eqcheck-placed: $(BUILD)/eqcheck/ref_scan.v $(BUILD)/placed.def
+	awk 'NR < 200 && /^ +scan_out,$$/ { next } \
+	     NR < 200 && /^ output \[19:0\] scan_out;$$/ { print " wire [19:0] scan_out;"; next } \
+	     { print }' $(BUILD)/placed.v > $(BUILD)/eqcheck/placed.v
+	$(call eq_job,placed,ref_scan.v,placed.v,constants: {scan_en: 0})
+	cd $$(realpath $(BUILD)) && eqcheck --config eqcheck/placed.yaml > eqcheck/placed.out 2>&1; \
+	    status=$$?; grep -h "Verdict" eqcheck/placed.out; exit $$status
+
+# EARLY SIGN-OFF AND CI
+early: $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CFG) --early $(BUILD)/placed.def --out build/signoff-early
+
+# Each step is timed into build/ci_times.txt.
+CI_STEPS = test place eqcheck early check-floorplan check-floorplan-bad
+
+ci:
+	@mkdir -p build
+	@: > build/ci_times.txt
+	@for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: make $$step failed"; exit 1; }; \
+	    echo "$$step $$(( $$(date +%s) - start )) s" >> build/ci_times.txt; \
+	done
+	@cat build/ci_times.txt
