@@ -182,5 +182,38 @@ proc channel_region {name bank stage} {
 channel_region thru_stage1 0 u_stage1
 channel_region thru_stage2 3 u_stage2
 
+# LANE REGIONS
+# Each lane's capture flops and elastic buffer are kept in a strip at the north edge under the
+# lane's own pins. Left free, the placer drew lane 0's buffer 60 um down into bank 1's channel, and
+# its clock tree then needed four levels and about 120 ps of insertion. A region as deep as the
+# north band spread the lanes as much.
+foreach lane {0 1 2 3} {
+    set left 1e9
+    set right -1e9
+    foreach bterm [$block getBTerms] {
+        if {![regexp "^rx_(data$lane\\\[|lclk$lane$|rst_n$lane$)" [$bterm getName]]} continue
+        set box [$bterm getBBox]
+        set left [expr {min($left, [ord::dbu_to_microns [$box xMin]])}]
+        set right [expr {max($right, [ord::dbu_to_microns [$box xMax]])}]
+    }
+    set left [expr {max($left - $lane_region_margin, $core_margin)}]
+    set right [expr {min($right + $lane_region_margin, $core_margin + $core_width)}]
+    set top [expr {$core_margin + $core_height}]
+    set bottom [expr {$top - $lane_region_height}]
+    set region [odb::dbRegion_create $block lane$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+    set group [odb::dbGroup_create $region lane$lane]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_link.g_lane?$lane?.u_lane.*" [string map {\\ ""} [$inst getName]]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts [format "region lane%d: %d cells, x %.1f to %.1f um" $lane $count $left $right]
+}
+
 report_design_area
 write_db $build/floorplan.odb

@@ -9,13 +9,17 @@ OPENROAD ?= openroad
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
 
-.PHONY: synth floorplan pdn scan place picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan pdn scan place cts route finish picture check-floorplan check-floorplan-bad \
+	checks checks-bad signoff FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/placed.def
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
+finish: $(BUILD)/final/$(DESIGN).gds
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, not on a new time stamp alone.
@@ -24,6 +28,9 @@ $(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/settings.tcl flow/floorplan.tcl $(
 $(BUILD)/pdn.sum: $(BUILD)/floorplan.odb flow/settings.tcl flow/pdn.tcl
 $(BUILD)/scan.sum: $(BUILD)/pdn.odb flow/settings.tcl flow/scan_swap.tcl
 $(BUILD)/place.sum: $(BUILD)/scan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
+$(BUILD)/cts.sum: $(BUILD)/placed.def flow/settings.tcl flow/cts.tcl $(FUNC_SDC)
+$(BUILD)/route.sum: $(BUILD)/cts.odb flow/settings.tcl flow/route.tcl $(FUNC_SDC)
+$(BUILD)/finish.sum: $(BUILD)/routed.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(FUNC_SDC)
 
 $(BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -47,6 +54,17 @@ $(BUILD)/scan.odb: $(BUILD)/scan.sum
 $(BUILD)/placed.def: $(BUILD)/place.sum
 	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -n 40 $(BUILD)/place.log; exit 1; }
 
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -n 40 $(BUILD)/cts.log; exit 1; }
+
+$(BUILD)/routed.odb: $(BUILD)/route.sum
+	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -n 40 $(BUILD)/route.log; exit 1; }
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/finish.sum
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) $(LAYOUT) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -n 40 $(BUILD)/finish.log; exit 1; }
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final/$(DESIGN).def $@ > $(BUILD)/merge_gds.log 2>&1 || { tail -n 40 $(BUILD)/merge_gds.log; exit 1; }
+
 # CHECKS AND PICTURE
 check-floorplan: $(BUILD)/placed.def
 	$(LAYOUT_ENV) DEF=$(BUILD)/placed.def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
@@ -57,3 +75,30 @@ picture: $(BUILD)/placed.def
 
 check-floorplan-bad: $(BUILD)/placed.def
 	$(LAYOUT_ENV) tests/cases/check_floorplan_bad.sh $(BUILD)/placed.def
+
+# OWN CHECKS ON THE FINAL LAYOUT
+# Targets that sign-off does not measure, each printed against its limit. All run, and any miss
+# fails the target.
+FINAL_ENV = $(LAYOUT_ENV) DEF=$(BUILD)/final/$(DESIGN).def SPEF=$(BUILD)/final/$(DESIGN).spef
+
+# Each check runs with its corner and leaves its log in $(BUILD)/checks.
+CHECK_RUNS = check_utilization:slow check_slvt:slow check_clocks:slow check_tx_spread:slow check_tx_spread:fast
+
+checks: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(BUILD)/checks
+	@status=0; \
+	for run in $(CHECK_RUNS); do \
+	    script=$${run%%:*}; corner=$${run##*:}; log=$(BUILD)/checks/$$script.$$corner.log; \
+	    $(FINAL_ENV) CORNER=$$corner $(OPENROAD) -exit -no_init scripts/$$script.tcl > $$log 2>&1 || status=1; \
+	    grep -E " (ok|MISS)$$|check:|^no |expected|error|Error" $$log || { echo "$$script: no result in $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+checks-bad: $(BUILD)/final/$(DESIGN).gds
+	$(FINAL_ENV) tests/cases/own_checks_bad.sh
+
+# SIGN-OFF
+signoff: $(BUILD)/final/$(DESIGN).gds
+	signoff run $(SIGNOFF_CFG) --out build/signoff-full; status=$$?; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -16,6 +16,17 @@ foreach vt {R L SL} {
 }
 lappend liberty_files $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_128x64.lib
 
+# From the clock tree on, hold is repaired at the fast corner as well. The SRAMs have only their
+# typical view, which serves both corners.
+set fast_liberty_files {}
+foreach vt {R L SL} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend fast_liberty_files [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_FF_nldm_*.lib.gz] 0]
+    }
+    lappend fast_liberty_files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+}
+lappend fast_liberty_files $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_128x64.lib
+
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
     lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -59,11 +70,35 @@ set place_density 0.50
 set max_wire_length 60
 set scan_chains_core 16
 set thru_region_height 60.0
+set lane_region_margin 2.0
+set lane_region_height 20.0
+
+# CLOCK TREE
+set clock_tree_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_wire_layer M5
+set clock_max_skew 50.0
+set lane_max_skew 15.0
+set lane_max_slew 60.0
+set hold_margin 10.0
+
+# ROUTING
+set global_route_adjustment {M2 0.50 M3 0.40 M4 0.30 M5 0.25 M6 0.20 M7 0.20}
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # LOADING
 proc read_libraries {} {
     foreach file $::liberty_files {
         read_liberty $file
+    }
+}
+
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach file $::liberty_files {
+        read_liberty -corner slow $file
+    }
+    foreach file $::fast_liberty_files {
+        read_liberty -corner fast $file
     }
 }
 
