@@ -83,7 +83,13 @@ set hold_margin 10.0
 
 # ROUTING
 set global_route_adjustment {M2 0.50 M3 0.40 M4 0.30 M5 0.25 M6 0.20 M7 0.20}
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Each threshold needs fill of its own implant beside it.
+set filler_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}
 
 # LOADING
 proc read_libraries {} {
