@@ -12,7 +12,7 @@ RTL_FILES := \
 
 SIM_MODELS := sim/fakeram7_128x64.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all test model bench signoff clean-build
+.PHONY: all test model bench signoff clean-build scan-trace
 
 all: test
 
@@ -22,5 +22,17 @@ test:
 
 model:
 	bash model/murphi/run_models.sh build/model
+
+# SCAN SHIFT AND RESET SIMULATIONS
+# The simulator runs are in tools/tools.mk. The chains are traced from the netlist each time, because
+# NETLIST may name any netlist.
+NETLIST ?= $(BUILD)/final/$(DESIGN).v
+SCAN_SIM ?= build/scan_sim
+
+scan-trace: $(NETLIST)
+	@mkdir -p $(SCAN_SIM)
+	@python3 scripts/trace_scan_chains.py $(NETLIST) $(SCAN_SIM)/scan_chains.svh > $(SCAN_SIM)/trace.log
+	@tail -n 1 $(SCAN_SIM)/trace.log
+	@sh scripts/cell_models.sh $(PLATFORM_DIR) $(SCAN_SIM)/cells
 
 include flow/flow.mk
