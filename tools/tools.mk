@@ -80,3 +80,16 @@ ci:
 	    echo "$$step $$(( $$(date +%s) - start )) s" >> build/ci_times.txt; \
 	done
 	@cat build/ci_times.txt
+
+# SCAN SHIFT AND RESET SIMULATIONS
+# The runs are four-state. Only a printed pass line and exit status 0 together pass.
+SIM_TIMEOUT_S = 1800
+
+.PHONY: scan-sim
+
+scan-sim: scan-trace
+	timeout $(SIM_TIMEOUT_S) poppy sim -nospecify --seed 1 --top scan_shift_tb -f $(SCAN_SIM)/cells/cells.f \
+	    $(filter sim/fakeram%,$(SIM_MODELS)) $(NETLIST) tb/scan_shift_tb.sv +incdir+$(SCAN_SIM) \
+	    > $(SCAN_SIM)/sim.log 2>&1; status=$$?; \
+	grep -E "^(scan shift|chain |SCAN|ERROR)|error:" $(SCAN_SIM)/sim.log; \
+	grep -q "^SCAN SHIFT PASS" $(SCAN_SIM)/sim.log || status=1; exit $$status
