@@ -12,7 +12,7 @@ RTL_FILES := \
 
 SIM_MODELS := sim/fakeram7_128x64.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all test model bench signoff clean-build scan-trace
+.PHONY: all test model bench signoff clean-build scan-trace scan-sim-bad
 
 all: test
 
@@ -34,5 +34,8 @@ scan-trace: $(NETLIST)
 	@python3 scripts/trace_scan_chains.py $(NETLIST) $(SCAN_SIM)/scan_chains.svh > $(SCAN_SIM)/trace.log
 	@tail -n 1 $(SCAN_SIM)/trace.log
 	@sh scripts/cell_models.sh $(PLATFORM_DIR) $(SCAN_SIM)/cells
+
+scan-sim-bad: $(NETLIST)
+	tests/cases/scan_sim_bad.py $(NETLIST) build/scan_sim_bad
 
 include flow/flow.mk
