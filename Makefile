@@ -12,7 +12,7 @@ RTL_FILES := \
 
 SIM_MODELS := sim/fakeram7_128x64.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all test model bench signoff clean-build scan-trace scan-sim-bad
+.PHONY: all test model bench signoff clean-build scan-trace scan-sim-bad xcheck-bad
 
 all: test
 
@@ -28,6 +28,9 @@ model:
 # NETLIST may name any netlist.
 NETLIST ?= $(BUILD)/final/$(DESIGN).v
 SCAN_SIM ?= build/scan_sim
+XCHECK ?= build/xcheck
+XCHECK_RTL ?= rtl
+DESIGN_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
 scan-trace: $(NETLIST)
 	@mkdir -p $(SCAN_SIM)
@@ -37,5 +40,8 @@ scan-trace: $(NETLIST)
 
 scan-sim-bad: $(NETLIST)
 	tests/cases/scan_sim_bad.py $(NETLIST) build/scan_sim_bad
+
+xcheck-bad:
+	tests/cases/xcheck_bad.sh build/xcheck_bad
 
 include flow/flow.mk
