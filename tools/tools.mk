@@ -82,10 +82,10 @@ ci:
 	@cat build/ci_times.txt
 
 # SCAN SHIFT AND RESET SIMULATIONS
-# The runs are four-state. Only a printed pass line and exit status 0 together pass.
+# Both runs are four-state. Only a printed pass line and exit status 0 together pass.
 SIM_TIMEOUT_S = 1800
 
-.PHONY: scan-sim
+.PHONY: scan-sim xcheck
 
 scan-sim: scan-trace
 	timeout $(SIM_TIMEOUT_S) poppy sim -nospecify --seed 1 --top scan_shift_tb -f $(SCAN_SIM)/cells/cells.f \
@@ -93,3 +93,10 @@ scan-sim: scan-trace
 	    > $(SCAN_SIM)/sim.log 2>&1; status=$$?; \
 	grep -E "^(scan shift|chain |SCAN|ERROR)|error:" $(SCAN_SIM)/sim.log; \
 	grep -q "^SCAN SHIFT PASS" $(SCAN_SIM)/sim.log || status=1; exit $$status
+
+xcheck:
+	@mkdir -p $(XCHECK)
+	timeout $(SIM_TIMEOUT_S) poppy sim --top reset_x_tb $(patsubst rtl/%,$(XCHECK_RTL)/%,$(DESIGN_FILES)) \
+	    $(SIM_MODELS) tb/reset_x_tb.sv > $(XCHECK)/sim.log 2>&1; status=$$?; \
+	grep -E "^(xcheck|    |[a-z_]+(\[[0-9:]+\])? +(known|UNKNOWN)|XCHECK|ERROR)|error:" $(XCHECK)/sim.log; \
+	grep -q "^XCHECK PASS" $(XCHECK)/sim.log || status=1; exit $$status
