@@ -1,13 +1,18 @@
 // Tile keys of the store messages that the frame store has not yet acknowledged.
 module ack_table (
   input  logic        clk,
-  input  logic        clear,           // link down, the next echo retires every write
+  input  logic        rst,
+  input  logic        link_down,       // retires every write whose header has left
 
-  // STORE HEADER
+  // STORE HAND-OFF
   output logic        free_found,
   output logic [4:0]  free_index,
   input  logic        allocate,
   input  logic [21:0] allocate_key,
+
+  // STORE WAITING FOR ITS HEADER
+  input  logic        queued_valid,
+  input  logic [4:0]  queued_index,
 
   // ACKNOWLEDGMENT
   input  logic        release_valid,
@@ -21,12 +26,13 @@ module ack_table (
   import hibc_pkg::ACK_ENTRIES;
 
   logic [ACK_ENTRIES-1:0] valid;
+  logic [ACK_ENTRIES-1:0] queued;
   logic [21:0]            key [ACK_ENTRIES];
   logic [ACK_ENTRIES-1:0] match;
 
   // FREE ENTRY
   // Lowest free entry of each group of four, then the lowest group with one.
-  // The result is registered, so it lags the table by one cycle. Store headers
+  // The result is registered, so it lags the table by one cycle. Hand-offs
   // are at least three cycles apart, which leaves time for an allocation to show.
   logic [7:0] group_free;
   logic [1:0] group_index [8];
@@ -62,12 +68,24 @@ module ack_table (
   end
 
   // TABLE
+  // An entry is taken at the hand-off, so a tile read also waits for a store
+  // that is still queued. While the link is down the entries whose header has
+  // left are retired, because the echo follows their acknowledgments. The one
+  // store still waiting for its header is sent after the echo, so it stays.
+  logic release_ok;
+
+  assign queued     = queued_valid ? (ACK_ENTRIES'(1) << queued_index) : '0;
+  assign release_ok = release_valid & ~(queued_valid & (release_index == queued_index));
+
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (rst) begin
       valid <= '0;
     end
     else begin
-      if (release_valid) begin
+      if (link_down) begin
+        valid <= valid & queued;
+      end
+      if (release_ok) begin
         valid[release_index] <= 1'b0;
       end
       if (allocate) begin

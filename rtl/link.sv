@@ -175,16 +175,20 @@ module link (
   // ACKNOWLEDGMENT TABLE
   logic        ack_free_found;
   logic [4:0]  ack_free_index;
-  logic        header_sent;
-  logic [21:0] store_key;
+  logic        store_accept;
+  logic        store_queued;
+  logic [4:0]  store_ack;
 
   ack_table u_ack_table (
     .clk           (clk),
-    .clear         (~up),
+    .rst           (rst),
+    .link_down     (~up),
     .free_found    (ack_free_found),
     .free_index    (ack_free_index),
-    .allocate      (header_sent),
-    .allocate_key  (store_key),
+    .allocate      (store_accept),
+    .allocate_key  (st_send_key),
+    .queued_valid  (store_queued),
+    .queued_index  (store_ack),
     .release_valid (ack_valid),
     .release_index (ack_index),
     .check_key     (read_key),
@@ -220,8 +224,9 @@ module link (
     .store_valid        (store_valid),
     .ack_free_found     (ack_free_found),
     .ack_free_index     (ack_free_index),
-    .header_sent        (header_sent),
-    .store_key          (store_key),
+    .store_accept       (store_accept),
+    .store_queued       (store_queued),
+    .store_ack          (store_ack),
     .beat               (beat)
   );
 

@@ -32,8 +32,9 @@ module link_tx (
   // ACKNOWLEDGMENT TABLE
   input  logic         ack_free_found,
   input  logic [4:0]   ack_free_index,
-  output logic         header_sent,
-  output logic [21:0]  store_key,
+  output logic         store_accept,
+  output logic         store_queued,     // handed, header not yet sent
+  output logic [4:0]   store_ack,
 
   output logic [71:0]  beat
 );
@@ -46,6 +47,7 @@ module link_tx (
   // STORE MESSAGE
   logic        store_sending;     // header is out, data beats follow
   logic [4:0]  store_entry;
+  logic [21:0] store_key;
   logic [3:0]  store_mask;
   logic [3:0]  store_remaining;   // blocks whose data beats are not all out
   logic        store_half;
@@ -53,7 +55,7 @@ module link_tx (
   logic [3:0]  store_block_onehot;
   logic        data_sent;
   logic        last_sent;
-  logic        store_accept;
+  logic        header_sent;
 
   always_comb begin
     store_block = 2'd0;
@@ -65,6 +67,7 @@ module link_tx (
   end
 
   assign store_block_onehot = 4'b0001 << store_block;
+  assign store_queued       = store_valid & ~store_sending;
 
   // BEAT CHOICE
   // Data beats of a started store go first, so its beats stay consecutive.
@@ -74,13 +77,14 @@ module link_tx (
   assign read_ready  = up & read_valid & ~read_blocked;
   assign data_sent   = link_enable & store_sending;
   assign read_sent   = link_enable & ~store_sending & read_ready;
-  assign header_sent = link_enable & ~store_sending & ~read_ready & up & store_valid & ack_free_found;
+  assign header_sent = link_enable & ~store_sending & ~read_ready & up & store_valid;
   assign sync_sent   = link_enable & ~store_sending & sync_request;
 
   assign last_sent = data_sent & store_half & ((store_remaining & ~store_block_onehot) == 4'd0);
 
-  // A new store is taken while the last data beat of the previous one leaves.
-  assign st_send_ready = up & (~store_valid | last_sent);
+  // A new store is taken while the last data beat of the previous one leaves,
+  // and only with a free acknowledgment entry, which it takes at once.
+  assign st_send_ready = up & ack_free_found & (~store_valid | last_sent);
   assign store_accept  = st_send_valid & st_send_ready;
 
   always_ff @(posedge clk) begin
@@ -105,6 +109,7 @@ module link_tx (
     if (store_accept) begin
       store_entry     <= st_send_entry;
       store_key       <= st_send_key;
+      store_ack       <= ack_free_index;
       store_mask      <= st_send_mask;
       store_remaining <= st_send_mask;
       store_half      <= 1'b0;
@@ -168,7 +173,7 @@ module link_tx (
       beat = {TX_READ, read_entry, 42'd0, read_key};
     end
     else if (header_sent) begin
-      beat = {TX_HEADER, ack_free_index, store_mask, 38'd0, store_key};
+      beat = {TX_HEADER, store_ack, store_mask, 38'd0, store_key};
     end
     else if (sync_sent) begin
       beat = {TX_SYNC, 61'd0, sync_next};
