@@ -20,8 +20,26 @@ module link_sync (
   logic stop;
   logic coming_up;
 
+  // QUIET TIME AFTER CORE RESET
+  // The numbers restart at 1, so the first SYNC waits 1,024 cycles, longer than
+  // the frame store may take to answer. An echo of a SYNC 1 sent before the
+  // reset is then discarded before it could bring the link up.
+  logic [10:0] quiet_count;
+  logic        quiet;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiet_count <= 11'd0;
+    end
+    else if (quiet) begin
+      quiet_count <= quiet_count + 11'd1;
+    end
+  end
+
+  assign quiet = ~quiet_count[10];
+
   assign stop         = ~link_enable | (|held_synced) | lanes_in_reset;
-  assign sync_request = ~up & ~awaiting & ~stop;
+  assign sync_request = ~up & ~awaiting & ~stop & ~quiet;
   assign coming_up    = awaiting & all_echoed & ~stop;
 
   // Numbers wrap from 255 to 1. Zero means that no SYNC has been sent since reset.
