@@ -42,9 +42,10 @@ synchronized inside the block in its own clock domain.
   the block and restart the picture with a new-picture segment.
 * After core_rst_n rises, the tags are cleared for 128 cycles. Register
   requests before then get no reg_ack and must be sent again, so software
-  may poll ID (0x000) until it answers. The link comes up on its own once
-  every lane is out of reset and the frame store has echoed SYNC 1
-  (STATUS[0]).
+  may poll ID (0x000) until it answers. The block sends SYNC 1 once every
+  lane is out of reset and 1,024 cycles have passed, so that every answer
+  to a message sent before the reset has arrived. The link comes up on its
+  own when the frame store has echoed SYNC 1 (STATUS[0]).
 * rx_rst_nK may be pulsed at any time with its lane clock running. The block
   holds the lane until it has drained it, then resynchronizes the link. Hits
   go on meanwhile, and rcn_ready is low until the link is up.

@@ -532,7 +532,8 @@ acknowledged it.
      - every lane's beats dropped
      - lane K's beats dropped, then every lane's up to the echo
    * - tx_data
-     - idle beats, then SYNC 1 once all lanes are out of reset
+     - idle beats, then SYNC 1 once all lanes are out of reset and 1,024
+       cycles have passed
      - the message in progress is finished, then SYNC with the next number
    * - tx_fclk
      - runs

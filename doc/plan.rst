@@ -297,15 +297,14 @@ kind of entry covers refills, stores and both. An entry holds:
 * returned[3:0] and stored[3:0], one bit per block
 * keep[3:0], blocks that were valid in the tag when the refill was requested,
   whose newest samples the SRAM already holds
-* dropped[3:0], blocks that the entry must neither write nor mark (see
-  `Entries that share a key`_)
 * new_slot (allocated on a victim slot, so rule 6 applies) and alloc_seq
 * written, the state of the send and sent
 
 Gathers are numbered in the order they pass SC, and alloc_seq is that
 number at allocation. A separate acknowledgment table of 32 tile keys,
-without slots, holds the store messages that the frame store has not yet
-acknowledged. Its index is the ack index of the message.
+without slots, holds the store messages that have been handed to the
+transmit queue and not yet acknowledged. Its index is the ack index of the
+message.
 
 The SC check compares each of the gather's up to four tiles with every entry
 in one cycle, decides, and allocates at most one entry. Entries written in
@@ -323,19 +322,23 @@ Rules
    valid bits and refill marks all enter the pipeline as tag operations and
    are decided at SC in pipeline order. The write is registered and reaches
    the macro in the cycle after SC, and a TR read of that bank in that cycle
-   is held for one cycle. TC forwards the words written in the last three
-   cycles by bank and set, so a lookup sees the newest word of its set. This
-   is the first bypass.
+   is held for one cycle. TC forwards the word that is being written in its
+   cycle when bank and set match, and a write decided at SC in the cycle
+   before an operation reaches SC makes that operation replay (rule 4), so a
+   lookup sees the newest word of its set. This is the first bypass.
 3. SC treats a tile whose slot matches an entry with another key as a miss,
    and a tile whose key matches an entry as dependent on it. This is the
    second bypass. It covers a gather that read its tag before an allocation
    in flight.
 4. An operation that SC cannot finish in one cycle (a second new entry, no
-   entry it may take, both ways held, a full gather queue, a needed block
-   dropped from its entry, or the set written by the previous cycle's SC
-   operation) goes back to TR with every operation behind it. The operations in SC, TC and TR enter a 3-operation replay
-   buffer in order and read their tags again. Nothing holds a tag copy across
-   a stall.
+   entry it may take, both ways held, a full gather queue, or the set written
+   by the previous cycle's SC operation) goes back to TR with every operation
+   behind it. The gathers in SC, TC and TR enter a 3-gather replay buffer in
+   order and read their tags again. A replayed store goes back to the recon
+   FIFO with every store behind it and enters again in order, and a replayed
+   mark is dropped and requested again by its entry. A store that joins an
+   entry reads nothing from the tag word, so it does not replay for a write
+   to its set. Nothing holds a tag copy across a stall.
 5. The victim is the set's FIFO way, or the other way if an entry holds the
    FIFO way's slot. If both are held, rule 4 applies.
 6. An entry with new_slot set writes the data SRAMs only after every gather
@@ -343,12 +346,15 @@ Rules
    until then.
 7. A refill writes only the blocks that were not valid when it was requested
    and were not stored since, then marks all four valid.
-8. Stores to one tile join one entry while it has not been handed to the
-   transmit queue. The entry is freed when its blocks are marked and sent.
-   Its message stays counted in the acknowledgment table until acknowledged.
+8. Stores to one tile join the tile's one entry (see `Entries that share a
+   key`_). The entry is freed when its blocks are marked and sent. A store
+   message takes its acknowledgment-table entry when it is handed to the
+   transmit queue and keeps it until acknowledged.
 9. A tile read is sent only when the acknowledgment table holds no store to
    that tile, because the frame store may answer a read ahead of an earlier
-   write. The check is made at the transmit queue, outside the SC loop.
+   write. Since the entry is taken at the hand-off, this also holds a read
+   behind a store of its tile that waits in the transmit queue for its
+   header. The check is made at the transmit queue, outside the SC loop.
 10. A return lands in the slot of the entry named by its tag, so the receive
     path never stalls.
 
@@ -357,19 +363,21 @@ Entry life
 
 * A store to a tile with an entry joins it (stored[b] set, block into slice b
   of the landing slot). A return beat for bank b is written into the landing
-  slot only while the entry is refilling and stored[b] and dropped[b] are
+  slot only while the entry is refilling and stored[b] and keep[b] are
   clear.
 * A gather that needs a block that is invalid in the tag, on a tile with a
   store-only entry, turns that entry into refill and store (its tile read is
-  requested, keep is taken from the tag) and depends on it. A gather never
-  issues against a block that nothing will supply.
-* An entry is complete when refill is clear or
-  ``(returned | stored | keep | dropped) == 4'b1111``. A complete entry writes
-  the banks ``(stored | (returned & ~keep)) & ~dropped`` (after rule 6 when
-  new_slot is set) and then enters a mark operation, which at SC sets
-  blk_valid for ``(stored | returned | keep) & ~dropped``. The entry stops
-  blocking gathers when its mark is written. A store that joins after the
-  write adds a further write and mark.
+  requested, keep is taken from the tag) and depends on it. This also holds
+  after the entry has written and marked its blocks, in which case it writes
+  and marks again once the return is complete. A gather never issues against
+  a block that nothing will supply.
+* An entry is complete when refill is clear or all four beats of its return
+  have arrived (``returned == 4'b1111``). A complete entry writes the banks
+  ``stored | (returned & ~keep)`` that are newer than the SRAM (after rule 6
+  when new_slot is set) and then enters a mark operation, which at SC sets
+  blk_valid for ``stored | returned | keep``. The entry stops blocking gathers
+  when its mark is written. A store that joins after the write adds a
+  further write and mark.
 * A refill-only entry is freed at its mark. An entry with stores is freed
   when it is marked and its send is done. No entry is freed while its tile
   read is outstanding (sent and not all four beats returned), so a late
@@ -377,9 +385,10 @@ Entry life
   wait, because the echo follows every earlier return.
 * The entry is handed to the transmit queue when all four blocks are
   stored, 32 cycles after its last store joined, when its refill completes,
-  or when no more than 2 entries are free. Its block mask is then fixed.
-  Tile stores, write-arounds included, leave in the order they were handed
-  to the transmit queue.
+  or when no more than 2 entries are free. Its block mask is then fixed, and
+  the message takes its acknowledgment-table entry. The hand-off waits while
+  the table is full. Tile stores, write-arounds included, leave in the order
+  they were handed to the transmit queue.
 
 Reservation and write-around
 ----------------------------
@@ -391,35 +400,38 @@ tile store through a one-block buffer in the core (send entry 31). If its
 tile is cached, its block's valid bit is cleared by that operation's tag
 write. The recon port therefore never waits on the prediction port.
 
+A write-around happens only when no entry holds its tile, because a store to
+a tile with an entry joins it. The block belongs to no entry until the
+buffer hands it to the transmit queue, so no new tile read is requested while
+the buffer holds a block. A store that would be written around while the
+buffer is busy stays out of TR until the buffer is free.
+
 Entries that share a key
 ------------------------
 
-A store that arrives after its tile's entry was handed to the transmit queue
-cannot join it. It allocates a new entry for the same key, or is written
-around. A tile may then be sent twice, and the frame store takes both
-messages. Two rules keep the older entry from undoing the newer store:
+A key never has more than one entry. A gather of a tile with an entry
+depends on it, and a store to such a tile always joins it, also after the
+entry has written its blocks or been handed to the transmit queue. The entry
+then writes, marks and sends once more, and the tile goes to the frame store
+in a second message, which the frame store takes after the first. A store
+waiting for an entry to be freed would deadlock with a decoder that waits on
+rcn_ready, which is why the store joins.
 
-* The new entry sets keep[b] in every older entry with that key, so the
-  older entry no longer writes block b. The new entry takes the key's slot.
-  If an older entry has new_slot set and has not yet written, the new entry
-  also sets new_slot and takes that entry's alloc_seq, so that it too waits
-  as rule 6 says.
-* A write-around sets dropped[b] in every entry with that key. Such an entry
-  neither writes nor marks block b, and a gather that needs block b while it
-  is invalid in the tag goes back to TR (rule 4) until that entry is freed.
-  It then misses and refills, and rule 9 holds the read until the frame
-  store has acknowledged the write-around.
-
-These rules rely on the decoder sending each block position only once in a
-picture, as :doc:`interface` requires.
+A store whose block the transmit queue is still reading from the landing
+slot replays until that message is out. With each block position sent only
+once in a picture, as :doc:`interface` requires, this does not occur in
+normal operation.
 
 Operation order at TR
 ---------------------
 
-TR takes one operation a cycle. The replay buffer goes ahead of new gathers.
-Mark and store operations go ahead of both, because a mark is the only way to
-free an entry and the recon port must never wait behind a gather that
-replays. A gather whose command was accepted with recon count S enters TR
+TR takes one operation a cycle. Mark operations go first, because a mark is
+the only way to free an entry. When a store operation and a gather both
+wait, they take turns, and the replay buffer goes ahead of new gathers. A
+gather that replays therefore delays a store by at most one TR cycle, and
+a replaying gather sends back only the gathers behind it, never a store.
+The recon port never waits behind a gather that replays, so the two cannot
+livelock. A gather whose command was accepted with recon count S enters TR
 only when every store operation numbered below S has entered TR. The count
 includes a block accepted in the same cycle as the command. Replays keep
 order, so that store operation also passes SC first.
@@ -432,7 +444,7 @@ them:
 
 * Refills can no longer hold every entry while the decoder waits for
   rcn_ready. The last entry is reserved for stores, a store that gets no
-  entry or way is written around, and stores enter TR ahead of replays.
+  entry or way is written around, and stores take turns with replays at TR.
 * A gather cannot overtake an accepted recon block that it references,
   because of the recon count rule at TR.
 * An operation at SC whose set was written by the previous cycle's SC
@@ -514,6 +526,8 @@ The frame store must:
 * drop a message cut short by a header or SYNC, and ignore idle beats
 * send the same kind on all four lanes in each beat, and the four beats of a
   return back to back
+* send every answer (return, acknowledgment or echo) within 1,000 cycles of
+  the last beat of its message, core resets included
 
 Resets and link state
 =====================
@@ -536,8 +550,13 @@ in that lane's domain, and the core's read side waits until every write side
 reports that it has reset. The through bus has no reset and passes data
 during a core reset.
 
-After a core reset the link is down. Once every write side has reported and
-no lane is held, the core sends SYNC 1.
+After a core reset the link is down and the SYNC numbers restart at 1. An
+echo of a SYNC 1 sent before the reset could then bring the link up early,
+so the core sends SYNC 1 only after 1,024 cycles counted from the end of the
+synchronized reset, once every write side has reported and no lane is held.
+By then the frame store has sent every answer to the messages sent before the
+reset (within 1,000 cycles), and the core has dropped them, since every lane
+is drained while the link is down.
 
 Lane reset
 ----------
@@ -548,8 +567,9 @@ sees a Gray pointer jump. The lane raises a held status and keeps it until
 the core acknowledges:
 
 1. The core sees held through its synchronizer, stops merging, marks the link
-   down, drains lane K's buffer up to its write pointer, and raises its
-   acknowledge.
+   down, and raises its acknowledge in the next cycle. The lane writes
+   nothing while it is held, and from then on the core drops every lane's
+   beats until the echo, which drains lane K's buffer.
 2. The lane drops held only when the acknowledge has arrived and its reset
    has ended.
 3. The core then drops its acknowledge.
@@ -561,19 +581,25 @@ effect.
 Link down and resynchronization
 -------------------------------
 
-While the link is down, tile reads and stores wait in the transmit queue,
-rcn_ready is low, and hits go on. Clearing CTRL link enable takes the link
-down in the same way.
+While the link is down, stores wait in the transmit queue, tile reads that
+have not left are dropped (they are requested again below), rcn_ready is
+low, and hits go on. The core pops and drops the beats of every lane, not
+only those of a held lane, so that the frame store's answers to earlier
+messages cannot overflow an elastic buffer. Clearing CTRL link enable takes
+the link down in the same way.
 
-When link enable is set and no lane is held, the core empties the four
-buffers, sends SYNC with the next number (8 bits, wrapping from 255 to 1,
-never 0), and discards each lane's beats on its own until that lane shows
-the echo of that number. When all four lanes have shown it, the link is up,
-the acknowledgment table is cleared (the echo retires every earlier store),
-and every entry with a refill outstanding clears its returned mask and sends
-its tile read again. A message that was being sent when the link went down
-is finished first. If a lane is reset again during resynchronization, the
-procedure starts over with the next number.
+When link enable is set and no lane is held, the core sends SYNC with the
+next number (8 bits, wrapping from 255 to 1, never 0), and discards each
+lane's beats on its own until that lane shows the echo of that number. When
+all four lanes have shown it, the link is up, and every entry with a refill
+outstanding clears its returned mask and sends its tile read again. The echo
+retires every store whose header left before the SYNC, because the frame
+store has acknowledged it by then. The core retires these entries as the
+link goes down, which is the same, since no header leaves while the link is
+down. A store that is still waiting in the transmit queue for its header
+keeps its entry and leaves after the echo. A message that was being sent
+when the link went down is finished first. If a lane is reset again during
+resynchronization, the procedure starts over with the next number.
 
 Clocks and modes
 ================
