@@ -162,13 +162,33 @@ entry a cycle, so a gather over several missing tiles only replays more
 often), more than one set and tag bank, the IN stage and command decoding,
 legality, link resets and resynchronization (the message model covers
 them), the timing of bank write arbitration (a write waits only for the DA
-read of the same cycle), the 16-cycle forced write, and the plan's second
-entry for a key (see `Decisions`_).
+read of the same cycle) and the 16-cycle forced write.
 
 Results
 -------
 
-The figures come from ``make model`` on four threads.
+The figures come from one run of ``make model`` on four threads, with
+rumur 2025.02.02 and the generated C built with ``-O2 -mcx16``. A time of
+``<1`` is a run that the script timed at 0 s.
+
+Two variants did not behave as the table expects, so ``make model`` reports
+both as wrong and fails. ``sc_case1_no_write_around`` and
+``sc_stores_behind_gathers`` must fail, but neither found an error before the
+five-minute limit stopped it, at about 29 million states each. Both run
+without symmetry reduction, with five and four recon blocks and a gather
+queue of one.
+
+* We ran ``sc_stores_behind_gathers`` twice more on its own. It found the
+  expected deadlock both times, after 2,953,191 states in 31 s and 4,993,821
+  states in 44 s. On four threads the order in which states are explored
+  varies from run to run, and so does whether this variant fails in time.
+* We ran ``sc_case1_no_write_around`` once more for 15 minutes. It stopped
+  at about 77 million states without an error, so its S1 counterexample
+  below comes from an earlier run and was not found again.
+
+``sc_case5_no_refill`` fails as it must, but with a different error from the
+one listed before (a gather that reads a slot nobody wrote, rather than one
+that delivers old samples). Its new trace is given below.
 
 .. list-table:: Variants and results
    :header-rows: 1
@@ -182,99 +202,117 @@ The figures come from ``make model`` on four threads.
    * - link_fixed
      - all on
      - pass
-     - LINK_FIXED_STATES
-     - LINK_FIXED_TIME
+     - 2,853,132
+     - 20
      -
    * - link_plan
      - plan rules only
      - fail
-     - LINK_PLAN_STATES
+     - 3,169
      - <1
-     - LINK_PLAN_ERROR
+     - echo on a link that is up
    * - link_lane_resumes
      - lane resumes alone after reset
      - fail
-     - LINK_RESUMES_STATES
+     - 5,456
      - <1
      - lanes merged out of step
    * - link_unnumbered_sync
      - SYNC without number
      - fail
-     - LINK_UNNUMBERED_STATES
+     - 2,402
      - <1
-     - LINK_UNNUMBERED_ERROR
+     - echo on a link that is up
    * - link_ack_at_header
      - acknowledgment entry taken at the header
      - fail
-     - LINK_ACKHDR_STATES
+     - 7,555
      - <1
      - refill returned samples older than a store before its read
    * - link_echo_clears_all
      - echo clears the whole table
      - fail
-     - LINK_ECHO_STATES
+     - 6,692
      - <1
      - refill returned samples older than a store before its read
    * - link_drain_held_only
      - only the held lane is drained while down
      - fail
-     - LINK_DRAIN_STATES
-     - <1
+     - 9,462
+     - 1
      - elastic buffer overflows while the core is not reading it
    * - link_sync_after_reset
      - SYNC 1 as soon as the lanes are ready
      - fail
-     - LINK_SYNC_STATES
+     - 10,549
      - <1
      - echo on a link that is up
    * - sc_fixed
      - all on
      - pass
-     - SC_FIXED_STATES
-     - SC_FIXED_TIME
+     - 588,069
+     - 11
      -
    * - sc_fixed_decoder_waits
      - all on, decoder waits on rcn_ready
      - pass
-     - SC_WAITS_STATES
-     - SC_WAITS_TIME
+     - 583,943
+     - 10
+     -
+   * - sc_fixed_four_stores
+     - all on, four recon blocks, one gather
+     - pass
+     - 1,324,897
+     - 25
+     -
+   * - sc_fixed_three_gathers
+     - all on, three gathers
+     - pass
+     - 2,289,821
+     - 46
      -
    * - sc_plan
      - plan rules only
      - fail
-     - SC_PLAN_STATES
-     - SC_PLAN_TIME
-     - SC_PLAN_ERROR
+     - 125,497
+     - 1
+     - an entry's slot holds its tile in the tag (invariant)
    * - sc_r1_no_forwarding
      - no forwarding into TC
      - fail
-     - SC_R1_STATES
-     - SC_R1_TIME
+     - 1,112,567
+     - 12
      - an entry's slot holds its tile in the tag (invariant)
    * - sc_r2_hold_in_sc
      - hold in SC instead of replay
      - fail
-     - SC_R2_STATES
-     - SC_R2_TIME
-     - SC_R2_ERROR
+     - 574,104
+     - 7
+     - no gather delivered and no store accepted
    * - sc_case1_no_write_around
      - no reservation or write-around
      - fail
-     - SC_C1_STATES
-     - SC_C1_TIME
-     - no gather delivered and no store accepted
+     - none (stopped at 300 s)
+     - 301
+     - none, the run timed out
    * - sc_case3_no_replay
      - no replay after a same-set write
      - fail
-     - SC_C3_STATES
-     - SC_C3_TIME
+     - 281,715
+     - 3
      - an entry's slot holds its tile in the tag (invariant)
+   * - sc_stores_behind_gathers
+     - stores wait behind replayed gathers, decoder waits
+     - fail
+     - none (stopped at 300 s)
+     - 301
+     - none, the run timed out
    * - sc_case5_no_refill
      - store-only entry never turned into a refill
      - fail
-     - SC_C5_STATES
-     - SC_C5_TIME
-     - gather delivered samples that are not the newest of its block
+     - 11,811,599
+     - 151
+     - gather read a slot that was never written
 
 Counterexamples
 ---------------
@@ -287,8 +325,8 @@ from the first operation shown.
 Link
 ~~~~
 
-**Second review S4, lane reset seen only by sampling** (``link_plan``,
-``link_lane_resumes``). SYNC 1 is sent and its echo is in both lane buffers.
+**Second review S4, lane reset seen only by sampling**
+(``link_lane_resumes``). SYNC 1 is sent and its echo is in both lane buffers.
 Lane 0 is reset for one lane-clock cycle. The core discards up to the echo on
 both lanes before its synchronizer has seen the reset, and the link comes up.
 A tile read goes out. Beat 0 of its return arrives while lane 0 is in reset,
@@ -334,7 +372,8 @@ eight tile reads and acknowledges stores sent before the reset. No elastic
 buffer may overflow, and the link must come up with correct data.
 
 **Stale echo after a core reset** (``link_sync_after_reset``, found by the
-model). SYNC 1 is sent and the frame store holds its echo. A core reset
+model, and ``link_plan``, whose run ends on this fault before it reaches
+S4). SYNC 1 is sent and the frame store holds its echo. A core reset
 follows, the core sends SYNC 1 again, and the echo of the old SYNC 1 brings
 the link up early. The echo of the new SYNC 1 then arrives on a link that is
 up. With traffic in between, the model also finds a return for no
@@ -373,17 +412,32 @@ tile followed by a mark in the next cycle. Every tile's blocks must read back
 correctly afterwards.
 
 **R2, an operation held in SC with its old tag copy**
-(``sc_r2_hold_in_sc``). SC_R2_TRACE
+(``sc_r2_hold_in_sc``). Recon block T0.b1 allocates way 0 as a store-only
+entry, writes its block and enters a mark operation. The recon block T1.b1 of
+a new tile of the set follows it. The mark sets T0.b1 valid at SC in cycle n,
+and T1.b1 reaches SC in cycle n+1, where it is held for one cycle with the
+word it read before the mark instead of going back to TR. In cycle n+2 it
+allocates way 1 for T1 and writes the whole word back with T0.b1 invalid.
+Without a replay T0's entry is never marked done, so it is never freed. Both
+stores are sent and acknowledged, a gather of T0.b1 waits on T0's entry, and
+nothing moves for the watchdog's 8 cycles. Test: a recon block of a new tile
+at SC in the cycle after a mark of the same set, then a gather of the marked
+block. The prediction must be delivered and equal the marked block's recon
+samples.
 
 **Second review S5, a store entry that does not supply the gather's block**
-(``sc_case5_no_refill``). T1.b1 and T2.b1 are stored and marked, and T0.b1
-evicts T1. A gather of T1.b1 refills T1 into way 1, which evicts T2. The recon
-block T2.b0 then allocates way 0 for T2 as a store-only entry with only b0.
-A gather of T2.b1 depends on that entry, issues after its mark and reads
-block b1 of way 0, which still holds T0.b1. Test: store one block of a tile,
-evict the tile with two allocations in its set, store another block of it,
-then reference the first block. The prediction must be the first block's
-recon samples, fetched by a refill.
+(``sc_case5_no_refill``). T0.b1 and T1.b1 are stored into ways 0 and 1 and
+marked, and both entries wait to be sent. The recon block T2.b0 finds no free
+entry and is written around. Once T0's entry is sent and freed, the recon
+block T2.b1 allocates way 0 for T2 as a store-only entry with only b1. A
+gather of T2.b0 depends on that entry, issues after its mark and reads block
+b0 of way 0, which nothing has written since the slot was given to T2. Test:
+hold every entry, store one block of a new tile (written around), free an
+entry, store another block of the same tile, then reference the first block.
+The prediction must be the first block's recon samples, fetched by a refill
+that waits for the write-around's acknowledgment. (An earlier run found the
+same fault with two evictions instead of a write-around: a gather of T2.b1
+read block b1 of way 0 while it still held T0.b1.)
 
 **Second review S1, refills or stores hold every entry while the decoder
 waits** (``sc_case1_no_write_around``). Gather G1 is issued and waits in the
@@ -440,8 +494,8 @@ SC pipeline:
 * A store to a tile with an entry always joins it. If the entry has already
   written or sent its blocks, it writes, marks and sends once more. A store
   that instead waited for the entry to be freed deadlocks with a decoder
-  that waits on rcn_ready. The specification's alternative, a second entry
-  for the key, is not in the model.
+  that waits on rcn_ready. The specification now says the same, and a key
+  never has a second entry.
 * A mark operation marks its entry only if its blocks cover every block the
   entry holds at SC, and a mark for an entry that is already freed writes
   nothing. Both happen when a store joins while a mark is in flight.
@@ -457,6 +511,18 @@ SC pipeline:
   way's slot. After an allocation the FIFO bit points at the other way.
 * Rule 6 counts the gathers in the queue when the entry is allocated and
   each issue from the queue counts one down.
+
+The design differs from the model in two of these points, and the models do
+not cover the difference:
+
+* At TR a store operation takes turns with gathers instead of going ahead of
+  replayed gathers. A replaying gather still never sends a store back, so a
+  store waits at most one TR cycle for it.
+* A gather that needs a block outside a store-only entry's blocks turns the
+  entry into refill and store also after the entry has written its blocks.
+  The entry then clears its written state, so it writes and marks again once
+  the return is complete, instead of the gather replaying until the entry is
+  freed.
 
 Directed tests
 --------------
