@@ -659,7 +659,10 @@ channels must keep rows over 14 um long.
 Macro field
 -----------
 
-The SRAM field runs from y = 30 to 198 um (two macros of 84.0 um, abutted).
+The SRAM field runs from y = 30 to 200 um (two macros of 84.0 um, 2.16 um
+apart). The lowest pins of a macro lie 0.048 um above its lower edge, which is
+too close on M4 to the macro below for the router, so the rows are one 2.16 um
+step apart. The tag pairs leave the same step between them.
 West to east it holds bank 0, bank 1, the centre column, bank 2 and bank 3.
 
 * A bank group is 2 x 2 macros of one bank. The pins of both columns face a

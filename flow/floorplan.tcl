@@ -55,12 +55,16 @@ set group_left [dict create \
     3 [expr {$core_width - $group_width}]]
 set field_bottom [expr {$core_margin + $sram_bottom}]
 
+# The lowest pins of an SRAM lie 0.048 um above its lower edge, too close on M4 to the macro below
+# for the router, so the two rows of the field are one step apart.
+set row_gap 2.16
+
 dict for {bank rams} $data_macros {
     dict for {ram name} $rams {
         set column [expr {$ram / 2}]
         set row [expr {$ram % 2}]
         set x [expr {$core_margin + [dict get $group_left $bank] + $column * ($data_width + $bank_channel)}]
-        set y [expr {$field_bottom + $row * $data_height}]
+        set y [expr {$field_bottom + $row * ($data_height + $row_gap)}]
         set orientation [expr {$column == 0 ? "MY" : "R0"}]
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     }
@@ -75,7 +79,7 @@ dict for {tag name} $tag_macros {
     set column [expr {$tag & 1}]
     set row [expr {$tag >> 1}]
     set x [expr {$column == 0 ? $centre_left : $centre_right - $tag_width}]
-    set y [expr {$field_middle + ($row - 1) * $tag_height}]
+    set y [expr {$row == 0 ? $field_middle - $tag_height : $field_middle + $row_gap}]
     set orientation [expr {$column == 0 ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
