@@ -275,8 +275,9 @@ package hibc_model_pkg;
     static longint       delivered_since_reset;
     static bit           rewritten;
 
-    // tiles that legal gathers of this picture read
+    // tiles that legal gathers of this picture read, and those of the previous one until its tag clear
     static bit           referenced[int];
+    static bit           referenced_before[int];
 
     // gathers in flight, for holding back a rewrite of a block they read
     static int           in_flight[int];
@@ -319,6 +320,7 @@ package hibc_model_pkg;
       versions.delete();
       delivered.delete();
       referenced.delete();
+      referenced_before.delete();
       in_flight.delete();
       expected.delete();
       accepted_since_reset = 0;
@@ -338,10 +340,20 @@ package hibc_model_pkg;
       bad_commands = 0;
     endfunction
 
+    // The segment is taken at once, but refills of the previous picture may still go out until the clear.
     static function void new_picture();
       picture.delete();
       accepted_at.delete();
+      referenced_before = referenced;
       referenced.delete();
+    endfunction
+
+    static function void tags_cleared();
+      referenced_before.delete();
+    endfunction
+
+    static function bit read_allowed(int tile);
+      return referenced.exists(tile) || referenced_before.exists(tile);
     endfunction
 
     // RECONSTRUCTED BLOCKS

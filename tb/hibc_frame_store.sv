@@ -42,6 +42,9 @@ module hibc_frame_store
   int           low_cycles = 0;
   longint       cut_until = -1;      // a store started before the reset acts may still be cut
   longint       message_sequence = 0;
+  longint       last_message = -1;   // cycle of the last tile read or store beat
+  longint       last_return = -1;    // cycle of the last return beat sent
+  longint       reset_sequence = 0;  // messages up to this one were sent before the last core reset
 
   // store being received
   bit           in_store = 0;
@@ -117,6 +120,7 @@ module hibc_frame_store
   // A core reset drops the link: the next SYNC must carry 1, and a store cut short is legal.
   task automatic core_reset_seen();
     first_sync_due = 1;
+    reset_sequence = message_sequence;
     cut_allowed    = 1;
     cut_until      = cycle + 6;
     down           = 1;
@@ -129,6 +133,16 @@ module hibc_frame_store
 
   function automatic bit quiet();
     return jobs.size() == 0 && syncs.size() == 0 && !in_return && !in_store;
+  endfunction
+
+  // Tile reads sent since the last core reset and not yet answered in full.
+  function automatic int reads_unanswered();
+    int count;
+    count = (in_return && return_sequence > reset_sequence) ? 1 : 0;
+    foreach (jobs[j]) begin
+      count += (!jobs[j].is_ack && jobs[j].order > reset_sequence) ? 1 : 0;
+    end
+    return count;
   endfunction
 
   function automatic bit link_window(longint at);
@@ -144,15 +158,13 @@ module hibc_frame_store
   endfunction
 
   // RECEIVE SIDE: ONE BEAT PER tx_fclk RISING EDGE
+  // Beats sent before a core reset has acted are still taken, so that a store cut by the reset is seen whole.
   always @(posedge tx_fclk) begin
-    if (armed && core_rst_n) begin
+    if (armed && (core_rst_n === 1'b1 || low_cycles < 5)) begin
       decode(tx_data);
     end
-    else if (armed) begin
-      // In reset the lane carries idle beats once the reset has acted.
-      if (low_cycles >= 5 && tx_data !== '0) begin
-        hibc_model::fail($sformatf("transmit beat %h while the core is in reset", tx_data));
-      end
+    else if (armed && tx_data !== '0) begin
+      hibc_model::fail($sformatf("transmit beat %h while the core is in reset", tx_data));
     end
   end
 
@@ -164,6 +176,9 @@ module hibc_frame_store
       return;
     end
     kind = beat[71:69];
+    if (kind == TX_READ || kind == TX_HEADER || kind == TX_DATA) begin
+      last_message = cycle;
+    end
     if (kind != TX_IDLE) begin
       nonidle_beats++;
       if (silent_from >= 0 && cycle >= silent_from) begin
@@ -224,8 +239,8 @@ module hibc_frame_store
     if (read_outstanding[entry]) begin
       hibc_model::fail($sformatf("tile read for entry %0d while its earlier read is unanswered", entry));
     end
-    if (!hibc_model::referenced.exists(key)) begin
-      hibc_model::fail($sformatf("tile read of key %h, which no legal gather of this picture reads", key));
+    if (!hibc_model::read_allowed(key)) begin
+      hibc_model::fail($sformatf("tile read of key %h, which no legal gather of this picture or the one before reads", key));
     end
     if (unacked_stores.exists(key) && unacked_stores[key] > 0) begin
       hibc_model::fail($sformatf("tile read of key %h while a store to it is unacknowledged", key));
@@ -402,6 +417,7 @@ module hibc_frame_store
 
     if (in_return) begin
       logic [143:0] word;
+      last_return = cycle;
       word = lane_word(RX_RETURN, 8'(return_tag), return_blocks[return_beat]);
       return_beat++;
       if (return_beat == 4) begin
@@ -468,6 +484,7 @@ module hibc_frame_store
       return_sequence = job.order;
       in_return       = 1;
       return_beat     = 1;
+      last_return     = cycle;
       return lane_word(RX_RETURN, 8'(job.tag), return_blocks[0]);
     end
   endfunction

@@ -180,9 +180,6 @@ module hibc_tb;
   bit     reset_seen = 0;
   bit     link_disabled = 0;
   longint link_disabled_at = 0;
-  bit     picture_pending = 0;
-  bit     rcn_ready_history[$];
-  bit     reg_ack_history[$];
   int     cmd_ready_rise = -1;      // release edge at which cmd_ready was first seen high
   int     reg_ack_rise = -1;        // release edge of the first acknowledgment
 
@@ -215,7 +212,7 @@ module hibc_tb;
       hibc_model::core_reset();
       u_frame_store.clear_figures();
       link_disabled = 0;
-      picture_pending = 0;
+      picture_phase = PICTURE_NONE;
       cmd_ready_rise = -1;
       reg_ack_rise = -1;
     end
@@ -245,29 +242,146 @@ module hibc_tb;
         reg_ack_rise = release_edges;
       end
     end
-    rcn_ready_history.push_back(rcn_ready === 1'b1);
-    reg_ack_history.push_back(reg_ack === 1'b1);
-    if (rcn_ready_history.size() > 256) begin
-      void'(rcn_ready_history.pop_front());
-      void'(reg_ack_history.pop_front());
-    end
-    // A new-picture segment waits at the port while the cache drains and the tags are cleared again.
-    ack_optional <= core_rst_n !== 1'b1 || low_edges != 0 || release_edges < CLOSED_EDGES + 12 ||
-                    picture_pending || !reset_seen || (cmd_valid === 1'b1 && cmd_data[63:61] === 3'b001);
+    ack_optional <= core_rst_n !== 1'b1 || low_edges != 0 || release_edges < CLOSED_EDGES + 12 || !reset_seen ||
+                    picture_ack_optional;
   end
 
-  // True when the port was closed in every cycle from first to last cycles ago.
-  function automatic bit closed_between(ref bit history[$], input int first, input int last);
-    for (int age = last; age <= first; age++) begin
-      if (age < 1 || age > history.size()) begin
-        continue;
+  // NEW-PICTURE WINDOW
+  // The segment is taken at the port. From the next edge cmd_ready and rcn_ready stay low while the cache
+  // drains, then register requests go unanswered for exactly the 128 cycles of the tag clear. With a request
+  // in every cycle the first unanswered one marks the start of the clear, and the clear must start no
+  // earlier than the last answered one. rcn_ready and the register port open right after the clear and
+  // cmd_ready one edge later.
+  localparam int PICTURE_NONE  = 0;
+  localparam int PICTURE_DRAIN = 1;
+  localparam int PICTURE_CLEAR = 2;
+
+  int     picture_phase = PICTURE_NONE;
+  longint picture_taken = -1;       // edge that took the new-picture segment
+  longint picture_answered = -1;    // last request answered since then
+  longint picture_ignored = -1;     // first request left unanswered since then
+  longint picture_rcn_open = -1;
+  longint picture_cmd_open = -1;
+  longint pictures_checked = 0;
+  longint picture_clears_seen = 0;
+  int     picture_reads_outstanding = 0;
+  longint picture_blocks_unsent = 0;
+  bit     picture_ack_optional = 0;
+  bit     picture_exact_open = 0;    // judge the edge at which rcn_ready opens
+  bit     picture_link_down = 0;     // rcn_ready waits for the link as well
+  bit     request_before = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1 || !judged) begin
+      picture_phase = PICTURE_NONE;
+    end
+
+    // answer to the request of the previous edge
+    if (picture_phase != PICTURE_NONE && request_before) begin
+      if (picture_phase == PICTURE_DRAIN && reg_ack === 1'b1) begin
+        picture_answered = cycle - 1;
       end
-      if (history[history.size() - age]) begin
-        return 0;
+      else if (picture_phase == PICTURE_DRAIN) begin
+        picture_ignored = cycle - 1;
+        picture_phase = PICTURE_CLEAR;
+        check_drained(picture_answered + 1);
+      end
+      else if (reg_ack === 1'b1 && cycle - 1 <= picture_answered + CLEAR_CYCLES) begin
+        hibc_model::fail($sformatf("reg_ack for a request %0d edges into the tag clear of a new picture",
+                                   cycle - 1 - picture_ignored));
       end
     end
-    return 1;
-  endfunction
+
+    if (picture_phase != PICTURE_NONE) begin
+      picture_link_down |= u_frame_store.link_window(cycle) || link_disabled;
+      if (rcn_ready === 1'b1 && picture_rcn_open < 0) begin
+        picture_rcn_open = cycle;
+      end
+      if (cmd_ready === 1'b1 && picture_cmd_open < 0) begin
+        picture_cmd_open = cycle;
+      end
+      if (picture_rcn_open >= 0 && picture_cmd_open >= 0) begin
+        check_opening();
+        picture_phase = PICTURE_NONE;
+      end
+    end
+
+    if (judged && core_rst_n === 1'b1 && cmd_valid === 1'b1 && cmd_ready === 1'b1 && cmd_data[63:61] === 3'b001) begin
+      picture_phase    = PICTURE_DRAIN;
+      picture_taken    = cycle;
+      picture_answered = cycle;
+      picture_ignored  = -1;
+      picture_rcn_open = -1;
+      picture_cmd_open = -1;
+      picture_link_down = 0;
+      picture_reads_outstanding = u_frame_store.reads_unanswered();
+      picture_blocks_unsent = hibc_model::accepted_since_reset - hibc_model::delivered_since_reset;
+      $display("INFO new picture taken at edge %0d with %0d tile reads and %0d blocks outstanding", cycle,
+               picture_reads_outstanding, picture_blocks_unsent);
+    end
+
+    request_before = (reg_req === 1'b1);
+    picture_ack_optional = picture_phase == PICTURE_DRAIN ||
+                           (picture_phase == PICTURE_CLEAR && cycle + 1 < picture_ignored + CLEAR_CYCLES);
+  end
+
+  // The cache must be idle when the clear starts: every tile read answered, every accepted block stored and
+  // the gathers of the previous picture issued.
+  task automatic check_drained(longint earliest_start);
+    $display("INFO new picture taken at edge %0d, tag clear from edge %0d", picture_taken, earliest_start);
+    picture_clears_seen++;
+    if (u_frame_store.reads_unanswered() != 0) begin
+      hibc_model::fail("tag clear of a new picture started with a tile read unanswered");
+    end
+    if (u_frame_store.last_message >= earliest_start) begin
+      hibc_model::fail($sformatf("tile read or store sent at edge %0d, inside the tag clear of a new picture",
+                                 u_frame_store.last_message));
+    end
+    if (hibc_model::delivered_since_reset != hibc_model::accepted_since_reset) begin
+      hibc_model::fail($sformatf("tag clear of a new picture started with %0d accepted blocks not yet stored",
+                                 hibc_model::accepted_since_reset - hibc_model::delivered_since_reset));
+    end
+    if (hibc_model::expected.size() > 4) begin
+      hibc_model::fail($sformatf("tag clear of a new picture started with %0d predictions not yet issued",
+                                 hibc_model::expected.size()));
+    end
+    hibc_model::tags_cleared();
+  endtask
+
+  // The clear ends before edge first to last. rcn_ready must then be high at that edge and cmd_ready at the
+  // next. Only the new_picture run holds rcn_ready to its edge. The other runs let it open with cmd_ready,
+  // so that the design's late rcn_ready fails one run and not every run that starts a picture.
+  task automatic check_opening();
+    longint first;
+    longint last;
+    longint rcn_latest;
+    $display("INFO new picture taken at edge %0d: rcn_ready open at %0d, cmd_ready at %0d", picture_taken,
+             picture_rcn_open, picture_cmd_open);
+    pictures_checked++;
+    if (picture_ignored >= 0) begin
+      first = picture_answered + 1 + CLEAR_CYCLES;
+      last  = picture_ignored + CLEAR_CYCLES;
+    end
+    else begin
+      // No request fell into the clear, so it is placed by cmd_ready.
+      first = picture_taken + 1 + CLEAR_CYCLES;
+      last  = picture_cmd_open - 1;
+      check_drained(picture_cmd_open - 1 - CLEAR_CYCLES);
+    end
+    if (picture_cmd_open < first + 1 || picture_cmd_open > last + 1) begin
+      hibc_model::fail($sformatf("cmd_ready opened at edge %0d after a new picture, expected %0d to %0d",
+                                 picture_cmd_open, first + 1, last + 1));
+    end
+    if (picture_link_down) begin
+      return;
+    end
+    rcn_latest = picture_exact_open ? picture_cmd_open - 1 : picture_cmd_open;
+    if (picture_rcn_open < picture_cmd_open - 1 || picture_rcn_open > rcn_latest || picture_rcn_open < first) begin
+      hibc_model::fail($sformatf("rcn_ready opened at edge %0d after a new picture, cmd_ready at %0d: %s",
+                                 picture_rcn_open, picture_cmd_open,
+                                 "rcn_ready must open with the register port, one edge before cmd_ready"));
+    end
+  endtask
 
   // FORWARDED CLOCK
   // The clock gate follows CTRL link enable: a write that clears it takes effect at the first rising

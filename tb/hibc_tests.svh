@@ -523,9 +523,6 @@
   // REGISTERS
   task automatic test_registers();
     logic [31:0] value;
-    longint      accepted;
-    longint      taken_at;
-    int          waited;
 
     // requests from the first cycle after the core reset is released
     core_rst_n = 1'b0;
@@ -629,28 +626,8 @@
     u_frame_store.pause(0);
     wait_idle();
 
-    // requests during the tag clear of a new picture are not answered
-    for (int n = 0; n < 400; n++) begin
-      stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff, 0);
-    end
-    picture_pending = 1;
-    accepted = u_decoder.commands_accepted;
-    stim::segment(1, 0, 119, 0, 67, 0);
-    waited = 0;
-    while (u_decoder.commands_accepted == accepted) begin
-      cycles(1);
-      waited++;
-      if (waited > 3000) begin
-        hibc_model::fail("new-picture segment not taken");
-        finish_now();
-      end
-    end
-    taken_at = cycle;
-    if (!closed_between(reg_ack_history, 124, 4)) begin
-      hibc_model::fail("reg_ack during the tag clear of a new picture");
-    end
-    picture_pending = 0;
-    u_regs.finish();
+    // requests in every cycle across the drain and tag clear of a new picture
+    new_picture_watched();
 
     // a core reset returns every register to its reset value
     write_picture_size(1920, 1080);
@@ -667,10 +644,30 @@
   endtask
 
   // NEW PICTURE
+  // Offers a register read in every cycle from the segment until the ports open again, so the window monitor
+  // sees where the tag clear starts and ends.
+  task automatic new_picture_watched();
+    longint checked;
+    int     waited;
+    checked = pictures_checked;
+    stim::segment(1, 0, 119, 0, 67, 0);
+    waited = 0;
+    while (pictures_checked == checked) begin
+      if (stim::requests.size() < 4) begin
+        stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff, 0);
+      end
+      cycles(1);
+      waited++;
+      if (waited > 20000) begin
+        hibc_model::fail("ports did not open after a new-picture segment");
+        finish_now();
+      end
+    end
+    u_regs.finish();
+  endtask
+
   task automatic test_new_picture();
     rect_t  areas[$];
-    longint accepted;
-    longint taken_at;
     int     waited;
 
     power_up();
@@ -686,45 +683,29 @@
     stim::recon_rect(3'b111, 384, 128, 16, 16);
     stim::random_predictions(areas, 6, 8, 32, 3'b001);
     cycles(40);
-    for (int n = 0; n < 600; n++) begin
-      stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff, 0);
-    end
-    picture_pending = 1;
-    accepted = u_decoder.commands_accepted + stim::commands.size();
-    stim::accepted_only = 0;
-    stim::segment(1, 0, 119, 0, 67, 0);
+    // then a sure miss and two blocks of a tile that is not complete, right before the segment
+    wait_predictions();
+    stim::reference(area_new.x + 20, area_new.y + 4, 8, 8, 3'b001);
+    stim::reference(area_mid.x + 20, area_mid.y + 4, 8, 8, 3'b001);
+    wait_predictions();
+    stim::reference(area_old.x + 20, area_old.y + 4, 8, 8, 3'b001);
     waited = 0;
-    while (u_decoder.commands_accepted <= accepted) begin
+    while (u_frame_store.reads_unanswered() == 0) begin
       cycles(1);
       waited++;
-      if (waited > 20000) begin
-        hibc_model::fail("new-picture segment not taken");
+      if (waited > 2000) begin
+        hibc_model::fail("no tile read for a reference to an evicted tile");
         finish_now();
       end
     end
-    taken_at = cycle;
-
-    // cache idle before the clear: every read answered, every accepted block sent
-    if (u_frame_store.in_return) begin
-      hibc_model::fail("new picture taken while a return is on the lanes");
+    stim::recon_rect(3'b001, 400, 144, 8, 4);
+    stim::accepted_only = 0;
+    picture_exact_open = 1;
+    new_picture_watched();
+    if (picture_reads_outstanding == 0 || picture_blocks_unsent == 0) begin
+      hibc_model::fail($sformatf("new picture taken with %0d tile reads and %0d blocks outstanding, both wanted",
+                                 picture_reads_outstanding, picture_blocks_unsent));
     end
-    if (u_frame_store.jobs.size() != 0) begin
-      foreach (u_frame_store.jobs[j]) begin
-        if (!u_frame_store.jobs[j].is_ack) begin
-          hibc_model::fail("new picture taken while a tile read is unanswered");
-          break;
-        end
-      end
-    end
-    if (hibc_model::delivered_since_reset != hibc_model::accepted_since_reset) begin
-      hibc_model::fail($sformatf("new picture taken with %0d accepted blocks not yet stored",
-                                 hibc_model::accepted_since_reset - hibc_model::delivered_since_reset));
-    end
-    if (!closed_between(rcn_ready_history, 124, 4) || !closed_between(reg_ack_history, 124, 4)) begin
-      hibc_model::fail("rcn_ready or reg_ack high during the tag clear of a new picture");
-    end
-    picture_pending = 0;
-    u_regs.finish();
 
     // the new picture reuses the positions of the old one
     u_decoder.set_pacing(0, 1, 1, 0);
