@@ -38,6 +38,7 @@ package hibc_model_pkg;
   localparam logic [11:0] REG_CNT_TXBEAT  = 12'h034;
   localparam logic [11:0] REG_CNT_REPLAY  = 12'h038;
   localparam logic [11:0] REG_CNT_BADCMD  = 12'h03C;
+  localparam logic [11:0] REG_CNT_DROP    = 12'h040;
 
   localparam logic [31:0] ID_VALUE        = 32'h4942_4331;
   localparam int          RESET_PIC_W     = 7680;

@@ -19,6 +19,7 @@ module hibc_frame_store
   bit  paused           = 0;
   bit  armed            = 0;         // judge the lane only once reset has acted
   bit  hold_echo        = 0;
+  int  echo_gap         = 0;         // least cycles between two echoes
   longint silent_from   = -1;        // link enable clear: no beat at all from this cycle
 
   // STATE
@@ -72,6 +73,8 @@ module hibc_frame_store
   int           ack_index_count[32];
   int           unacked_stores[int];
   int           reads_per_key[int];
+  longint       read_at[int];        // cycle of the last tile read of each tile key
+  longint       acked_at[int];       // cycle of the last store acknowledgment of each tile key
 
   // link state seen from this end
   bit           first_sync_due = 1;
@@ -80,6 +83,7 @@ module hibc_frame_store
   bit           sync_waiting = 0;
   longint       sync_cycle = 0;
   longint       echo_cycle = -100;
+  longint       last_echo_cycle = -1000;
   longint       down_from = 0;       // messages are an error from this cycle until the echo
   bit           down = 1;
 
@@ -246,6 +250,7 @@ module hibc_frame_store
       hibc_model::fail($sformatf("tile read of key %h while a store to it is unacknowledged", key));
     end
     reads_per_key[key] = reads_per_key.exists(key) ? reads_per_key[key] + 1 : 1;
+    read_at[key] = cycle;
     read_outstanding[entry] = 1;
     message_sequence++;
     job.is_ack   = 0;
@@ -426,11 +431,12 @@ module hibc_frame_store
       return word;
     end
 
-    if (syncs.size() != 0 && !hold_echo && echo_ready(syncs[0].order)) begin
+    if (syncs.size() != 0 && !hold_echo && echo_ready(syncs[0].order) && cycle >= last_echo_cycle + echo_gap) begin
       int number;
       number = syncs[0].number;
       void'(syncs.pop_front());
       last_echo = number;
+      last_echo_cycle = cycle;
       echoes++;
       if (syncs.size() == 0) begin
         down = 0;
@@ -464,6 +470,7 @@ module hibc_frame_store
       pending_data.delete(job.order);
       ack_index_count[job.tag]--;
       unacked_stores[job.key]--;
+      acked_at[job.key] = cycle;
       return lane_word(RX_ACK, 8'(job.tag), 128'h0);
     end
     else begin

@@ -211,6 +211,7 @@ module hibc_tb;
       u_frame_store.armed = 1;
       hibc_model::core_reset();
       u_frame_store.clear_figures();
+      stray_beats = 0;
       link_disabled = 0;
       picture_phase = PICTURE_NONE;
       cmd_ready_rise = -1;
@@ -539,6 +540,7 @@ module hibc_tb;
     u_regs.expect_read(REG_CNT_RCN, 32'(hibc_model::recons));
     u_regs.expect_read(REG_CNT_ILLEGAL, 32'(hibc_model::illegal_pus));
     u_regs.expect_read(REG_CNT_BADCMD, 32'(hibc_model::bad_commands));
+    u_regs.expect_read(REG_CNT_DROP, 32'(stray_beats));
     u_regs.expect_read(REG_CNT_TXBEAT, 32'(u_frame_store.nonidle_beats));
     if (hits >= 0) begin
       u_regs.expect_read(REG_CNT_HIT, 32'(hits));
@@ -576,6 +578,7 @@ module hibc_tb;
   task automatic clear_counters();
     u_regs.write(REG_CTRL, 32'h3);
     hibc_model::clear_counts();
+    stray_beats = 0;
     u_frame_store.clear_figures();
   endtask
 
@@ -696,6 +699,9 @@ module hibc_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // Return beats the frame store sent for entries that were not refilling, cleared with the counters.
+  longint stray_beats = 0;
+
   // THREE-TENANT AREA
   // The same in-CTU tile positions of component 0 in CTUs (0,0)+(1,0), (0,2)+(1,2) and (4,1)+(5,1) share
   // their tag sets. Reconstructed in that order, the first is evicted and the other two are cached.
@@ -711,6 +717,94 @@ module hibc_tb;
     stim::recon_rect(3'b001, area_mid.x, area_mid.y, area_mid.w, area_mid.h);
     stim::recon_rect(3'b001, area_new.x, area_new.y, area_new.w, area_new.h);
     stim::coding_unit(256, 128, 64);
+  endtask
+
+  // Tile position p of a tenant area is the 8x8 tile (8 * (p % 8), 8 * (p / 8)) inside it.
+  task automatic tenant_area_reference(rect_t area, int position);
+    stim::reference(area.x + 8 * (position % 8), area.y + 8 * (position / 8), 8, 8, 3'b001);
+  endtask
+
+  // Reads positions of the two newer areas twice, so that whatever way the FIFO bit names, both are cached
+  // and the same positions of area_old are sure to miss.
+  task automatic evict_old(int first, int count);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = first; p < first + count; p++) begin
+        tenant_area_reference(area_new, p);
+        tenant_area_reference(area_mid, p);
+      end
+    end
+    wait_predictions();
+  endtask
+
+  task automatic wait_reads(int count, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (u_frame_store.reads_unanswered() < count) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        hibc_model::fail($sformatf("%0d tile reads outstanding, %0d wanted", u_frame_store.reads_unanswered(),
+                                   count));
+        finish_now();
+      end
+    end
+  endtask
+
+  // Once area_old's first two tile rows are evicted, eight 4x4 units across their tile corners take every
+  // entry but the one kept for stores, each with its tile read held at the paused frame store.
+  task automatic fill_entries();
+    logic [31:0] status;
+    int          reads;
+    int          steady;
+    evict_old(0, 16);
+    u_frame_store.pause(1);
+    for (int p = 0; p < 8; p++) begin
+      stim::reference(area_old.x + 8 * p + 6, area_old.y + 6, 4, 4, 3'b001);
+    end
+    wait_reads(8);
+    reads = 0;
+    steady = 0;
+    while (steady < 40) begin
+      steady = (u_frame_store.reads_unanswered() == reads) ? steady + 1 : 0;
+      reads = u_frame_store.reads_unanswered();
+      cycles(1);
+    end
+    u_regs.read(REG_STATUS, status);
+    $display("INFO %0d entries in use and %0d tile reads outstanding with the frame store paused", status[12:8],
+             reads);
+    if (status[12:8] != reads) begin
+      hibc_model::fail($sformatf("%0d entries in use behind %0d paused refills", status[12:8], reads));
+    end
+  endtask
+
+  // A full tile at (x, y) takes the entry kept for stores. Block K at (x + 16, y) of a tile that is not
+  // cached follows at once and finds no entry, so it is written around, and a unit that reads K follows it.
+  task automatic queue_write_around(int x, int y);
+    bit accepted_only;
+    accepted_only = stim::accepted_only;
+    stim::accepted_only = 0;
+    u_decoder.set_pacing(0, 1, 1, 0);
+    stim::recon_rect(3'b001, x, y, 8, 8);
+    stim::recon_rect(3'b001, x + 16, y, 4, 4);
+    stim::reference(x + 16, y, 4, 4, 3'b001);
+    stim::accepted_only = accepted_only;
+  endtask
+
+  // K's tile may be read only after K's store has been acknowledged.
+  task automatic check_read_after_store(int x, int y);
+    int key;
+    key = tile_key(0, (x + 16) >> 3, y >> 3);
+    if (!u_frame_store.read_at.exists(key) || !u_frame_store.acked_at.exists(key)) begin
+      hibc_model::fail($sformatf("tile %h was not both stored and read", key));
+    end
+    else if (u_frame_store.read_at[key] < u_frame_store.acked_at[key]) begin
+      hibc_model::fail($sformatf("tile %h read at cycle %0d, before its store was acknowledged at cycle %0d", key,
+                                 u_frame_store.read_at[key], u_frame_store.acked_at[key]));
+    end
+    else begin
+      $display("INFO tile %h: store acknowledged at cycle %0d, read at cycle %0d", key, u_frame_store.acked_at[key],
+               u_frame_store.read_at[key]);
+    end
   endtask
 
   `include "hibc_tests.svh"

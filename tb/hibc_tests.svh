@@ -1,7 +1,7 @@
   // TEST STATE
   bit          mixed_running = 0;
   bit          background_running = 0;
-  logic [11:0] unmapped[6] = '{12'h014, 12'h018, 12'h01C, 12'h040, 12'h100, 12'hFFC};
+  logic [11:0] unmapped[6] = '{12'h014, 12'h018, 12'h01C, 12'h044, 12'h100, 12'hFFC};
 
   // WORKLOAD
   task automatic test_workload();
@@ -275,8 +275,9 @@
 
   // CORE RESET
   task automatic test_core_reset();
-    rect_t areas[$];
-    int    waited;
+    rect_t  areas[$];
+    int     waited;
+    longint syncs;
 
     power_up();
     u_frame_store.set_latency(10, 120, 10, 120);
@@ -316,6 +317,27 @@
     wait_link_up(4000);
     u_frame_store.set_latency(10, 60, 10, 60);
     build_tenants(0);
+    stim::random_predictions(areas, 10, 4, 16, 3'b001);
+    wait_idle();
+
+    // A second core reset 10 cycles after the first SYNC 1, while the frame store takes 300 cycles to answer
+    // what was sent before. The echo of the new SYNC 1 comes 150 cycles after that of the old one, and the
+    // link must wait for it. No beat may arrive that the core drops as unexpected.
+    u_frame_store.set_latency(300, 300, 300, 300);
+    stim::random_predictions(areas, 10, 8, 32, 3'b001);
+    stim::recon_rect(3'b001, 320, 0, 16, 16);
+    wait_reads(4);
+    cycles(40);
+    syncs = u_frame_store.sync_messages;
+    core_reset(8);
+    wait_sync_change(syncs, 3000);
+    cycles(10);
+    u_frame_store.echo_gap = 150;
+    core_reset(8);
+    wait_link_up(4000);
+    u_frame_store.echo_gap = 0;
+    u_frame_store.set_latency(10, 60, 10, 60);
+    build_tenants();
     stim::random_predictions(areas, 10, 4, 16, 3'b001);
     final_checks();
   endtask
@@ -441,18 +463,21 @@
       wait_link_up(3000);
     end
 
-    // a second lane reset while the echo of the first is held back
+    // A second lane reset while the echo of the first is held back. The two echoes then come 80 cycles
+    // apart, and the link must stay down until the second.
     cycles(100);
     syncs = u_frame_store.sync_messages;
     lane_pulse(2, 3 * period_ns);
     wait_sync_change(syncs, 3000);
     u_frame_store.hold_echo = 1;
+    u_frame_store.echo_gap = 80;
     cycles(stim::pick(2, 10));
     syncs = u_frame_store.sync_messages;
     lane_pulse(1, period_ns);
     cycles(60);
     u_frame_store.hold_echo = 0;
     wait_link_up(3000);
+    u_frame_store.echo_gap = 0;
     if (u_frame_store.sync_messages == syncs) begin
       hibc_model::fail("a lane reset during resynchronization sent no new SYNC");
     end
@@ -468,6 +493,61 @@
 
     background_running = 0;
     cycles(1);
+    wait_idle();
+
+    // A one-cycle reset of lane 0 as the first beat of a return reaches it, at four offsets. The read is
+    // sent again after the resynchronization and the prediction must be right.
+    u_decoder.set_pacing(0, 1, 1, 0);
+    evict_old(0, 4);
+    for (int offset = 0; offset < 4; offset++) begin
+      u_frame_store.pause(1);
+      tenant_area_reference(area_old, offset);
+      wait_reads(1);
+      cycles(70);
+      syncs = u_frame_store.sync_messages;
+      u_frame_store.pause(0);
+      cycles(offset);
+      lane_pulse(0, period_ns);
+      wait_sync_change(syncs, 3000);
+      wait_link_up(3000);
+      wait_predictions();
+    end
+
+    // lane 0 held for 100 cycles while the frame store answers eight reads and acknowledges stores
+    evict_old(8, 8);
+    u_frame_store.pause(1);
+    for (int p = 8; p < 16; p++) begin
+      tenant_area_reference(area_old, p);
+    end
+    stim::recon_rect(3'b001, 448, 128, 16, 8);
+    wait_reads(8);
+    cycles(40);
+    syncs = u_frame_store.sync_messages;
+    set_lane_reset(0, 1'b0);
+    cycles(2);
+    u_frame_store.pause(0);
+    cycles(100);
+    set_lane_reset(0, 1'b1);
+    wait_sync_change(syncs, 3000);
+    wait_link_up(3000);
+    wait_predictions();
+
+    // A write-around queued while a lane resynchronizes, then a unit that reads it. Its store must leave
+    // after the link is up and be acknowledged before the tile is read.
+    wait_idle();
+    fill_entries();
+    syncs = u_frame_store.sync_messages;
+    queue_write_around(192, 64);
+    while (stim::recons.size() != 0) begin
+      cycles(1);
+    end
+    lane_pulse(1, 3 * period_ns);
+    cycles(100);
+    u_frame_store.pause(0);
+    wait_sync_change(syncs, 3000);
+    wait_link_up(3000);
+    wait_idle();
+    check_read_after_store(192, 64);
     final_checks();
   endtask
 
@@ -754,6 +834,10 @@
   endtask
 
   task automatic test_tag_hazards();
+    longint replays_before;
+    longint replays_after;
+    longint sweep_replays;
+
     power_up();
     u_frame_store.set_latency(4, 24, 4, 24);
     stim::segment(1, 0, 119, 0, 67, 0);
@@ -800,23 +884,34 @@
       end
     end
 
-    // a store that replaces one way while a refill mark for the other way is right behind it
+    // A recon block of a new tile swept across the refill mark of another tile of its set, one cycle a step,
+    // so that the two tag operations meet at SC in consecutive cycles and two cycles apart, either first.
+    // Only the consecutive ones replay, and the sweep must meet at least one.
     u_frame_store.set_latency(12, 12, 12, 12);
-    for (int r = 16; r < 48; r++) begin
+    for (int r = 16; r < 56; r++) begin
       tenant_tile(1, r);
       tenant_tile(0, r);
       tenant_tile(3, r);
     end
     wait_idle();
-    for (int r = 16; r < 48; r++) begin
+    sweep_replays = 0;
+    for (int r = 16; r < 56; r++) begin
+      read_counter(REG_CNT_REPLAY, replays_before);
       tenant_reference(1, r);
-      cycles(14 + (r % 20));
+      cycles(20 + (r - 16));
       tenant_tile(2, r);
       cycles(40);
+      read_counter(REG_CNT_REPLAY, replays_after);
+      sweep_replays += replays_after - replays_before;
       tenant_reference(3, r);
       tenant_reference(0, r, 4, 4);
       tenant_reference(2, r, 2, 2);
       tenant_reference(1, r, 4, 0);
+      wait_predictions();
+    end
+    $display("INFO %0d replays in the sweep of a recon block across a refill mark", sweep_replays);
+    if (sweep_replays == 0) begin
+      hibc_model::fail("the sweep never put two tag operations of one set at SC in consecutive cycles");
     end
     final_checks();
   endtask
@@ -843,6 +938,15 @@
     cycles(150);
     u_frame_store.pause(0);
     wait_idle();
+
+    // A full tile store, then a block of an uncached tile written around behind it, and a unit that reads
+    // that block, while every entry waits on a paused refill.
+    fill_entries();
+    queue_write_around(192, 96);
+    cycles(150);
+    u_frame_store.pause(0);
+    wait_idle();
+    check_read_after_store(192, 96);
 
     // a partial tile sent, evicted, then completed: a gather of its first blocks must refill
     for (int t = 0; t < 4; t++) begin
