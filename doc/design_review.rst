@@ -32,7 +32,9 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
        last three writes of each bank forwarded into TC. Marks and store
        valid bits are tag operations (rule 2).
      - * ``sc_pipeline.m``
-       * ``+test=tag_hazards``
+       * ``+test=tag_hazards`` (misses into one set back to back, recon
+         blocks of one new tile back to back, a recon block swept across a
+         refill mark of its set)
    * - R2
      - A gather held at SC keeps its old tag copy, its victim's entry is freed
        meanwhile, and it issues against a slot that now holds another tile.
@@ -42,7 +44,8 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
      - A gather SC cannot finish replays from TR with all behind it (rule 4).
        A refill entry is freed when its mark is written (rule 7).
      - * ``sc_pipeline.m``
-       * ``+test=misses``
+       * ``+test=misses`` (every entry busy while three tenants of each set
+         evict each other, with replays required)
    * - R3
      - Three-beat stores at the 8K60 4:4:4 recon rate fill 99.5% of the
        transmit lane, so refills starve or rcn_ready drops.
@@ -96,7 +99,8 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
      - medium
      - SYNC and its echo carry an 8-bit number.
      - * ``link_messages.m``
-       * ``+test=lane_reset`` (second reset during resynchronization)
+       * ``+test=lane_reset`` (second reset during resynchronization, with
+         the two echoes 80 cycles apart)
    * - R9
      - Channels of 13 um and edge strips of 15 um leave rows under 14 um
        beside macros, which get no taps. At 24 entries a channel needs about
@@ -140,7 +144,9 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
      - high
      - A gather enters TR only after every store taken before its command,
        replays included.
-     - * ``+test=store_order``
+     - * ``+test=store_order`` (a recon block and at once a gather that
+         reads it while every entry is busy, and a command taken in the same
+         cycle as its recon block)
        * ``sc_pipeline.m``
    * - S3
      - A tag operation one stage behind another on the same set carries the
@@ -149,7 +155,8 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
      - high
      - An operation at SC whose set was written by the previous cycle's SC
        operation replays, stores and marks included.
-     - * ``+test=tag_hazards``
+     - * ``+test=tag_hazards`` (a recon block swept across a refill mark
+         of its set one cycle a step, with at least one replay required)
        * ``sc_pipeline.m``
    * - S4
      - A lane reset short enough to fall between core_clk samples is missed,
@@ -159,7 +166,8 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
      - The lane holds its reset status until the core acknowledges it
        through a synchronized handshake, so every reset is seen and followed
        by a resynchronization.
-     - * ``+test=lane_reset`` (one-cycle pulses)
+     - * ``+test=lane_reset`` (one-cycle pulses, and a one-cycle pulse of
+         lane 0 across the first beat of a return)
        * ``link_messages.m``
        * The crossing check of ``signoff`` (later, in the first whole
          sign-off run)
@@ -170,7 +178,8 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
      - high
      - Such a gather turns the store entry into refill and store, and waits
        for it.
-     - * ``+test=store_order``
+     - * ``+test=store_order`` (a partial tile stored, evicted and
+         completed, then a gather of its first blocks)
        * ``sc_pipeline.m``
    * - S6
      - The transmit budget assumed core_clk's falling edge at exactly half the

@@ -461,6 +461,73 @@ SC pipeline:
 Directed tests
 --------------
 
-Every counterexample above is a case of ``+test=lane_reset``,
-``+test=core_reset``, ``+test=tag_hazards``, ``+test=store_order`` or
-``+test=backpressure`` in the bench, as the review table lists.
+Each counterexample with a test above is a case in one bench run. The bench
+sees only the ports, so it cannot place two operations at SC in a chosen
+cycle. Where a case depends on such timing we sweep it and check a counter
+that shows the sweep reached the situation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Counterexample
+     - Run
+     - Case
+   * - S4, lane reset seen only by sampling
+     - ``+test=lane_reset``
+     - With the frame store paused on one tile read, it is released and
+       rx_rst_n0 is pulsed for one lane-clock period 0 to 3 cycles later,
+       so that the pulse meets the first beat of the return. Each time a new
+       SYNC must follow and the prediction must be right.
+   * - R8, SYNC without a number
+     - ``+test=lane_reset``
+     - A second lane reset while the first echo is held back. The echoes
+       are then sent 80 cycles apart, and rcn_ready or any tile read or
+       store between them fails the run.
+   * - Read overtakes a queued store
+     - ``+test=store_order``
+     - Paused refills hold every entry but the reserved one (STATUS must
+       show as many entries as reads outstanding), a full tile takes that
+       entry, and block K of an uncached tile follows at once and is written
+       around behind it. A unit that reads K comes next. The tile read must
+       come after the store's acknowledgment and the prediction must be K.
+   * - Echo retires a store that has not been sent
+     - ``+test=lane_reset``
+     - The same write-around, with lane 1 pulsed right after K is taken and
+       the frame store paused for 100 cycles so that the link stays down
+       with K's store queued. The same two checks follow.
+   * - Other lanes overflow while the link is down
+     - ``+test=lane_reset``
+     - rx_rst_n0 is held low for 100 cycles while the frame store answers
+       eight tile reads and acknowledges stores sent before the reset. An
+       overflow is not visible at the ports, so the bench judges it by the
+       data and beats that follow.
+   * - Stale echo after a core reset
+     - ``+test=core_reset``
+     - Answers take 300 cycles, and a second core reset comes 10 cycles
+       after the first SYNC 1. The echo of the new SYNC 1 is sent 150 cycles
+       after that of the old one, and the link must stay down until then,
+       with CNT_DROP at 0. The design comes up on the old echo, so the run
+       fails and is listed in ``tb/pending``.
+   * - R1, no forwarding into TC, and S3, back-to-back operations on one set
+     - ``+test=tag_hazards``
+     - A refill of one tile of a set, then a recon block of a new tile of
+       the same set, sent 20 to 59 cycles after the refill's gather in steps
+       of one cycle. The steps cover both orders at SC and the distances of
+       one and two cycles. Only operations one cycle apart replay, and the
+       run requires CNT_REPLAY to grow during the sweep (3 replays at
+       SB_ENTRIES = 16). Every tile of the set is read back afterwards.
+   * - S5, a store entry that does not supply the gather's block
+     - ``+test=store_order``
+     - The top blocks of a tile are stored, the tile is evicted by two
+       allocations in its set, its bottom blocks are stored, and a top block
+       is read. It must come from a refill.
+   * - S1, every entry held while the decoder waits
+     - ``+test=backpressure``
+     - A unit that misses on 18 tiles takes every refill entry behind a
+       queued hit, and the decoder holds pred_ready low until the recon
+       blocks of four new tiles are taken.
+
+R2 has no trace yet, so it has no directed case of its own. The
+``+test=misses`` run requires replays while every entry is busy, which is
+where a held copy would go stale.

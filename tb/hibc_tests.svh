@@ -156,6 +156,7 @@
     rect_t  areas[$];
     longint misses_before;
     longint reads_before;
+    longint replays;
 
     power_up();
     u_frame_store.set_latency(20, 400, 20, 400);
@@ -188,6 +189,11 @@
     end
     wait_idle();
     u_regs.expect_read(REG_CNT_MISS, 32'(misses_before + u_frame_store.reads - reads_before));
+    read_counter(REG_CNT_REPLAY, replays);
+    $display("INFO %0d replays while every entry was busy and the areas evicted each other", replays);
+    if (replays == 0) begin
+      hibc_model::fail("no gather went back to TR while the areas evicted each other");
+    end
 
     // recon at the 8K60 rate while refills take up to 400 cycles and acknowledgments as long
     stim::accepted_only = 1;
