@@ -276,6 +276,21 @@
     expect_legality(124, 128, 16, 8, 0);
     expect_legality(124, 128, 8, 8, 1);
     expect_legality(120, 128, 8, 8, 1);
+
+    // Slice from CTU 6, which is (1,1) only at 5 CTUs a row, so it needs the width in CTUs from PIC_SIZE.
+    stim::segment(0, 0, 4, 0, 2, 6);
+    stim::coding_unit(128, 64, 8);
+    expect_legality(64, 64, 8, 8, 1);
+    expect_legality(56, 64, 8, 8, 0);
+    wait_idle();
+
+    // a new full-size picture with its coding unit below sample row 2048
+    write_picture_size(RESET_PIC_W, RESET_PIC_H);
+    stim::segment(1, 0, 119, 0, 67, 0);
+    stim::recon_rect(3'b011, 0, 2048, 64, 16);
+    stim::coding_unit(64, 2112, 64);
+    expect_legality(4, 2052, 16, 8, 1, 3'b011);
+    expect_legality(0, 2176, 8, 8, 0);
     final_checks();
   endtask
 
@@ -919,10 +934,18 @@
     if (sweep_replays == 0) begin
       hibc_model::fail("the sweep never put two tag operations of one set at SC in consecutive cycles");
     end
+    if (sweep_replays > 8) begin
+      hibc_model::fail($sformatf("%0d replays in the sweep, where only the few steps that meet may replay",
+                                 sweep_replays));
+    end
     final_checks();
   endtask
 
   // STORE ORDER
+  // Component 0 of CTUs (0,4), (8,4) and (4,5) shares its tag sets.
+  int evictor_x[3] = '{0, 512, 256};
+  int evictor_y[3] = '{256, 256, 320};
+
   task automatic test_store_order();
     int tile_x;
 
@@ -1001,6 +1024,22 @@
         hibc_model::fail($sformatf("tile (%0d,6) was read although its stored blocks are cached", 17 + 2 * t));
       end
     end
+
+    // Twelve tiles stored with acknowledgments taking 300 cycles, evicted by two tiles of each set, then
+    // read. Every read must wait for its tile's acknowledgment, whatever index the store was given.
+    wait_idle();
+    u_frame_store.set_latency(10, 20, 300, 300);
+    for (int ctu = 0; ctu < 3; ctu++) begin
+      for (int t = 0; t < 12; t++) begin
+        stim::recon_rect(3'b001, evictor_x[ctu] + 8 * (t % 8), evictor_y[ctu] + 8 * (t / 8), 8, 8);
+      end
+    end
+    stim::coding_unit(576, 384, 64);
+    for (int t = 0; t < 12; t++) begin
+      stim::reference(8 * (t % 8) + 2, 256 + 8 * (t / 8) + 2, 4, 4, 3'b001);
+    end
+    wait_idle(20000);
+    u_frame_store.set_latency(20, 80, 20, 80);
 
     // a command accepted in the same cycle as the recon block it references
     for (int t = 0; t < 4; t++) begin
