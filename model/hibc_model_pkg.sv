@@ -38,6 +38,7 @@ package hibc_model_pkg;
   localparam logic [11:0] REG_CNT_TXBEAT  = 12'h034;
   localparam logic [11:0] REG_CNT_REPLAY  = 12'h038;
   localparam logic [11:0] REG_CNT_BADCMD  = 12'h03C;
+  localparam logic [11:0] REG_CNT_DROP    = 12'h040;
 
   localparam logic [31:0] ID_VALUE        = 32'h4942_4331;
   localparam int          RESET_PIC_W     = 7680;
@@ -275,8 +276,9 @@ package hibc_model_pkg;
     static longint       delivered_since_reset;
     static bit           rewritten;
 
-    // tiles that legal gathers of this picture read
+    // tiles that legal gathers of this picture read, and those of the previous one until its tag clear
     static bit           referenced[int];
+    static bit           referenced_before[int];
 
     // gathers in flight, for holding back a rewrite of a block they read
     static int           in_flight[int];
@@ -319,6 +321,7 @@ package hibc_model_pkg;
       versions.delete();
       delivered.delete();
       referenced.delete();
+      referenced_before.delete();
       in_flight.delete();
       expected.delete();
       accepted_since_reset = 0;
@@ -338,10 +341,20 @@ package hibc_model_pkg;
       bad_commands = 0;
     endfunction
 
+    // The segment is taken at once, but refills of the previous picture may still go out until the clear.
     static function void new_picture();
       picture.delete();
       accepted_at.delete();
+      referenced_before = referenced;
       referenced.delete();
+    endfunction
+
+    static function void tags_cleared();
+      referenced_before.delete();
+    endfunction
+
+    static function bit read_allowed(int tile);
+      return referenced.exists(tile) || referenced_before.exists(tile);
     endfunction
 
     // RECONSTRUCTED BLOCKS

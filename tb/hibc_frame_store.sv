@@ -19,6 +19,7 @@ module hibc_frame_store
   bit  paused           = 0;
   bit  armed            = 0;         // judge the lane only once reset has acted
   bit  hold_echo        = 0;
+  int  echo_gap         = 0;         // least cycles between two echoes
   longint silent_from   = -1;        // link enable clear: no beat at all from this cycle
 
   // STATE
@@ -42,6 +43,9 @@ module hibc_frame_store
   int           low_cycles = 0;
   longint       cut_until = -1;      // a store started before the reset acts may still be cut
   longint       message_sequence = 0;
+  longint       last_message = -1;   // cycle of the last tile read or store beat
+  longint       last_return = -1;    // cycle of the last return beat sent
+  longint       reset_sequence = 0;  // messages up to this one were sent before the last core reset
 
   // store being received
   bit           in_store = 0;
@@ -69,6 +73,8 @@ module hibc_frame_store
   int           ack_index_count[32];
   int           unacked_stores[int];
   int           reads_per_key[int];
+  longint       read_at[int];        // cycle of the last tile read of each tile key
+  longint       acked_at[int];       // cycle of the last store acknowledgment of each tile key
 
   // link state seen from this end
   bit           first_sync_due = 1;
@@ -77,6 +83,7 @@ module hibc_frame_store
   bit           sync_waiting = 0;
   longint       sync_cycle = 0;
   longint       echo_cycle = -100;
+  longint       last_echo_cycle = -1000;
   longint       down_from = 0;       // messages are an error from this cycle until the echo
   bit           down = 1;
 
@@ -117,6 +124,7 @@ module hibc_frame_store
   // A core reset drops the link: the next SYNC must carry 1, and a store cut short is legal.
   task automatic core_reset_seen();
     first_sync_due = 1;
+    reset_sequence = message_sequence;
     cut_allowed    = 1;
     cut_until      = cycle + 6;
     down           = 1;
@@ -129,6 +137,16 @@ module hibc_frame_store
 
   function automatic bit quiet();
     return jobs.size() == 0 && syncs.size() == 0 && !in_return && !in_store;
+  endfunction
+
+  // Tile reads sent since the last core reset and not yet answered in full.
+  function automatic int reads_unanswered();
+    int count;
+    count = (in_return && return_sequence > reset_sequence) ? 1 : 0;
+    foreach (jobs[j]) begin
+      count += (!jobs[j].is_ack && jobs[j].order > reset_sequence) ? 1 : 0;
+    end
+    return count;
   endfunction
 
   function automatic bit link_window(longint at);
@@ -144,15 +162,13 @@ module hibc_frame_store
   endfunction
 
   // RECEIVE SIDE: ONE BEAT PER tx_fclk RISING EDGE
+  // Beats sent before a core reset has acted are still taken, so that a store cut by the reset is seen whole.
   always @(posedge tx_fclk) begin
-    if (armed && core_rst_n) begin
+    if (armed && (core_rst_n === 1'b1 || low_cycles < 5)) begin
       decode(tx_data);
     end
-    else if (armed) begin
-      // In reset the lane carries idle beats once the reset has acted.
-      if (low_cycles >= 5 && tx_data !== '0) begin
-        hibc_model::fail($sformatf("transmit beat %h while the core is in reset", tx_data));
-      end
+    else if (armed && tx_data !== '0) begin
+      hibc_model::fail($sformatf("transmit beat %h while the core is in reset", tx_data));
     end
   end
 
@@ -164,6 +180,9 @@ module hibc_frame_store
       return;
     end
     kind = beat[71:69];
+    if (kind == TX_READ || kind == TX_HEADER || kind == TX_DATA) begin
+      last_message = cycle;
+    end
     if (kind != TX_IDLE) begin
       nonidle_beats++;
       if (silent_from >= 0 && cycle >= silent_from) begin
@@ -224,13 +243,14 @@ module hibc_frame_store
     if (read_outstanding[entry]) begin
       hibc_model::fail($sformatf("tile read for entry %0d while its earlier read is unanswered", entry));
     end
-    if (!hibc_model::referenced.exists(key)) begin
-      hibc_model::fail($sformatf("tile read of key %h, which no legal gather of this picture reads", key));
+    if (!hibc_model::read_allowed(key)) begin
+      hibc_model::fail($sformatf("tile read of key %h, which no legal gather of this picture or the one before reads", key));
     end
     if (unacked_stores.exists(key) && unacked_stores[key] > 0) begin
       hibc_model::fail($sformatf("tile read of key %h while a store to it is unacknowledged", key));
     end
     reads_per_key[key] = reads_per_key.exists(key) ? reads_per_key[key] + 1 : 1;
+    read_at[key] = cycle;
     read_outstanding[entry] = 1;
     message_sequence++;
     job.is_ack   = 0;
@@ -402,6 +422,7 @@ module hibc_frame_store
 
     if (in_return) begin
       logic [143:0] word;
+      last_return = cycle;
       word = lane_word(RX_RETURN, 8'(return_tag), return_blocks[return_beat]);
       return_beat++;
       if (return_beat == 4) begin
@@ -410,11 +431,12 @@ module hibc_frame_store
       return word;
     end
 
-    if (syncs.size() != 0 && !hold_echo && echo_ready(syncs[0].order)) begin
+    if (syncs.size() != 0 && !hold_echo && echo_ready(syncs[0].order) && cycle >= last_echo_cycle + echo_gap) begin
       int number;
       number = syncs[0].number;
       void'(syncs.pop_front());
       last_echo = number;
+      last_echo_cycle = cycle;
       echoes++;
       if (syncs.size() == 0) begin
         down = 0;
@@ -448,6 +470,7 @@ module hibc_frame_store
       pending_data.delete(job.order);
       ack_index_count[job.tag]--;
       unacked_stores[job.key]--;
+      acked_at[job.key] = cycle;
       return lane_word(RX_ACK, 8'(job.tag), 128'h0);
     end
     else begin
@@ -468,6 +491,7 @@ module hibc_frame_store
       return_sequence = job.order;
       in_return       = 1;
       return_beat     = 1;
+      last_return     = cycle;
       return lane_word(RX_RETURN, 8'(job.tag), return_blocks[0]);
     end
   endfunction

@@ -180,9 +180,6 @@ module hibc_tb;
   bit     reset_seen = 0;
   bit     link_disabled = 0;
   longint link_disabled_at = 0;
-  bit     picture_pending = 0;
-  bit     rcn_ready_history[$];
-  bit     reg_ack_history[$];
   int     cmd_ready_rise = -1;      // release edge at which cmd_ready was first seen high
   int     reg_ack_rise = -1;        // release edge of the first acknowledgment
 
@@ -214,8 +211,9 @@ module hibc_tb;
       u_frame_store.armed = 1;
       hibc_model::core_reset();
       u_frame_store.clear_figures();
+      stray_beats = 0;
       link_disabled = 0;
-      picture_pending = 0;
+      picture_phase = PICTURE_NONE;
       cmd_ready_rise = -1;
       reg_ack_rise = -1;
     end
@@ -245,29 +243,146 @@ module hibc_tb;
         reg_ack_rise = release_edges;
       end
     end
-    rcn_ready_history.push_back(rcn_ready === 1'b1);
-    reg_ack_history.push_back(reg_ack === 1'b1);
-    if (rcn_ready_history.size() > 256) begin
-      void'(rcn_ready_history.pop_front());
-      void'(reg_ack_history.pop_front());
-    end
-    // A new-picture segment waits at the port while the cache drains and the tags are cleared again.
-    ack_optional <= core_rst_n !== 1'b1 || low_edges != 0 || release_edges < CLOSED_EDGES + 12 ||
-                    picture_pending || !reset_seen || (cmd_valid === 1'b1 && cmd_data[63:61] === 3'b001);
+    ack_optional <= core_rst_n !== 1'b1 || low_edges != 0 || release_edges < CLOSED_EDGES + 12 || !reset_seen ||
+                    picture_ack_optional;
   end
 
-  // True when the port was closed in every cycle from first to last cycles ago.
-  function automatic bit closed_between(ref bit history[$], input int first, input int last);
-    for (int age = last; age <= first; age++) begin
-      if (age < 1 || age > history.size()) begin
-        continue;
+  // NEW-PICTURE WINDOW
+  // The segment is taken at the port. From the next edge cmd_ready and rcn_ready stay low while the cache
+  // drains, then register requests go unanswered for exactly the 128 cycles of the tag clear. With a request
+  // in every cycle the first unanswered one marks the start of the clear, and the clear must start no
+  // earlier than the last answered one. rcn_ready and the register port open right after the clear and
+  // cmd_ready one edge later.
+  localparam int PICTURE_NONE  = 0;
+  localparam int PICTURE_DRAIN = 1;
+  localparam int PICTURE_CLEAR = 2;
+
+  int     picture_phase = PICTURE_NONE;
+  longint picture_taken = -1;       // edge that took the new-picture segment
+  longint picture_answered = -1;    // last request answered since then
+  longint picture_ignored = -1;     // first request left unanswered since then
+  longint picture_rcn_open = -1;
+  longint picture_cmd_open = -1;
+  longint pictures_checked = 0;
+  longint picture_clears_seen = 0;
+  int     picture_reads_outstanding = 0;
+  longint picture_blocks_unsent = 0;
+  bit     picture_ack_optional = 0;
+  bit     picture_exact_open = 0;    // judge the edge at which rcn_ready opens
+  bit     picture_link_down = 0;     // rcn_ready waits for the link as well
+  bit     request_before = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1 || !judged) begin
+      picture_phase = PICTURE_NONE;
+    end
+
+    // answer to the request of the previous edge
+    if (picture_phase != PICTURE_NONE && request_before) begin
+      if (picture_phase == PICTURE_DRAIN && reg_ack === 1'b1) begin
+        picture_answered = cycle - 1;
       end
-      if (history[history.size() - age]) begin
-        return 0;
+      else if (picture_phase == PICTURE_DRAIN) begin
+        picture_ignored = cycle - 1;
+        picture_phase = PICTURE_CLEAR;
+        check_drained(picture_answered + 1);
+      end
+      else if (reg_ack === 1'b1 && cycle - 1 <= picture_answered + CLEAR_CYCLES) begin
+        hibc_model::fail($sformatf("reg_ack for a request %0d edges into the tag clear of a new picture",
+                                   cycle - 1 - picture_ignored));
       end
     end
-    return 1;
-  endfunction
+
+    if (picture_phase != PICTURE_NONE) begin
+      picture_link_down |= u_frame_store.link_window(cycle) || link_disabled;
+      if (rcn_ready === 1'b1 && picture_rcn_open < 0) begin
+        picture_rcn_open = cycle;
+      end
+      if (cmd_ready === 1'b1 && picture_cmd_open < 0) begin
+        picture_cmd_open = cycle;
+      end
+      if (picture_rcn_open >= 0 && picture_cmd_open >= 0) begin
+        check_opening();
+        picture_phase = PICTURE_NONE;
+      end
+    end
+
+    if (judged && core_rst_n === 1'b1 && cmd_valid === 1'b1 && cmd_ready === 1'b1 && cmd_data[63:61] === 3'b001) begin
+      picture_phase    = PICTURE_DRAIN;
+      picture_taken    = cycle;
+      picture_answered = cycle;
+      picture_ignored  = -1;
+      picture_rcn_open = -1;
+      picture_cmd_open = -1;
+      picture_link_down = 0;
+      picture_reads_outstanding = u_frame_store.reads_unanswered();
+      picture_blocks_unsent = hibc_model::accepted_since_reset - hibc_model::delivered_since_reset;
+      $display("INFO new picture taken at edge %0d with %0d tile reads and %0d blocks outstanding", cycle,
+               picture_reads_outstanding, picture_blocks_unsent);
+    end
+
+    request_before = (reg_req === 1'b1);
+    picture_ack_optional = picture_phase == PICTURE_DRAIN ||
+                           (picture_phase == PICTURE_CLEAR && cycle + 1 < picture_ignored + CLEAR_CYCLES);
+  end
+
+  // The cache must be idle when the clear starts: every tile read answered, every accepted block stored and
+  // the gathers of the previous picture issued.
+  task automatic check_drained(longint earliest_start);
+    $display("INFO new picture taken at edge %0d, tag clear from edge %0d", picture_taken, earliest_start);
+    picture_clears_seen++;
+    if (u_frame_store.reads_unanswered() != 0) begin
+      hibc_model::fail("tag clear of a new picture started with a tile read unanswered");
+    end
+    if (u_frame_store.last_message >= earliest_start) begin
+      hibc_model::fail($sformatf("tile read or store sent at edge %0d, inside the tag clear of a new picture",
+                                 u_frame_store.last_message));
+    end
+    if (hibc_model::delivered_since_reset != hibc_model::accepted_since_reset) begin
+      hibc_model::fail($sformatf("tag clear of a new picture started with %0d accepted blocks not yet stored",
+                                 hibc_model::accepted_since_reset - hibc_model::delivered_since_reset));
+    end
+    if (hibc_model::expected.size() > 4) begin
+      hibc_model::fail($sformatf("tag clear of a new picture started with %0d predictions not yet issued",
+                                 hibc_model::expected.size()));
+    end
+    hibc_model::tags_cleared();
+  endtask
+
+  // The clear ends before edge first to last. rcn_ready must then be high at that edge and cmd_ready at the
+  // next. Only the new_picture run holds rcn_ready to its edge. The other runs let it open with cmd_ready,
+  // so that the design's late rcn_ready fails one run and not every run that starts a picture.
+  task automatic check_opening();
+    longint first;
+    longint last;
+    longint rcn_latest;
+    $display("INFO new picture taken at edge %0d: rcn_ready open at %0d, cmd_ready at %0d", picture_taken,
+             picture_rcn_open, picture_cmd_open);
+    pictures_checked++;
+    if (picture_ignored >= 0) begin
+      first = picture_answered + 1 + CLEAR_CYCLES;
+      last  = picture_ignored + CLEAR_CYCLES;
+    end
+    else begin
+      // No request fell into the clear, so it is placed by cmd_ready.
+      first = picture_taken + 1 + CLEAR_CYCLES;
+      last  = picture_cmd_open - 1;
+      check_drained(picture_cmd_open - 1 - CLEAR_CYCLES);
+    end
+    if (picture_cmd_open < first + 1 || picture_cmd_open > last + 1) begin
+      hibc_model::fail($sformatf("cmd_ready opened at edge %0d after a new picture, expected %0d to %0d",
+                                 picture_cmd_open, first + 1, last + 1));
+    end
+    if (picture_link_down) begin
+      return;
+    end
+    rcn_latest = picture_exact_open ? picture_cmd_open - 1 : picture_cmd_open;
+    if (picture_rcn_open < picture_cmd_open - 1 || picture_rcn_open > rcn_latest || picture_rcn_open < first) begin
+      hibc_model::fail($sformatf("rcn_ready opened at edge %0d after a new picture, cmd_ready at %0d: %s",
+                                 picture_rcn_open, picture_cmd_open,
+                                 "rcn_ready must open with the register port, one edge before cmd_ready"));
+    end
+  endtask
 
   // FORWARDED CLOCK
   // The clock gate follows CTRL link enable: a write that clears it takes effect at the first rising
@@ -425,6 +540,7 @@ module hibc_tb;
     u_regs.expect_read(REG_CNT_RCN, 32'(hibc_model::recons));
     u_regs.expect_read(REG_CNT_ILLEGAL, 32'(hibc_model::illegal_pus));
     u_regs.expect_read(REG_CNT_BADCMD, 32'(hibc_model::bad_commands));
+    u_regs.expect_read(REG_CNT_DROP, 32'(stray_beats));
     u_regs.expect_read(REG_CNT_TXBEAT, 32'(u_frame_store.nonidle_beats));
     if (hits >= 0) begin
       u_regs.expect_read(REG_CNT_HIT, 32'(hits));
@@ -462,6 +578,7 @@ module hibc_tb;
   task automatic clear_counters();
     u_regs.write(REG_CTRL, 32'h3);
     hibc_model::clear_counts();
+    stray_beats = 0;
     u_frame_store.clear_figures();
   endtask
 
@@ -582,6 +699,9 @@ module hibc_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // Return beats the frame store sent for entries that were not refilling, cleared with the counters.
+  longint stray_beats = 0;
+
   // THREE-TENANT AREA
   // The same in-CTU tile positions of component 0 in CTUs (0,0)+(1,0), (0,2)+(1,2) and (4,1)+(5,1) share
   // their tag sets. Reconstructed in that order, the first is evicted and the other two are cached.
@@ -597,6 +717,94 @@ module hibc_tb;
     stim::recon_rect(3'b001, area_mid.x, area_mid.y, area_mid.w, area_mid.h);
     stim::recon_rect(3'b001, area_new.x, area_new.y, area_new.w, area_new.h);
     stim::coding_unit(256, 128, 64);
+  endtask
+
+  // Tile position p of a tenant area is the 8x8 tile (8 * (p % 8), 8 * (p / 8)) inside it.
+  task automatic tenant_area_reference(rect_t area, int position);
+    stim::reference(area.x + 8 * (position % 8), area.y + 8 * (position / 8), 8, 8, 3'b001);
+  endtask
+
+  // Reads positions of the two newer areas twice, so that whatever way the FIFO bit names, both are cached
+  // and the same positions of area_old are sure to miss.
+  task automatic evict_old(int first, int count);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = first; p < first + count; p++) begin
+        tenant_area_reference(area_new, p);
+        tenant_area_reference(area_mid, p);
+      end
+    end
+    wait_predictions();
+  endtask
+
+  task automatic wait_reads(int count, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (u_frame_store.reads_unanswered() < count) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        hibc_model::fail($sformatf("%0d tile reads outstanding, %0d wanted", u_frame_store.reads_unanswered(),
+                                   count));
+        finish_now();
+      end
+    end
+  endtask
+
+  // Once area_old's first two tile rows are evicted, eight 4x4 units across their tile corners take every
+  // entry but the one kept for stores, each with its tile read held at the paused frame store.
+  task automatic fill_entries();
+    logic [31:0] status;
+    int          reads;
+    int          steady;
+    evict_old(0, 16);
+    u_frame_store.pause(1);
+    for (int p = 0; p < 8; p++) begin
+      stim::reference(area_old.x + 8 * p + 6, area_old.y + 6, 4, 4, 3'b001);
+    end
+    wait_reads(8);
+    reads = 0;
+    steady = 0;
+    while (steady < 40) begin
+      steady = (u_frame_store.reads_unanswered() == reads) ? steady + 1 : 0;
+      reads = u_frame_store.reads_unanswered();
+      cycles(1);
+    end
+    u_regs.read(REG_STATUS, status);
+    $display("INFO %0d entries in use and %0d tile reads outstanding with the frame store paused", status[12:8],
+             reads);
+    if (status[12:8] != reads) begin
+      hibc_model::fail($sformatf("%0d entries in use behind %0d paused refills", status[12:8], reads));
+    end
+  endtask
+
+  // A full tile at (x, y) takes the entry kept for stores. Block K at (x + 16, y) of a tile that is not
+  // cached follows at once and finds no entry, so it is written around, and a unit that reads K follows it.
+  task automatic queue_write_around(int x, int y);
+    bit accepted_only;
+    accepted_only = stim::accepted_only;
+    stim::accepted_only = 0;
+    u_decoder.set_pacing(0, 1, 1, 0);
+    stim::recon_rect(3'b001, x, y, 8, 8);
+    stim::recon_rect(3'b001, x + 16, y, 4, 4);
+    stim::reference(x + 16, y, 4, 4, 3'b001);
+    stim::accepted_only = accepted_only;
+  endtask
+
+  // K's tile may be read only after K's store has been acknowledged.
+  task automatic check_read_after_store(int x, int y);
+    int key;
+    key = tile_key(0, (x + 16) >> 3, y >> 3);
+    if (!u_frame_store.read_at.exists(key) || !u_frame_store.acked_at.exists(key)) begin
+      hibc_model::fail($sformatf("tile %h was not both stored and read", key));
+    end
+    else if (u_frame_store.read_at[key] < u_frame_store.acked_at[key]) begin
+      hibc_model::fail($sformatf("tile %h read at cycle %0d, before its store was acknowledged at cycle %0d", key,
+                                 u_frame_store.read_at[key], u_frame_store.acked_at[key]));
+    end
+    else begin
+      $display("INFO tile %h: store acknowledged at cycle %0d, read at cycle %0d", key, u_frame_store.acked_at[key],
+               u_frame_store.read_at[key]);
+    end
   endtask
 
   `include "hibc_tests.svh"

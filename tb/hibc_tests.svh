@@ -1,7 +1,7 @@
   // TEST STATE
   bit          mixed_running = 0;
   bit          background_running = 0;
-  logic [11:0] unmapped[6] = '{12'h014, 12'h018, 12'h01C, 12'h040, 12'h100, 12'hFFC};
+  logic [11:0] unmapped[6] = '{12'h014, 12'h018, 12'h01C, 12'h044, 12'h100, 12'hFFC};
 
   // WORKLOAD
   task automatic test_workload();
@@ -156,6 +156,7 @@
     rect_t  areas[$];
     longint misses_before;
     longint reads_before;
+    longint replays;
 
     power_up();
     u_frame_store.set_latency(20, 400, 20, 400);
@@ -188,6 +189,11 @@
     end
     wait_idle();
     u_regs.expect_read(REG_CNT_MISS, 32'(misses_before + u_frame_store.reads - reads_before));
+    read_counter(REG_CNT_REPLAY, replays);
+    $display("INFO %0d replays while every entry was busy and the areas evicted each other", replays);
+    if (replays == 0) begin
+      hibc_model::fail("no gather went back to TR while the areas evicted each other");
+    end
 
     // recon at the 8K60 rate while refills take up to 400 cycles and acknowledgments as long
     stim::accepted_only = 1;
@@ -270,13 +276,29 @@
     expect_legality(124, 128, 16, 8, 0);
     expect_legality(124, 128, 8, 8, 1);
     expect_legality(120, 128, 8, 8, 1);
+
+    // Slice from CTU 6, which is (1,1) only at 5 CTUs a row, so it needs the width in CTUs from PIC_SIZE.
+    stim::segment(0, 0, 4, 0, 2, 6);
+    stim::coding_unit(128, 64, 8);
+    expect_legality(64, 64, 8, 8, 1);
+    expect_legality(56, 64, 8, 8, 0);
+    wait_idle();
+
+    // a new full-size picture with its coding unit below sample row 2048
+    write_picture_size(RESET_PIC_W, RESET_PIC_H);
+    stim::segment(1, 0, 119, 0, 67, 0);
+    stim::recon_rect(3'b011, 0, 2048, 64, 16);
+    stim::coding_unit(64, 2112, 64);
+    expect_legality(4, 2052, 16, 8, 1, 3'b011);
+    expect_legality(0, 2176, 8, 8, 0);
     final_checks();
   endtask
 
   // CORE RESET
   task automatic test_core_reset();
-    rect_t areas[$];
-    int    waited;
+    rect_t  areas[$];
+    int     waited;
+    longint syncs;
 
     power_up();
     u_frame_store.set_latency(10, 120, 10, 120);
@@ -316,6 +338,27 @@
     wait_link_up(4000);
     u_frame_store.set_latency(10, 60, 10, 60);
     build_tenants(0);
+    stim::random_predictions(areas, 10, 4, 16, 3'b001);
+    wait_idle();
+
+    // A second core reset 10 cycles after the first SYNC 1, while the frame store takes 300 cycles to answer
+    // what was sent before. The echo of the new SYNC 1 comes 150 cycles after that of the old one, and the
+    // link must wait for it. No beat may arrive that the core drops as unexpected.
+    u_frame_store.set_latency(300, 300, 300, 300);
+    stim::random_predictions(areas, 10, 8, 32, 3'b001);
+    stim::recon_rect(3'b001, 320, 0, 16, 16);
+    wait_reads(4);
+    cycles(40);
+    syncs = u_frame_store.sync_messages;
+    core_reset(8);
+    wait_sync_change(syncs, 3000);
+    cycles(10);
+    u_frame_store.echo_gap = 150;
+    core_reset(8);
+    wait_link_up(4000);
+    u_frame_store.echo_gap = 0;
+    u_frame_store.set_latency(10, 60, 10, 60);
+    build_tenants();
     stim::random_predictions(areas, 10, 4, 16, 3'b001);
     final_checks();
   endtask
@@ -441,18 +484,21 @@
       wait_link_up(3000);
     end
 
-    // a second lane reset while the echo of the first is held back
+    // A second lane reset while the echo of the first is held back. The two echoes then come 80 cycles
+    // apart, and the link must stay down until the second.
     cycles(100);
     syncs = u_frame_store.sync_messages;
     lane_pulse(2, 3 * period_ns);
     wait_sync_change(syncs, 3000);
     u_frame_store.hold_echo = 1;
+    u_frame_store.echo_gap = 80;
     cycles(stim::pick(2, 10));
     syncs = u_frame_store.sync_messages;
     lane_pulse(1, period_ns);
     cycles(60);
     u_frame_store.hold_echo = 0;
     wait_link_up(3000);
+    u_frame_store.echo_gap = 0;
     if (u_frame_store.sync_messages == syncs) begin
       hibc_model::fail("a lane reset during resynchronization sent no new SYNC");
     end
@@ -468,6 +514,61 @@
 
     background_running = 0;
     cycles(1);
+    wait_idle();
+
+    // A one-cycle reset of lane 0 as the first beat of a return reaches it, at four offsets. The read is
+    // sent again after the resynchronization and the prediction must be right.
+    u_decoder.set_pacing(0, 1, 1, 0);
+    evict_old(0, 4);
+    for (int offset = 0; offset < 4; offset++) begin
+      u_frame_store.pause(1);
+      tenant_area_reference(area_old, offset);
+      wait_reads(1);
+      cycles(70);
+      syncs = u_frame_store.sync_messages;
+      u_frame_store.pause(0);
+      cycles(offset);
+      lane_pulse(0, period_ns);
+      wait_sync_change(syncs, 3000);
+      wait_link_up(3000);
+      wait_predictions();
+    end
+
+    // lane 0 held for 100 cycles while the frame store answers eight reads and acknowledges stores
+    evict_old(8, 8);
+    u_frame_store.pause(1);
+    for (int p = 8; p < 16; p++) begin
+      tenant_area_reference(area_old, p);
+    end
+    stim::recon_rect(3'b001, 448, 128, 16, 8);
+    wait_reads(8);
+    cycles(40);
+    syncs = u_frame_store.sync_messages;
+    set_lane_reset(0, 1'b0);
+    cycles(2);
+    u_frame_store.pause(0);
+    cycles(100);
+    set_lane_reset(0, 1'b1);
+    wait_sync_change(syncs, 3000);
+    wait_link_up(3000);
+    wait_predictions();
+
+    // A write-around queued while a lane resynchronizes, then a unit that reads it. Its store must leave
+    // after the link is up and be acknowledged before the tile is read.
+    wait_idle();
+    fill_entries();
+    syncs = u_frame_store.sync_messages;
+    queue_write_around(192, 64);
+    while (stim::recons.size() != 0) begin
+      cycles(1);
+    end
+    lane_pulse(1, 3 * period_ns);
+    cycles(100);
+    u_frame_store.pause(0);
+    wait_sync_change(syncs, 3000);
+    wait_link_up(3000);
+    wait_idle();
+    check_read_after_store(192, 64);
     final_checks();
   endtask
 
@@ -523,9 +624,6 @@
   // REGISTERS
   task automatic test_registers();
     logic [31:0] value;
-    longint      accepted;
-    longint      taken_at;
-    int          waited;
 
     // requests from the first cycle after the core reset is released
     core_rst_n = 1'b0;
@@ -629,28 +727,8 @@
     u_frame_store.pause(0);
     wait_idle();
 
-    // requests during the tag clear of a new picture are not answered
-    for (int n = 0; n < 400; n++) begin
-      stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff, 0);
-    end
-    picture_pending = 1;
-    accepted = u_decoder.commands_accepted;
-    stim::segment(1, 0, 119, 0, 67, 0);
-    waited = 0;
-    while (u_decoder.commands_accepted == accepted) begin
-      cycles(1);
-      waited++;
-      if (waited > 3000) begin
-        hibc_model::fail("new-picture segment not taken");
-        finish_now();
-      end
-    end
-    taken_at = cycle;
-    if (!closed_between(reg_ack_history, 124, 4)) begin
-      hibc_model::fail("reg_ack during the tag clear of a new picture");
-    end
-    picture_pending = 0;
-    u_regs.finish();
+    // requests in every cycle across the drain and tag clear of a new picture
+    new_picture_watched();
 
     // a core reset returns every register to its reset value
     write_picture_size(1920, 1080);
@@ -667,10 +745,30 @@
   endtask
 
   // NEW PICTURE
+  // Offers a register read in every cycle from the segment until the ports open again, so the window monitor
+  // sees where the tag clear starts and ends.
+  task automatic new_picture_watched();
+    longint checked;
+    int     waited;
+    checked = pictures_checked;
+    stim::segment(1, 0, 119, 0, 67, 0);
+    waited = 0;
+    while (pictures_checked == checked) begin
+      if (stim::requests.size() < 4) begin
+        stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff, 0);
+      end
+      cycles(1);
+      waited++;
+      if (waited > 20000) begin
+        hibc_model::fail("ports did not open after a new-picture segment");
+        finish_now();
+      end
+    end
+    u_regs.finish();
+  endtask
+
   task automatic test_new_picture();
     rect_t  areas[$];
-    longint accepted;
-    longint taken_at;
     int     waited;
 
     power_up();
@@ -686,45 +784,29 @@
     stim::recon_rect(3'b111, 384, 128, 16, 16);
     stim::random_predictions(areas, 6, 8, 32, 3'b001);
     cycles(40);
-    for (int n = 0; n < 600; n++) begin
-      stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff, 0);
-    end
-    picture_pending = 1;
-    accepted = u_decoder.commands_accepted + stim::commands.size();
-    stim::accepted_only = 0;
-    stim::segment(1, 0, 119, 0, 67, 0);
+    // then a sure miss and two blocks of a tile that is not complete, right before the segment
+    wait_predictions();
+    stim::reference(area_new.x + 20, area_new.y + 4, 8, 8, 3'b001);
+    stim::reference(area_mid.x + 20, area_mid.y + 4, 8, 8, 3'b001);
+    wait_predictions();
+    stim::reference(area_old.x + 20, area_old.y + 4, 8, 8, 3'b001);
     waited = 0;
-    while (u_decoder.commands_accepted <= accepted) begin
+    while (u_frame_store.reads_unanswered() == 0) begin
       cycles(1);
       waited++;
-      if (waited > 20000) begin
-        hibc_model::fail("new-picture segment not taken");
+      if (waited > 2000) begin
+        hibc_model::fail("no tile read for a reference to an evicted tile");
         finish_now();
       end
     end
-    taken_at = cycle;
-
-    // cache idle before the clear: every read answered, every accepted block sent
-    if (u_frame_store.in_return) begin
-      hibc_model::fail("new picture taken while a return is on the lanes");
+    stim::recon_rect(3'b001, 400, 144, 8, 4);
+    stim::accepted_only = 0;
+    picture_exact_open = 1;
+    new_picture_watched();
+    if (picture_reads_outstanding == 0 || picture_blocks_unsent == 0) begin
+      hibc_model::fail($sformatf("new picture taken with %0d tile reads and %0d blocks outstanding, both wanted",
+                                 picture_reads_outstanding, picture_blocks_unsent));
     end
-    if (u_frame_store.jobs.size() != 0) begin
-      foreach (u_frame_store.jobs[j]) begin
-        if (!u_frame_store.jobs[j].is_ack) begin
-          hibc_model::fail("new picture taken while a tile read is unanswered");
-          break;
-        end
-      end
-    end
-    if (hibc_model::delivered_since_reset != hibc_model::accepted_since_reset) begin
-      hibc_model::fail($sformatf("new picture taken with %0d accepted blocks not yet stored",
-                                 hibc_model::accepted_since_reset - hibc_model::delivered_since_reset));
-    end
-    if (!closed_between(rcn_ready_history, 124, 4) || !closed_between(reg_ack_history, 124, 4)) begin
-      hibc_model::fail("rcn_ready or reg_ack high during the tag clear of a new picture");
-    end
-    picture_pending = 0;
-    u_regs.finish();
 
     // the new picture reuses the positions of the old one
     u_decoder.set_pacing(0, 1, 1, 0);
@@ -773,6 +855,10 @@
   endtask
 
   task automatic test_tag_hazards();
+    longint replays_before;
+    longint replays_after;
+    longint sweep_replays;
+
     power_up();
     u_frame_store.set_latency(4, 24, 4, 24);
     stim::segment(1, 0, 119, 0, 67, 0);
@@ -819,28 +905,47 @@
       end
     end
 
-    // a store that replaces one way while a refill mark for the other way is right behind it
+    // A recon block of a new tile swept across the refill mark of another tile of its set, one cycle a step,
+    // so that the two tag operations meet at SC in consecutive cycles and two cycles apart, either first.
+    // Only the consecutive ones replay, and the sweep must meet at least one.
     u_frame_store.set_latency(12, 12, 12, 12);
-    for (int r = 16; r < 48; r++) begin
+    for (int r = 16; r < 56; r++) begin
       tenant_tile(1, r);
       tenant_tile(0, r);
       tenant_tile(3, r);
     end
     wait_idle();
-    for (int r = 16; r < 48; r++) begin
+    sweep_replays = 0;
+    for (int r = 16; r < 56; r++) begin
+      read_counter(REG_CNT_REPLAY, replays_before);
       tenant_reference(1, r);
-      cycles(14 + (r % 20));
+      cycles(20 + (r - 16));
       tenant_tile(2, r);
       cycles(40);
+      read_counter(REG_CNT_REPLAY, replays_after);
+      sweep_replays += replays_after - replays_before;
       tenant_reference(3, r);
       tenant_reference(0, r, 4, 4);
       tenant_reference(2, r, 2, 2);
       tenant_reference(1, r, 4, 0);
+      wait_predictions();
+    end
+    $display("INFO %0d replays in the sweep of a recon block across a refill mark", sweep_replays);
+    if (sweep_replays == 0) begin
+      hibc_model::fail("the sweep never put two tag operations of one set at SC in consecutive cycles");
+    end
+    if (sweep_replays > 8) begin
+      hibc_model::fail($sformatf("%0d replays in the sweep, where only the few steps that meet may replay",
+                                 sweep_replays));
     end
     final_checks();
   endtask
 
   // STORE ORDER
+  // Component 0 of CTUs (0,4), (8,4) and (4,5) shares its tag sets.
+  int evictor_x[3] = '{0, 512, 256};
+  int evictor_y[3] = '{256, 256, 320};
+
   task automatic test_store_order();
     int tile_x;
 
@@ -862,6 +967,15 @@
     cycles(150);
     u_frame_store.pause(0);
     wait_idle();
+
+    // A full tile store, then a block of an uncached tile written around behind it, and a unit that reads
+    // that block, while every entry waits on a paused refill.
+    fill_entries();
+    queue_write_around(192, 96);
+    cycles(150);
+    u_frame_store.pause(0);
+    wait_idle();
+    check_read_after_store(192, 96);
 
     // a partial tile sent, evicted, then completed: a gather of its first blocks must refill
     for (int t = 0; t < 4; t++) begin
@@ -910,6 +1024,22 @@
         hibc_model::fail($sformatf("tile (%0d,6) was read although its stored blocks are cached", 17 + 2 * t));
       end
     end
+
+    // Twelve tiles stored with acknowledgments taking 300 cycles, evicted by two tiles of each set, then
+    // read. Every read must wait for its tile's acknowledgment, whatever index the store was given.
+    wait_idle();
+    u_frame_store.set_latency(10, 20, 300, 300);
+    for (int ctu = 0; ctu < 3; ctu++) begin
+      for (int t = 0; t < 12; t++) begin
+        stim::recon_rect(3'b001, evictor_x[ctu] + 8 * (t % 8), evictor_y[ctu] + 8 * (t / 8), 8, 8);
+      end
+    end
+    stim::coding_unit(576, 384, 64);
+    for (int t = 0; t < 12; t++) begin
+      stim::reference(8 * (t % 8) + 2, 256 + 8 * (t / 8) + 2, 4, 4, 3'b001);
+    end
+    wait_idle(20000);
+    u_frame_store.set_latency(20, 80, 20, 80);
 
     // a command accepted in the same cycle as the recon block it references
     for (int t = 0; t < 4; t++) begin
