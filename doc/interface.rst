@@ -309,7 +309,9 @@ The decoder must:
 * send each block position at most once in a picture
 * send a new-picture segment only after every recon block of the previous
   picture has been taken (rcn_ready then stays low until the new picture's
-  tag clear has ended)
+  tag clear has ended). A recon block taken in the same cycle as the
+  segment is therefore a block of the new picture. It waits in the recon
+  FIFO through the tag clear and is stored after it.
 * write PIC_SIZE only while STATUS shows the block idle, before a
   new-picture segment
 
@@ -542,9 +544,9 @@ acknowledged it.
 A new-picture segment also clears the tags for 128 cycles. During that clear
 cmd_ready and rcn_ready are low and register requests are ignored.
 
-After a core reset a command or register request can be taken in the first
-cycle after the tag clear, and a recon block once the link is up. A register
-request that got no reg_ack must be sent again.
+After a core reset a register request can be taken in the first cycle after
+the tag clear, a command one cycle later, and a recon block once the link is
+up. A register request that got no reg_ack must be sent again.
 
 Scan
 ====

@@ -253,7 +253,10 @@ cycle cmd_ready and rcn_ready stay low while the cache drains to idle: no
 entry in use, the gather queue empty, no store operation waiting and the
 transmit queue empty. The tags are then cleared (128 cycles). rcn_ready and
 the register port open in the first cycle after the clear, cmd_ready one
-cycle later.
+cycle later. A recon block taken in the same cycle as the segment belongs to
+the new picture, because the decoder sends the segment only after the
+previous picture's last block has been taken. It stays in the recon FIFO
+through the drain and the clear, and is stored after the clear.
 
 Legality
 --------

@@ -87,6 +87,7 @@ module ibc_core
 );
 
   // STORE OPS
+  logic                     clear_last;
   logic                     store_avail;
   logic [1:0]               store_index;
   logic [23:0]              store_pos;
@@ -176,6 +177,7 @@ module ibc_core
     .mark_take       (mark_take),
     .tag_clear_req   (tag_clear_req),
     .clear_busy      (clear_busy),
+    .clear_last      (clear_last),
     .sc_gather       (sc_gather),
     .sc_store        (sc_store),
     .sc_mark         (sc_mark),
@@ -331,6 +333,7 @@ module ibc_core
     .cnt_rcn_inc        (cnt_rcn_inc),
     .link_up            (link_up),
     .clear_busy         (clear_busy),
+    .clear_last         (clear_last),
     .tag_clear_req      (tag_clear_req),
     .picture_hold       (picture_hold),
     .store_avail        (store_avail),
@@ -363,8 +366,8 @@ module ibc_core
   );
 
   // IDLE
-  // Registered. It can lag a recon block accepted in the cycle before, which then waits out
-  // a tag clear in the FIFO and is stored after it.
+  // Registered. A block taken with a new-picture segment does not count, because it is
+  // stored only after the tag clear.
   always_ff @(posedge clk) begin
     if (rst) begin
       cache_idle <= 1'b0;

@@ -14,6 +14,7 @@ module store_path
   output logic                 cnt_rcn_inc,
   input  logic                 link_up,
   input  logic                 clear_busy,
+  input  logic                 clear_last,
   input  logic                 tag_clear_req,
   input  logic                 picture_hold,
 
@@ -51,7 +52,7 @@ module store_path
   input  logic                 st_send_done,
   input  logic [ENTRY_W-1:0]   st_send_done_entry,
 
-  output logic                 fifo_empty
+  output logic                 fifo_empty        // no block of the current picture waiting
 );
 
   // RECON FIFO
@@ -113,23 +114,50 @@ module store_path
     end
   end
 
-  // Registered ready, counting this cycle's accept but not this cycle's retire.
+  // NEW-PICTURE FENCE
+  // A block taken in the cycle of a new-picture segment belongs to the new picture. It waits in
+  // the FIFO until the tag clear has ended, while the blocks ahead of it are stored before the
+  // clear. The fence is the sequence number of the first block of the new picture.
+  logic       hold_seen;
+  logic       fence_active;
+  logic [9:0] fence;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_seen <= 1'b0;
+      fence_active <= 1'b0;
+      fence <= '0;
+    end
+    else begin
+      hold_seen <= picture_hold;
+      if (picture_hold & ~hold_seen) begin
+        fence_active <= 1'b1;
+        fence <= accepted;
+      end
+      else if (clear_last) begin
+        fence_active <= 1'b0;
+      end
+    end
+  end
+
+  // Registered ready, counting this cycle's accept but not this cycle's retire. It rises in the
+  // last cycle of the tag clear, so that recon blocks are taken from the first cycle after it.
   always_ff @(posedge clk) begin
     if (rst) begin
       rcn_ready <= 1'b0;
     end
     else begin
-      rcn_ready <= ~clear_busy & ~tag_clear_req & ~picture_hold & link_up & room;
+      rcn_ready <= (~clear_busy | clear_last) & ~tag_clear_req & ~picture_hold & link_up & room;
     end
   end
 
   assign rcn_seq = accepted;
   assign cnt_rcn_inc = accept;
-  assign store_avail = (entered != accepted) & ~store_hold;
+  assign store_avail = (entered != accepted) & ~store_hold & ~(fence_active & (entered == fence));
   assign store_index = entered[1:0];
   assign store_pos = fifo_pos[entered[1:0]];
   assign store_entered = entered;
-  assign fifo_empty = occupancy == 3'd0;
+  assign fifo_empty = fence_active ? (retired == fence) : (occupancy == 3'd0);
 
   // LANDING SLOT WRITE
   always_ff @(posedge clk) begin

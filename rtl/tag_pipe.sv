@@ -32,6 +32,7 @@ module tag_pipe
   // TAG CLEAR
   input  logic                        tag_clear_req,
   output logic                        clear_busy,
+  output logic                        clear_last,       // last cycle of the clear
 
   // SC STAGE
   output logic                        sc_gather,
@@ -374,6 +375,8 @@ module tag_pipe
   end
 
   // TAG CLEAR
+  assign clear_last = clear_busy & (clear_addr == 7'd127);
+
   always_ff @(posedge clk) begin
     if (rst || tag_clear_req) begin
       clear_busy <= 1'b1;
