@@ -12,7 +12,7 @@ RTL_FILES := \
 
 SIM_MODELS := sim/fakeram7_128x64.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all test model bench signoff clean-build scan-trace scan-sim-bad xcheck-bad
+.PHONY: all test model bench signoff clean-build scan-trace scan-sim-bad xcheck-bad scan-sim-placed
 
 all: test
 
@@ -43,5 +43,9 @@ scan-sim-bad: $(NETLIST)
 
 xcheck-bad:
 	tests/cases/xcheck_bad.sh build/xcheck_bad
+
+# CI shifts through the chains of the placed netlist, which are those of the final one.
+scan-sim-placed: $(BUILD)/placed.def
+	$(MAKE) --no-print-directory scan-sim scan-sim-bad NETLIST=$(BUILD)/placed.v
 
 include flow/flow.mk
