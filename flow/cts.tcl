@@ -11,6 +11,17 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set block [ord::get_db_block]
 proc um {value} { ord::microns_to_dbu $value }
 
+# REGIONS
+# The through-bus and lane regions only steer global placement. They are released here, because
+# the tree and repair buffers join no group and the legalizer would otherwise push grouped flops
+# out of a full region.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # TRANSMIT CLOCK GATE
 # The gate of tx_fclk goes beside the inverter and port buffer at the north edge, so that the
 # forwarded clock leaves the core tree next to the transmit flops it is balanced against.

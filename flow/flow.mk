@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
 
 .PHONY: synth floorplan pdn scan place cts route finish picture check-floorplan check-floorplan-bad \
-	checks checks-bad signoff FORCE
+	checks checks-bad lane-table signoff FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -94,6 +94,15 @@ checks: $(BUILD)/final/$(DESIGN).gds
 	done; \
 	exit $$status
 
+# The per-lane table of the hand-off: slack at both corners, clock insertion and skew.
+lane-table: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(BUILD)/checks
+	@for corner in slow fast; do \
+	    $(FINAL_ENV) CORNER=$$corner $(OPENROAD) -exit -no_init scripts/lane_table.tcl \
+	        > $(BUILD)/checks/lane_table.$$corner.log 2>&1 || { tail -n 5 $(BUILD)/checks/lane_table.$$corner.log; exit 1; }; \
+	    grep -A4 "^lane " $(BUILD)/checks/lane_table.$$corner.log || exit 1; \
+	done
+
 checks-bad: $(BUILD)/final/$(DESIGN).gds
 	$(FINAL_ENV) tests/cases/own_checks_bad.sh
 
@@ -101,4 +110,6 @@ checks-bad: $(BUILD)/final/$(DESIGN).gds
 signoff: $(BUILD)/final/$(DESIGN).gds
 	signoff run $(SIGNOFF_CFG) --out build/signoff-full; status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory lane-table || status=1; \
+	$(MAKE) --no-print-directory scan-sim xcheck || status=1; \
 	exit $$status

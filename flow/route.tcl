@@ -50,4 +50,10 @@ check_antennas
 filler_placement $filler_cells
 check_placement
 
+# SUPPLY PINS
+# Tree, repair, port and fill cells came after the power grid, so their supply pins are joined now.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
 write_db $build/routed.odb

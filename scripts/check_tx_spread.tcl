@@ -19,8 +19,12 @@ foreach port [get_ports {tx_data[*]}] {
             exit 1
         }
         set end [lindex $ends 0]
-        set data [$end data_arrival_time]
-        set clock [expr {[$end target_clk_arrival] - [$end target_clk_time]}]
+        # Path ends give seconds. A hold path's data come from the next launch edge.
+        set data [expr {[$end data_arrival_time] * 1e12}]
+        set clock [expr {[$end target_clk_delay] * 1e12}]
+        if {$min_max eq "min"} {
+            set data [expr {$data - 888.8}]
+        }
         set spread [expr {$data - $clock}]
         if {$min_max eq "max"} {
             set latest [expr {max($latest, $spread)}]
