@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
 
 .PHONY: synth floorplan pdn scan place cts route finish picture check-floorplan check-floorplan-bad \
-	checks checks-bad lane-table signoff FORCE
+	checks checks-bad lane-table views signoff FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -76,6 +76,16 @@ picture: $(BUILD)/placed.def
 check-floorplan-bad: $(BUILD)/placed.def
 	$(LAYOUT_ENV) tests/cases/check_floorplan_bad.sh $(BUILD)/placed.def
 
+# HAND-OFF VIEWS
+# LEF and a timing model for each corner, beside the GDS, netlist, SPEF and SDC in final/.
+views: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(BUILD)/views
+	for corner in slow fast; do \
+	    $(LAYOUT_ENV) CORNER=$$corner $(LAYOUT) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 \
+	        || { tail -n 20 $(BUILD)/views/$$corner.log; exit 1; }; \
+	done
+	@ls $(BUILD)/views/*.lib $(BUILD)/views/*.lef
+
 # OWN CHECKS ON THE FINAL LAYOUT
 # Targets that sign-off does not measure, each printed against its limit. All run, and any miss
 # fails the target.
@@ -112,4 +122,5 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory lane-table || status=1; \
 	$(MAKE) --no-print-directory scan-sim xcheck || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
