@@ -276,6 +276,12 @@ package hibc_model_pkg;
     static longint       delivered_since_reset;
     static bit           rewritten;
 
+    // latest new-picture segment, and the blocks taken before it, which must be stored before its tag clear
+    static longint       picture_cycle;
+    static longint       blocks_before_picture;
+    static int           blocks_with_picture;
+    static longint       unsent_at_picture;
+
     // tiles that legal gathers of this picture read, and those of the previous one until its tag clear
     static bit           referenced[int];
     static bit           referenced_before[int];
@@ -327,6 +333,10 @@ package hibc_model_pkg;
       accepted_since_reset = 0;
       delivered_since_reset = 0;
       rewritten = 0;
+      picture_cycle = -1;
+      blocks_before_picture = 0;
+      blocks_with_picture = 0;
+      unsent_at_picture = 0;
       geometry = '{RESET_PIC_W, RESET_PIC_H, 0, 127, 0, 127, 0, 0, 0};
       predictions = 0;
       recons = 0;
@@ -342,9 +352,15 @@ package hibc_model_pkg;
     endfunction
 
     // The segment is taken at once, but refills of the previous picture may still go out until the clear.
-    static function void new_picture();
+    // A block taken in the segment's own cycle belongs to the new picture, so the decoder passes it in after
+    // the segment.
+    static function void new_picture(longint cycle);
       picture.delete();
       accepted_at.delete();
+      picture_cycle = cycle;
+      blocks_with_picture = 0;
+      blocks_before_picture = accepted_since_reset;
+      unsent_at_picture = blocks_before_picture - delivered_since_reset;
       referenced_before = referenced;
       referenced.delete();
     endfunction
@@ -372,6 +388,9 @@ package hibc_model_pkg;
       versions[key].push_back(data);
       recons++;
       accepted_since_reset++;
+      if (cycle == picture_cycle) begin
+        blocks_with_picture++;
+      end
     endfunction
 
     static function bit is_accepted(int key);
@@ -464,7 +483,7 @@ package hibc_model_pkg;
       case (word[63:62])
         CMD_SEGMENT: begin
           if (word[61]) begin
-            new_picture();
+            new_picture(cycle);
           end
           geometry.tile_x0     = word[60:54];
           geometry.tile_x1     = word[53:47];

@@ -20,12 +20,14 @@ module hibc_frame_store
   bit  armed            = 0;         // judge the lane only once reset has acted
   bit  hold_echo        = 0;
   int  echo_gap         = 0;         // least cycles between two echoes
+  int  echo_latency     = 0;         // least cycles from a SYNC to its echo
   longint silent_from   = -1;        // link enable clear: no beat at all from this cycle
 
   // STATE
   typedef struct {
     bit     is_ack;
     longint due;
+    longint sent;                    // cycle of the message's last beat
     int     tag;
     int     key;
     longint order;
@@ -34,7 +36,19 @@ module hibc_frame_store
   typedef struct {
     int     number;
     longint order;
+    longint sent;
   } sync_t;
+
+  // ANSWER TIME
+  // Every answer must leave within this many cycles of its message's last beat, core resets included.
+  localparam int ANSWER_LIMIT = 1000;
+
+  // QUIET TIME AFTER CORE RESET
+  // SYNC 1 leaves once 1,024 cycles have passed after the synchronized reset. The release edge is the first
+  // that samples core_rst_n high, the synchronizer ends the reset at the third, and the SYNC beat is
+  // launched at the edge after the 1,024th cycle. SYNC_SLACK allows for the lanes reporting their reset.
+  localparam int SYNC_HOLD  = 3 + 1024 + 1;
+  localparam int SYNC_SLACK = 4;
 
   logic [127:0] memory[int];
   job_t         jobs[$];
@@ -46,6 +60,10 @@ module hibc_frame_store
   longint       last_message = -1;   // cycle of the last tile read or store beat
   longint       last_return = -1;    // cycle of the last return beat sent
   longint       reset_sequence = 0;  // messages up to this one were sent before the last core reset
+  longint       release_edges = 0;   // edges since core_rst_n was last sampled low
+  longint       stale_echoes = 0;    // echoes of a SYNC sent before the last core reset
+  longint       stale_echo_cycle = -1;
+  longint       late_answer = 0;     // longest answer time seen
 
   // store being received
   bit           in_store = 0;
@@ -124,6 +142,8 @@ module hibc_frame_store
   // A core reset drops the link: the next SYNC must carry 1, and a store cut short is legal.
   task automatic core_reset_seen();
     first_sync_due = 1;
+    last_sync      = 0;
+    last_echo      = 0;
     reset_sequence = message_sequence;
     cut_allowed    = 1;
     cut_until      = cycle + 6;
@@ -151,6 +171,17 @@ module hibc_frame_store
 
   function automatic bit link_window(longint at);
     return down && at >= down_from;
+  endfunction
+
+  // The frame store's own obligation, so a case that breaks it is a bench fault.
+  function automatic void answer_time(string what, longint sent);
+    if (cycle - sent > late_answer) begin
+      late_answer = cycle - sent;
+    end
+    if (cycle - sent > ANSWER_LIMIT) begin
+      hibc_model::fail($sformatf("bench frame store sent the %s of a message %0d cycles after its last beat",
+                                 what, cycle - sent));
+    end
   endfunction
 
   function automatic logic [127:0] read_block(int key);
@@ -254,6 +285,7 @@ module hibc_frame_store
     read_outstanding[entry] = 1;
     message_sequence++;
     job.is_ack   = 0;
+    job.sent     = cycle;
     job.due      = cycle + random_between(read_latency_min, read_latency_max);
     job.tag      = entry;
     job.key      = key;
@@ -328,6 +360,7 @@ module hibc_frame_store
     tile_x = store_key & 10'h3ff;
     message_sequence++;
     job.is_ack   = 1;
+    job.sent     = cycle;
     job.due      = cycle + random_between(ack_latency_min, ack_latency_max);
     job.tag      = store_ack;
     job.key      = store_key;
@@ -368,11 +401,19 @@ module hibc_frame_store
     if (number != expected) begin
       hibc_model::fail($sformatf("SYNC %0d sent, %0d expected", number, expected));
     end
+    if (first_sync_due) begin
+      $display("INFO SYNC 1 left at release edge %0d", release_edges);
+      if (release_edges < SYNC_HOLD || release_edges > SYNC_HOLD + SYNC_SLACK) begin
+        hibc_model::fail($sformatf("SYNC 1 left at release edge %0d of the core reset, expected %0d to %0d",
+                                   release_edges, SYNC_HOLD, SYNC_HOLD + SYNC_SLACK));
+      end
+    end
     first_sync_due = 0;
     last_sync      = number;
     message_sequence++;
     item.number   = number;
     item.order = message_sequence;
+    item.sent  = cycle;
     syncs.push_back(item);
     if (!down) begin
       down = 1;
@@ -385,6 +426,7 @@ module hibc_frame_store
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     low_cycles <= (core_rst_n === 1'b1) ? 0 : low_cycles + 1;
+    release_edges <= (core_rst_n === 1'b1) ? release_edges + 1 : 0;
     lane_beat <= next_beat();
   end
 
@@ -431,14 +473,25 @@ module hibc_frame_store
       return word;
     end
 
-    if (syncs.size() != 0 && !hold_echo && echo_ready(syncs[0].order) && cycle >= last_echo_cycle + echo_gap) begin
+    // An echo of a SYNC sent before the last core reset cannot bring the link up.
+    if (syncs.size() != 0 && !hold_echo && echo_ready(syncs[0].order) && cycle >= last_echo_cycle + echo_gap &&
+        cycle >= syncs[0].sent + echo_latency) begin
       int number;
+      bit stale;
       number = syncs[0].number;
+      stale = syncs[0].order <= reset_sequence;
+      answer_time("echo", syncs[0].sent);
       void'(syncs.pop_front());
-      last_echo = number;
       last_echo_cycle = cycle;
       echoes++;
-      if (syncs.size() == 0) begin
+      if (stale) begin
+        stale_echoes++;
+        stale_echo_cycle = cycle;
+      end
+      else begin
+        last_echo = number;
+      end
+      if (!stale && syncs.size() == 0) begin
         down = 0;
         echo_cycle = cycle;
       end
@@ -463,6 +516,7 @@ module hibc_frame_store
       job_t job;
       job = jobs[pick];
       jobs.delete(pick);
+      answer_time("acknowledgment", job.sent);
       for (int b = 0; b < pending_blocks[job.order].size(); b++) begin
         memory[pending_blocks[job.order][b]] = pending_data[job.order][b];
       end
@@ -480,6 +534,7 @@ module hibc_frame_store
       int   tile_y;
       job = jobs[pick];
       jobs.delete(pick);
+      answer_time("return", job.sent);
       comp   = job.key >> 20;
       tile_y = (job.key >> 10) & 10'h3ff;
       tile_x = job.key & 10'h3ff;

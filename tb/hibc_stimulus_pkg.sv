@@ -19,6 +19,7 @@ package hibc_stimulus_pkg;
     logic [23:0]  pos;
     logic [127:0] data;
     longint       after_commands;   // accepted commands the block waits for, so it follows its picture
+    bit           with_segment;     // offered only together with its new-picture segment
   } recon_t;
 
   typedef struct {
@@ -64,6 +65,7 @@ package hibc_stimulus_pkg;
       item.pos = pos;
       item.data = data;
       item.after_commands = picture_command;
+      item.with_segment = 0;
       recons.push_back(item);
       recons_pushed++;
     endfunction
@@ -115,6 +117,15 @@ package hibc_stimulus_pkg;
       plan.tile_y0 = tile_y0;
       plan.tile_y1 = tile_y1;
       plan.slice_first = slice_first;
+    endfunction
+
+    // A new-picture segment whose picture starts with a block offered in the segment's own cycle.
+    static function void segment_with_block(int tile_x0, int tile_x1, int tile_y0, int tile_y1, int slice_first,
+                                            int comp, int block_x, int block_y);
+      segment(1, tile_x0, tile_x1, tile_y0, tile_y1, slice_first);
+      recon_block(comp, block_x, block_y);
+      recons[$].after_commands = picture_command - 1;
+      recons[$].with_segment = 1;
     endfunction
 
     static function void coding_unit(int x, int y, int size);

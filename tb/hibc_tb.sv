@@ -170,9 +170,12 @@ module hibc_tb;
 
   // RESET WINDOWS
   // The reset synchronizer takes three edges, so outputs answer a reset from the fourth edge on and the
-  // tag clear keeps the ports closed for 128 cycles after the synchronized reset ends.
+  // tag clear keeps the ports closed for 128 cycles after the synchronized reset ends. Counted in edges
+  // that sample core_rst_n high, the register port takes its first request at OPEN_EDGE and cmd_ready is
+  // first high one edge later.
   localparam int RESET_EDGES = 4;
   localparam int CLOSED_EDGES = 3 + CLEAR_CYCLES;
+  localparam int OPEN_EDGE = CLOSED_EDGES + 1;
 
   int     low_edges = 0;
   longint release_edges = 0;
@@ -229,6 +232,11 @@ module hibc_tb;
         hibc_model::fail($sformatf("port open in reset or tag clear, release edge %0d: ready %b %b valid %b ack %b",
                                    release_edges, cmd_ready, rcn_ready, pred_valid, reg_ack));
       end
+      if (reset_seen && core_rst_n === 1'b1 && release_edges == OPEN_EDGE && (cmd_ready || pred_valid || reg_ack)) begin
+        hibc_model::fail($sformatf("in the first cycle after the tag clear of a reset only the register port may %s",
+                                   $sformatf("open: cmd_ready %b pred_valid %b reg_ack %b", cmd_ready, pred_valid,
+                                             reg_ack)));
+      end
       if (rcn_ready && u_frame_store.link_window(cycle)) begin
         hibc_model::fail($sformatf("rcn_ready high while the link is down (SYNC %0d not yet echoed)",
                                    u_frame_store.last_sync));
@@ -243,7 +251,7 @@ module hibc_tb;
         reg_ack_rise = release_edges;
       end
     end
-    ack_optional <= core_rst_n !== 1'b1 || low_edges != 0 || release_edges < CLOSED_EDGES + 12 || !reset_seen ||
+    ack_optional <= core_rst_n !== 1'b1 || low_edges != 0 || release_edges < CLOSED_EDGES || !reset_seen ||
                     picture_ack_optional;
   end
 
@@ -267,8 +275,8 @@ module hibc_tb;
   longint picture_clears_seen = 0;
   int     picture_reads_outstanding = 0;
   longint picture_blocks_unsent = 0;
+  int     picture_blocks_with = 0;   // blocks taken in the segment's own cycle
   bit     picture_ack_optional = 0;
-  bit     picture_exact_open = 0;    // judge the edge at which rcn_ready opens
   bit     picture_link_down = 0;     // rcn_ready waits for the link as well
   bit     request_before = 0;
 
@@ -291,6 +299,10 @@ module hibc_tb;
         hibc_model::fail($sformatf("reg_ack for a request %0d edges into the tag clear of a new picture",
                                    cycle - 1 - picture_ignored));
       end
+      else if (reg_ack !== 1'b1 && cycle - 1 >= picture_ignored + CLEAR_CYCLES) begin
+        hibc_model::fail($sformatf("register request %0d edges after the start of a new picture's tag clear %s",
+                                   cycle - 1 - picture_ignored, "not acknowledged"));
+      end
     end
 
     if (picture_phase != PICTURE_NONE) begin
@@ -301,7 +313,7 @@ module hibc_tb;
       if (cmd_ready === 1'b1 && picture_cmd_open < 0) begin
         picture_cmd_open = cycle;
       end
-      if (picture_rcn_open >= 0 && picture_cmd_open >= 0) begin
+      if (picture_cmd_open >= 0 && (picture_rcn_open >= 0 || picture_link_down)) begin
         check_opening();
         picture_phase = PICTURE_NONE;
       end
@@ -316,9 +328,6 @@ module hibc_tb;
       picture_cmd_open = -1;
       picture_link_down = 0;
       picture_reads_outstanding = u_frame_store.reads_unanswered();
-      picture_blocks_unsent = hibc_model::accepted_since_reset - hibc_model::delivered_since_reset;
-      $display("INFO new picture taken at edge %0d with %0d tile reads and %0d blocks outstanding", cycle,
-               picture_reads_outstanding, picture_blocks_unsent);
     end
 
     request_before = (reg_req === 1'b1);
@@ -326,11 +335,18 @@ module hibc_tb;
                            (picture_phase == PICTURE_CLEAR && cycle + 1 < picture_ignored + CLEAR_CYCLES);
   end
 
-  // The cache must be idle when the clear starts: every tile read answered, every accepted block stored and
-  // the gathers of the previous picture issued.
+  // The cache must be idle when the clear starts: every tile read answered, every block taken before the
+  // segment's cycle stored and the gathers of the previous picture issued. A block taken with the segment
+  // belongs to the new picture and must not be stored yet.
   task automatic check_drained(longint earliest_start);
-    $display("INFO new picture taken at edge %0d, tag clear from edge %0d", picture_taken, earliest_start);
+    longint stored_before;
     picture_clears_seen++;
+    picture_blocks_with = hibc_model::blocks_with_picture;
+    picture_blocks_unsent = hibc_model::unsent_at_picture;
+    stored_before = hibc_model::delivered_since_reset;
+    $display("INFO new picture taken at edge %0d with %0d tile reads and %0d blocks outstanding, %0d %s %0d",
+             picture_taken, picture_reads_outstanding, picture_blocks_unsent, picture_blocks_with,
+             "taken with it, tag clear from edge", earliest_start);
     if (u_frame_store.reads_unanswered() != 0) begin
       hibc_model::fail("tag clear of a new picture started with a tile read unanswered");
     end
@@ -338,9 +354,13 @@ module hibc_tb;
       hibc_model::fail($sformatf("tile read or store sent at edge %0d, inside the tag clear of a new picture",
                                  u_frame_store.last_message));
     end
-    if (hibc_model::delivered_since_reset != hibc_model::accepted_since_reset) begin
-      hibc_model::fail($sformatf("tag clear of a new picture started with %0d accepted blocks not yet stored",
-                                 hibc_model::accepted_since_reset - hibc_model::delivered_since_reset));
+    if (stored_before < hibc_model::blocks_before_picture) begin
+      hibc_model::fail($sformatf("tag clear of a new picture started with %0d blocks of the old picture not yet stored",
+                                 hibc_model::blocks_before_picture - stored_before));
+    end
+    if (stored_before > hibc_model::blocks_before_picture) begin
+      hibc_model::fail($sformatf("%0d blocks taken with a new-picture segment were stored before its tag clear",
+                                 stored_before - hibc_model::blocks_before_picture));
     end
     if (hibc_model::expected.size() > 4) begin
       hibc_model::fail($sformatf("tag clear of a new picture started with %0d predictions not yet issued",
@@ -349,15 +369,15 @@ module hibc_tb;
     hibc_model::tags_cleared();
   endtask
 
-  // The clear ends before edge first to last. rcn_ready must then be high at that edge and cmd_ready at the
-  // next. Only the new_picture run holds rcn_ready to its edge. The other runs let it open with cmd_ready,
-  // so that the design's late rcn_ready fails one run and not every run that starts a picture.
+  // The clear ends before edge first to last. rcn_ready must then be high at that edge, unless the link is
+  // down, and cmd_ready at the next.
   task automatic check_opening();
     longint first;
     longint last;
-    longint rcn_latest;
-    $display("INFO new picture taken at edge %0d: rcn_ready open at %0d, cmd_ready at %0d", picture_taken,
-             picture_rcn_open, picture_cmd_open);
+    string  note;
+    note = picture_link_down ? ", link down meanwhile" : "";
+    $display("INFO new picture taken at edge %0d: rcn_ready open at %0d, cmd_ready at %0d%s", picture_taken,
+             picture_rcn_open, picture_cmd_open, note);
     pictures_checked++;
     if (picture_ignored >= 0) begin
       first = picture_answered + 1 + CLEAR_CYCLES;
@@ -376,8 +396,7 @@ module hibc_tb;
     if (picture_link_down) begin
       return;
     end
-    rcn_latest = picture_exact_open ? picture_cmd_open - 1 : picture_cmd_open;
-    if (picture_rcn_open < picture_cmd_open - 1 || picture_rcn_open > rcn_latest || picture_rcn_open < first) begin
+    if (picture_rcn_open != picture_cmd_open - 1 || picture_rcn_open < first) begin
       hibc_model::fail($sformatf("rcn_ready opened at edge %0d after a new picture, cmd_ready at %0d: %s",
                                  picture_rcn_open, picture_cmd_open,
                                  "rcn_ready must open with the register port, one edge before cmd_ready"));
@@ -625,6 +644,7 @@ module hibc_tb;
              u_frame_store.cut_stores, thru_checked);
     $display("INFO after the last core reset cmd_ready rose at release edge %0d and reg_ack at %0d", cmd_ready_rise,
              reg_ack_rise);
+    $display("INFO longest frame-store answer %0d cycles after its message", u_frame_store.late_answer);
     if (hibc_model::failures == 0) begin
       $display("BENCH PASS");
     end

@@ -299,6 +299,7 @@
     rect_t  areas[$];
     int     waited;
     longint syncs;
+    longint stale;
 
     power_up();
     u_frame_store.set_latency(10, 120, 10, 120);
@@ -342,9 +343,11 @@
     wait_idle();
 
     // A second core reset 10 cycles after the first SYNC 1, while the frame store takes 300 cycles to answer
-    // what was sent before. The echo of the new SYNC 1 comes 150 cycles after that of the old one, and the
-    // link must wait for it. No beat may arrive that the core drops as unexpected.
+    // everything, echoes included. The echo of the old SYNC 1 comes back while the core still holds the new
+    // one, and the link must stay down until the echo of the new SYNC 1. No beat may arrive that the core
+    // drops as unexpected, so CNT_DROP stays 0.
     u_frame_store.set_latency(300, 300, 300, 300);
+    u_frame_store.echo_latency = 300;
     stim::random_predictions(areas, 10, 8, 32, 3'b001);
     stim::recon_rect(3'b001, 320, 0, 16, 16);
     wait_reads(4);
@@ -353,10 +356,28 @@
     core_reset(8);
     wait_sync_change(syncs, 3000);
     cycles(10);
-    u_frame_store.echo_gap = 150;
+    stale = u_frame_store.stale_echoes;
     core_reset(8);
+    syncs = u_frame_store.sync_messages;
+    waited = 0;
+    while (u_frame_store.stale_echoes == stale && u_frame_store.sync_messages == syncs && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    if (u_frame_store.stale_echoes == stale) begin
+      hibc_model::fail("the echo of the old SYNC 1 did not come back before the new SYNC 1, so the case was not reached");
+    end
+    $display("INFO echo of the old SYNC 1 back at cycle %0d, release edge %0d", u_frame_store.stale_echo_cycle,
+             u_frame_store.release_edges);
+    while (u_frame_store.sync_messages == syncs) begin
+      u_regs.expect_read(REG_STATUS, 32'h0, 32'h0000_0001);
+      u_regs.expect_read(REG_SYNC, 32'h0);
+      cycles(stim::pick(4, 40));
+    end
     wait_link_up(4000);
-    u_frame_store.echo_gap = 0;
+    u_regs.expect_read(REG_SYNC, 32'h0101);
+    u_regs.expect_read(REG_CNT_DROP, 32'h0);
+    u_frame_store.echo_latency = 0;
     u_frame_store.set_latency(10, 60, 10, 60);
     build_tenants();
     stim::random_predictions(areas, 10, 4, 16, 3'b001);
@@ -389,13 +410,12 @@
     wait_predictions();
     $display("INFO after reset: cmd_ready at release edge %0d, first reg_ack at release edge %0d", cmd_ready_rise,
              reg_ack_rise);
-    if (cmd_ready_rise > CLOSED_EDGES + 10 || cmd_ready_rise < 0) begin
-      hibc_model::fail($sformatf("cmd_ready first high at release edge %0d, expected soon after the tag clear",
-                                 cmd_ready_rise));
+    if (cmd_ready_rise != OPEN_EDGE + 1) begin
+      hibc_model::fail($sformatf("cmd_ready first high at release edge %0d, expected %0d", cmd_ready_rise,
+                                 OPEN_EDGE + 1));
     end
-    if (reg_ack_rise > CLOSED_EDGES + 10 || reg_ack_rise < 0) begin
-      hibc_model::fail($sformatf("first reg_ack at release edge %0d, expected soon after the tag clear",
-                                 reg_ack_rise));
+    if (reg_ack_rise != OPEN_EDGE + 1) begin
+      hibc_model::fail($sformatf("first reg_ack at release edge %0d, expected %0d", reg_ack_rise, OPEN_EDGE + 1));
     end
     u_regs.expect_read(REG_PIC_SIZE, 32'h10E0_1E00);
     u_regs.expect_read(REG_CTRL, 32'h2);
@@ -640,9 +660,8 @@
     wait_link_up(3000);
     u_regs.finish();
     $display("INFO first reg_ack at release edge %0d", reg_ack_rise);
-    if (reg_ack_rise < 0 || reg_ack_rise > CLOSED_EDGES + 10) begin
-      hibc_model::fail($sformatf("first reg_ack at release edge %0d, expected soon after the tag clear",
-                                 reg_ack_rise));
+    if (reg_ack_rise != OPEN_EDGE + 1) begin
+      hibc_model::fail($sformatf("first reg_ack at release edge %0d, expected %0d", reg_ack_rise, OPEN_EDGE + 1));
     end
 
     // reset values
@@ -747,11 +766,16 @@
   // NEW PICTURE
   // Offers a register read in every cycle from the segment until the ports open again, so the window monitor
   // sees where the tag clear starts and ends.
-  task automatic new_picture_watched();
+  task automatic new_picture_watched(bit with_block = 0);
     longint checked;
     int     waited;
     checked = pictures_checked;
-    stim::segment(1, 0, 119, 0, 67, 0);
+    if (with_block) begin
+      stim::segment_with_block(0, 119, 0, 67, 0, 0, 0, 0);
+    end
+    else begin
+      stim::segment(1, 0, 119, 0, 67, 0);
+    end
     waited = 0;
     while (pictures_checked == checked) begin
       if (stim::requests.size() < 4) begin
@@ -799,18 +823,26 @@
         finish_now();
       end
     end
+    // The first block of the new picture goes with the segment. It waits out the drain and the clear and
+    // is read back once stored.
     stim::recon_rect(3'b001, 400, 144, 8, 4);
     stim::accepted_only = 0;
-    picture_exact_open = 1;
-    new_picture_watched();
+    u_decoder.set_pacing(0, 1, 1, 0);
+    new_picture_watched(1);
     if (picture_reads_outstanding == 0 || picture_blocks_unsent == 0) begin
       hibc_model::fail($sformatf("new picture taken with %0d tile reads and %0d blocks outstanding, both wanted",
                                  picture_reads_outstanding, picture_blocks_unsent));
+    end
+    if (picture_blocks_with != 1) begin
+      hibc_model::fail($sformatf("%0d blocks taken in the cycle of the new-picture segment, one wanted",
+                                 picture_blocks_with));
     end
 
     // the new picture reuses the positions of the old one
     u_decoder.set_pacing(0, 1, 1, 0);
     build_tenants(0);
+    stim::reference(0, 0, 4, 4, 3'b001);
+    stim::reference(2, 1, 4, 4, 3'b001);
     stim::random_predictions(areas, 10, 4, 32, 3'b001);
     final_checks();
   endtask
