@@ -570,11 +570,14 @@ that shows the sweep reached the situation.
        data and beats that follow.
    * - Stale echo after a core reset
      - ``+test=core_reset``
-     - Answers take 300 cycles, and a second core reset comes 10 cycles
-       after the first SYNC 1. The echo of the new SYNC 1 is sent 150 cycles
-       after that of the old one, and the link must stay down until then,
-       with CNT_DROP at 0. The design comes up on the old echo, so the run
-       fails and is listed in ``tb/pending``.
+     - Answers and echoes take 300 cycles, and a second core reset comes
+       10 cycles after the first SYNC 1. The echo of the old SYNC 1 must come
+       back before the new SYNC 1 leaves, which the 1,024-cycle wait gives.
+       Until the new SYNC 1 leaves, STATUS must show the link down and SYNC
+       must read 0. The link must come up only on the echo of the new SYNC 1,
+       with no rcn_ready, tile read or store before it and CNT_DROP at 0.
+       Every run also requires SYNC 1 to leave 1,025 to 1,029 cycles after
+       the synchronized reset ends.
    * - R1, no forwarding into TC, and S3, back-to-back operations on one set
      - ``+test=tag_hazards``
      - A refill of one tile of a set, then a recon block of a new tile of

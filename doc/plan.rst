@@ -877,7 +877,8 @@ its last line, and has at most twelve runs, under 40 s together.
        z-scan rules, the reserved command kind
    * - ``+test=core_reset``
      - core reset in mid-traffic and inside a tile store, a transfer on every
-       port in the first cycle after reset and after the tag clear
+       port in the first cycle after reset and after the tag clear, a second
+       core reset while the frame store still owes the echo of SYNC 1
    * - ``+test=lane_reset``
      - each lane reset alone in mid-traffic, one-cycle pulses, a second lane
        reset during resynchronization, a transfer in the first cycle after
@@ -888,7 +889,8 @@ its last line, and has at most twelve runs, under 40 s together.
      - every register, a write and a read in consecutive cycles, an access
        in the first cycle after reset and during the tag clear
    * - ``+test=new_picture``
-     - a new picture with refills and stores outstanding
+     - a new picture with refills and stores outstanding, and a recon block
+       taken in the same cycle as the segment
    * - ``+test=thru_bus``
      - the through bus, also during core reset
    * - ``+test=tag_hazards``
