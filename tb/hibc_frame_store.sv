@@ -151,6 +151,11 @@ module hibc_frame_store
     down_from      = cycle + 5;
   endtask
 
+  // Messages launched before the synchronized reset acted still belong to the time before it.
+  task automatic core_reset_acted();
+    reset_sequence = message_sequence;
+  endtask
+
   task automatic clear_figures();
     nonidle_beats = 0;
   endtask

@@ -212,6 +212,7 @@ module hibc_tb;
       reset_seen = 1;
       judged <= 1'b1;
       u_frame_store.armed = 1;
+      u_frame_store.core_reset_acted();
       hibc_model::core_reset();
       u_frame_store.clear_figures();
       stray_beats = 0;
