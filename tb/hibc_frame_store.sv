@@ -64,6 +64,8 @@ module hibc_frame_store
   longint       stale_echoes = 0;    // echoes of a SYNC sent before the last core reset
   longint       stale_echo_cycle = -1;
   longint       late_answer = 0;     // longest answer time seen
+  int           stores_unacked = 0;
+  int           most_unacked = 0;    // most stores held unacknowledged at once
 
   // store being received
   bit           in_store = 0;
@@ -144,7 +146,6 @@ module hibc_frame_store
     first_sync_due = 1;
     last_sync      = 0;
     last_echo      = 0;
-    reset_sequence = message_sequence;
     cut_allowed    = 1;
     cut_until      = cycle + 6;
     down           = 1;
@@ -389,6 +390,10 @@ module hibc_frame_store
     ack_index_key[store_ack] = store_key;
     ack_index_count[store_ack]++;
     unacked_stores[store_key] = unacked_stores.exists(store_key) ? unacked_stores[store_key] + 1 : 1;
+    stores_unacked++;
+    if (stores_unacked > most_unacked) begin
+      most_unacked = stores_unacked;
+    end
     jobs.push_back(job);
   endtask
 
@@ -528,6 +533,7 @@ module hibc_frame_store
       pending_blocks.delete(job.order);
       pending_data.delete(job.order);
       ack_index_count[job.tag]--;
+      stores_unacked--;
       unacked_stores[job.key]--;
       acked_at[job.key] = cycle;
       return lane_word(RX_ACK, 8'(job.tag), 128'h0);

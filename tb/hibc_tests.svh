@@ -291,6 +291,15 @@
     stim::coding_unit(64, 2112, 64);
     expect_legality(4, 2052, 16, 8, 1, 3'b011);
     expect_legality(0, 2176, 8, 8, 0);
+
+    // Slices from CTU rows 32 and 16 of 120 CTUs, whose row divisions take quotient digits 2 and 1
+    stim::recon_rect(3'b001, 64, 2048, 16, 8);
+    stim::segment(0, 0, 119, 0, 67, 32 * 120 + 1);
+    expect_legality(64, 2048, 8, 8, 1);
+    expect_legality(56, 2048, 8, 8, 0);
+    stim::segment(0, 0, 119, 0, 67, 16 * 120 + 2);
+    expect_legality(4, 2052, 8, 8, 1);
+    expect_legality(64, 1024, 8, 8, 0);
     final_checks();
   endtask
 
@@ -736,6 +745,20 @@
     wait_idle();
     u_regs.expect_read(REG_SYNC, {16'h0, 8'(u_frame_store.last_echo), 8'(u_frame_store.last_sync)});
 
+    // link enable cleared and set until the SYNC number wraps from 255 to 1
+    while (u_frame_store.last_sync != 1 || u_frame_store.sync_messages < 256) begin
+      longint syncs;
+      syncs = u_frame_store.sync_messages;
+      u_regs.write(REG_CTRL, 32'h0);
+      link_disabled = 1;
+      link_disabled_at = cycle;
+      u_regs.write(REG_CTRL, 32'h2);
+      link_disabled = 0;
+      wait_sync_change(syncs, 100);
+      wait_link_up(200);
+    end
+    u_regs.expect_read(REG_SYNC, 32'h0101);
+
     // status with refills outstanding: four entries and sixteen held gathers
     build_tenants();
     wait_idle();
@@ -1000,10 +1023,24 @@
     u_frame_store.pause(0);
     wait_idle();
 
+    // Tile (16,0) is evicted by new tiles at (80,0) and (16,16) and refilled, so its block (33,0), never
+    // stored, is valid in the tag with the frame store's samples.
+    stim::recon_rect(3'b001, 640, 0, 4, 4);
+    stim::recon_rect(3'b001, 128, 128, 4, 4);
+    wait_idle();
+    stim::reference(128, 0, 4, 4, 3'b001);
+    wait_idle();
+    if (!u_frame_store.reads_per_key.exists(tile_key(0, 16, 0))) begin
+      hibc_model::fail("tile (16,0) was never refilled, so its unstored block is not valid in the tag");
+    end
+
     // A full tile store, then a block of an uncached tile written around behind it, and a unit that reads
-    // that block, while every entry waits on a paused refill.
+    // that block, while every entry waits on a paused refill. Block (33,0) of the cached tile (16,0) is
+    // written around as well, which must clear its valid bit.
     fill_entries();
     queue_write_around(192, 96);
+    stim::recon_rect(3'b001, 132, 0, 4, 4);
+    stim::reference(132, 0, 4, 4, 3'b001);
     cycles(150);
     u_frame_store.pause(0);
     wait_idle();
@@ -1057,10 +1094,12 @@
       end
     end
 
-    // Twelve tiles stored with acknowledgments taking 300 cycles, evicted by two tiles of each set, then
-    // read. Every read must wait for its tile's acknowledgment, whatever index the store was given.
+    // Twelve tiles stored with acknowledgments taking 600 cycles, evicted by two tiles of each set, then
+    // read. Every read must wait for its tile's acknowledgment, whatever index the store was given. The 36
+    // stores must fill all 32 entries of the acknowledgment table before the first acknowledgment.
     wait_idle();
-    u_frame_store.set_latency(10, 20, 300, 300);
+    u_frame_store.set_latency(10, 20, 600, 600);
+    u_frame_store.most_unacked = 0;
     for (int ctu = 0; ctu < 3; ctu++) begin
       for (int t = 0; t < 12; t++) begin
         stim::recon_rect(3'b001, evictor_x[ctu] + 8 * (t % 8), evictor_y[ctu] + 8 * (t / 8), 8, 8);
@@ -1071,6 +1110,11 @@
       stim::reference(8 * (t % 8) + 2, 256 + 8 * (t / 8) + 2, 4, 4, 3'b001);
     end
     wait_idle(20000);
+    $display("INFO at most %0d stores unacknowledged", u_frame_store.most_unacked);
+    if (u_frame_store.most_unacked != 32) begin
+      hibc_model::fail($sformatf("at most %0d stores were held unacknowledged, where the table has 32 entries",
+                                 u_frame_store.most_unacked));
+    end
     u_frame_store.set_latency(20, 80, 20, 80);
 
     // a command accepted in the same cycle as the recon block it references
@@ -1084,7 +1128,48 @@
                  u_decoder.last_recon_cycle, u_decoder.last_command_cycle);
       end
     end
+
+    // A store into the data macro that every gather of a hit stream reads
+    starved_write();
     final_checks();
+  endtask
+
+  // Tiles (42,0), (44,0) and (64,32) share data macro 0. A refill of (64,32), evicted above, holds a stream
+  // of hits on (44,0) in the gather queue, and block 2 of (42,0) is stored meanwhile. Its entry is on a new
+  // slot, so it may write only after the gathers ahead of it have issued, and the rest of the stream then
+  // reads macro 0 in every cycle. After 15 lost cycles the write is granted by holding the issue for one
+  // cycle, which shows as a gap in the stream.
+  task automatic starved_write();
+    longint first;
+    longint delivered;
+    int     gaps;
+    stim::recon_rect(3'b001, 352, 0, 8, 8);
+    wait_idle();
+    u_frame_store.set_latency(60, 60, 20, 20);
+    stim::reference(514, 258, 4, 4, 3'b001);
+    for (int n = 0; n < 30; n++) begin
+      stim::reference(353, 1, 4, 4, 3'b001);
+    end
+    wait_reads(1);
+    stim::recon_rect(3'b001, 336, 4, 4, 4);
+    for (int n = 0; n < 60; n++) begin
+      stim::reference(353, 1, 4, 4, 3'b001);
+    end
+    wait_first_prediction();
+    first = u_checker.delivered;
+    gaps = 0;
+    while (u_checker.delivered < first + 90) begin
+      delivered = u_checker.delivered;
+      cycles(1);
+      gaps += (u_checker.delivered == delivered) ? 1 : 0;
+    end
+    $display("INFO %0d gaps in a hit stream while a store waited for its data macro", gaps);
+    if (gaps == 0) begin
+      hibc_model::fail("a store's data write waited out a whole hit stream on its macro");
+    end
+    wait_predictions();
+    stim::reference(336, 4, 4, 4, 3'b001);
+    wait_idle();
   endtask
 
   // RANDOM MIX
