@@ -921,6 +921,21 @@ The workload run prints:
 Both rates are taken over at least 2,000 cycles after the pipeline has
 filled.
 
+The runs together reach every line and branch of the RTL. Four mutants of
+the default draw survive them, and we keep them as known gaps:
+
+* An inverted bit 33 of the tag write data changes a bit of way 1 that is
+  written as 0 and never compared, so no output sees it.
+* A wait counter of bank 2 that runs freely still forces the write within
+  16 lost cycles. The ports show the gap in the issue but not how long the
+  write had waited.
+* A lane that takes an echo of any number is never misled by a frame store
+  that answers in order, because the only beat ahead of the awaited echo is
+  an earlier echo, which is dropped either way.
+* A store whose block is still being read for transmission replays only when
+  the decoder sends one block position twice in a picture, which it must not
+  do.
+
 Our own scripts report what sign-off does not measure: utilization, core_clk
 skew and insertion, lane clock insertion and skew within each lane, the SLVT
 share, the transmit spread at the pins, a scan shift through every chain and
