@@ -877,7 +877,8 @@ its last line, and has at most twelve runs, under 40 s together.
        z-scan rules, the reserved command kind
    * - ``+test=core_reset``
      - core reset in mid-traffic and inside a tile store, a transfer on every
-       port in the first cycle after reset and after the tag clear
+       port in the first cycle after reset and after the tag clear, a second
+       core reset while the frame store still owes the echo of SYNC 1
    * - ``+test=lane_reset``
      - each lane reset alone in mid-traffic, one-cycle pulses, a second lane
        reset during resynchronization, a transfer in the first cycle after
@@ -888,7 +889,8 @@ its last line, and has at most twelve runs, under 40 s together.
      - every register, a write and a read in consecutive cycles, an access
        in the first cycle after reset and during the tag clear
    * - ``+test=new_picture``
-     - a new picture with refills and stores outstanding
+     - a new picture with refills and stores outstanding, and a recon block
+       taken in the same cycle as the segment
    * - ``+test=thru_bus``
      - the through bus, also during core reset
    * - ``+test=tag_hazards``
@@ -918,6 +920,21 @@ The workload run prints:
 
 Both rates are taken over at least 2,000 cycles after the pipeline has
 filled.
+
+The runs together reach every line and branch of the RTL. Four mutants of
+the default draw survive them, and we keep them as known gaps:
+
+* An inverted bit 33 of the tag write data changes a bit of way 1 that is
+  written as 0 and never compared, so no output sees it.
+* A wait counter of bank 2 that runs freely still forces the write within
+  16 lost cycles. The ports show the gap in the issue but not how long the
+  write had waited.
+* A lane that takes an echo of any number is never misled by a frame store
+  that answers in order, because the only beat ahead of the awaited echo is
+  an earlier echo, which is dropped either way.
+* A store whose block is still being read for transmission replays only when
+  the decoder sends one block position twice in a picture, which it must not
+  do.
 
 Our own scripts report what sign-off does not measure: utilization, core_clk
 skew and insertion, lane clock insertion and skew within each lane, the SLVT
