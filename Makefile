@@ -18,7 +18,7 @@ all: test
 
 # TESTS
 test:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff-ci
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 model:
 	bash model/murphi/run_models.sh build/model

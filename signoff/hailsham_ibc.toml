@@ -36,3 +36,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into 20 chains after the floorplan"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage1", "u_link.g_lane[*].u_lane.u_core_reset_sync.u_sync.stage1"]
+reason = "core reset pin, asserted asynchronously and released through a synchronizer in core_clk and in each lane domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n*"]
+to = ["u_link.g_lane[*].u_lane.u_lane_reset_sync.u_sync.stage1"]
+reason = "lane reset pins, each released through a synchronizer in its lane clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.g_lane[*].u_lane.held", "u_link.g_lane[*].u_lane.write_pointer", "u_link.g_lane[*].u_lane.write_reset", "u_link.u_merge.acknowledge"]
+reason = "lane reset status, Gray-coded elastic buffer write pointer and pointer reset into core_clk, and the core's acknowledge back into each lane, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.g_lane[*].u_lane.buffer"]
+to = ["u_link.u_merge.head_beat"]
+reason = "elastic buffer words are read in core_clk only at entries that the synchronized Gray write pointer has passed, so a word is stable for a full period before it is read"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[0]", "cmd_data[1]", "cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]"]
+reason = "no command kind reads bits 14:0: bit 14 is the last-PU flag, which changes no prediction, and bits 13:0 are unused in every kind"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has bits 15:13 or 31:29; PIC_SIZE takes its 13-bit width and height from bits 12:0 and 28:16"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_data2[33]", "rx_data3[32]", "rx_data3[33]"]
+reason = "the tag slices of lanes 2 and 3 above bit 4 of the 8-bit tag; a return's entry needs 4 bits and an acknowledgment index 5"
