@@ -21,8 +21,9 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pit
 add_pdn_connect -grid core -layers {M1 M2}
 
 # The default via arrays break the cut spacing of V6 and of the M8 to M9 vias, so the cuts are
-# spread to a 0.114 um pitch.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+# spread to a 0.114 um pitch. The pads of the stack are kept at minimum width, because a pad as
+# wide as the M9 strap breaks the 0.64 um maximum width of M7.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -min_width_layers {M3 M4 M5 M6 M7 M8}
 
 # SRAM GRID
 # The SRAM supplies are M4 stripes along the macro. Short M5 straps cross them and join the M8
@@ -32,7 +33,7 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_128x64} -volt
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
 add_pdn_stripe -grid sram -layer M8 -width $mesh_width -spacing 2.0 -pitch 7.2 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -min_width_layers {M6 M7}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen

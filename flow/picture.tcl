@@ -25,4 +25,4 @@ foreach file $lef_files {
     read_lef $file
 }
 read_def $build/picture.def
-save_image -width 1500 $::env(IMAGE)
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1500}] $::env(IMAGE)
