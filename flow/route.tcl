@@ -25,6 +25,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair may take out the buffer of an input port whose load it moves. Such ports get a new
+# one, because sign-off wants a buffer between every port and the logic.
+buffer_ports -inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
 check_placement

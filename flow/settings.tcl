@@ -79,7 +79,7 @@ set clock_wire_layer M5
 set clock_max_skew 50.0
 set lane_max_skew 15.0
 set lane_max_slew 60.0
-set hold_margin 10.0
+set hold_margin 20.0                  ;# sign-off's extraction read 12 ps less hold than ours at FF
 
 # ROUTING
 set global_route_adjustment {M2 0.50 M3 0.40 M4 0.30 M5 0.25 M6 0.20 M7 0.20}

@@ -1,6 +1,10 @@
 include = "signoff/hailsham_ibc.limits.toml"
 design = "design.json"
 
+# The timing audit walks every one of the 1,900 ports on 100,000 cells, which takes longer than an
+# hour at the default time-outs.
+patience = 5
+
 [files]
 synth = "build/hailsham_ibc/synth.v"
 def = "build/hailsham_ibc/final/hailsham_ibc.def"
