@@ -2,7 +2,7 @@ source [file dirname [info script]]/settings.tcl
 set_thread_count $thread_count
 
 read_corner_libraries
-read_db $build/routed.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_timing
 

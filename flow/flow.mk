@@ -9,7 +9,7 @@ OPENROAD ?= openroad
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
 
-.PHONY: synth floorplan pdn scan place cts route finish picture check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan pdn scan place cts route eco finish picture check-floorplan check-floorplan-bad \
 	checks checks-bad lane-table views signoff FORCE
 
 synth: $(BUILD)/synth.v
@@ -19,6 +19,7 @@ scan: $(BUILD)/scan.odb
 place: $(BUILD)/placed.def
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final/$(DESIGN).gds
 
 # STAGE INPUTS
@@ -30,7 +31,8 @@ $(BUILD)/scan.sum: $(BUILD)/pdn.odb flow/settings.tcl flow/scan_swap.tcl
 $(BUILD)/place.sum: $(BUILD)/scan.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC)
 $(BUILD)/cts.sum: $(BUILD)/placed.def flow/settings.tcl flow/cts.tcl $(FUNC_SDC)
 $(BUILD)/route.sum: $(BUILD)/cts.odb flow/settings.tcl flow/route.tcl $(FUNC_SDC)
-$(BUILD)/finish.sum: $(BUILD)/routed.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(FUNC_SDC)
+$(BUILD)/eco.sum: $(BUILD)/routed.odb flow/settings.tcl flow/eco.tcl
+$(BUILD)/finish.sum: $(BUILD)/eco.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(FUNC_SDC)
 
 $(BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -59,6 +61,9 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sum
 
 $(BUILD)/routed.odb: $(BUILD)/route.sum
 	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -n 40 $(BUILD)/route.log; exit 1; }
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -n 40 $(BUILD)/eco.log; exit 1; }
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/finish.sum
 	@mkdir -p $(@D)

@@ -7,7 +7,7 @@ set files [expr {$corner eq "fast" ? $fast_liberty_files : $liberty_files}]
 foreach file $files {
     read_liberty $file
 }
-read_db $build/routed.odb
+read_db $build/eco.odb
 
 # The model is written from the constraints without their driving cells, which would otherwise be
 # counted into every arc from an input.

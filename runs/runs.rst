@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. WNS, TNS and hold are the layout tool's own figures at the
+slow corner (hold at the fast corner from the clock tree on): placement estimates up to detailed
+placement, extracted parasitics after routing. Sign-off's figures are in the records. Overflow is
+counted against the router's adjusted capacity; no run had a gcell edge short of real tracks. The
+area is the standard cells, taps and macros over the core.
+
+=====  =========  ===================  =========  ==========  =========  ====================  =====  ============
+Run    Commit     Stage reached        WNS (ps)   TNS (ps)    Hold (ps)  GR overflow (edges)   DRC    Utilization
+=====  =========  ===================  =========  ==========  =========  ====================  =====  ============
+P1     -          detailed placement   -363.7     -116,038    -          -                     -      -
+P2     -          detailed placement   -28.2      -1,982      -          -                     -      -
+P3     -          detailed placement   -108.6     -3,159      -          -                     -      -
+P4     -          detailed placement   -75.2      -2,194      -          -                     -      -
+P5     -          detailed placement   -46.8      -2,067      -          -                     -      -
+P6     b314103    detailed placement   -27.3      -1,942      +22.5      -                     -      52.1%
+S8     94d5b98    detailed placement   -28.0      -1,942      -          -                     -      46.3%
+S24    94d5b98    detailed placement   -28.1      -1,964      -          -                     -      57.7%
+F1     7c4e1e6    GDS                  -4.5       -22.8       +8.8       2,083 (one track)     10     52%
+F2     7c4e1e6 +  GDS                  -25.4      -149.2      +9.2       2,180 (one track)     0      52%
+F3     48a4e99    GDS, sign-off run    +10.0      0           +8.9       2,513 (one track)     0      52.3%
+=====  =========  ===================  =========  ==========  =========  ====================  =====  ============
+
+Records: P1 to P6 in ``placement_trial.rst``, S8 and S24 in ``sb_entries.rst``, F1 to F3 in
+``first_full_pass.rst``. P1 to P5 ran on RTL that was committed later as b314103, with small changes.
+F2 is F1 with the macro row gap of ``115737b``. The tx_data paths of P1 to S24 are judged against an ideal tx_fclk.
