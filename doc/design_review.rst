@@ -5,8 +5,8 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it
 and worked concrete cases through it (R1 to R11). A second review of the plan
 added six cases (S1 to S6). Every fault below was fixed in the plan, and
-:doc:`plan` holds the rules as they now stand. Runs named "later" do not
-exist yet and are listed with the run that will cover them.
+:doc:`plan` holds the rules as they now stand. Sign-off run 2 is the whole
+``signoff run`` of ``runs/first_full_pass.rst``.
 
 Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
 ``make model`` (``model/murphi/link_messages.m`` for the messages and
@@ -72,8 +72,7 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
        held status and drains. Only a core reset clears pointers, with a
        report from every write side.
      - * ``+test=lane_reset``
-       * The crossing check of ``signoff`` (later, in the first whole
-         sign-off run)
+       * The crossing check of ``signoff`` (sign-off run 2)
    * - R6
      - pred_ready falls after a gather issued but before it read. A refill
        that rule 6 now allows overwrites the slot, and the gather returns the
@@ -118,14 +117,14 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
      - medium
      - The outline is fixed at RTL freeze from the cell area of the first
        full pass.
-     - the utilization script on the first full pass (later, with the first
-       routed build)
+     - the utilization script on the first full pass (52.4%), and the
+       outline derived from it in :doc:`plan` (RTL freeze)
    * - R11
      - The SC loop at RVT needs about 1,050 ps against 862 ps available.
      - medium
      - The SC cone is SLVT, about 15% of the cells, within the 35% cap.
      - * Placed timing at SS with the SLVT share reported
-       * Sign-off timing at the first routed build (later)
+       * Sign-off timing in sign-off run 2, and the SLVT script (9.3%)
    * - S1
      - Refills of a large missing PU take every entry, the decoder waits for
        rcn_ready before it accepts predictions, the prediction buffer fills,
@@ -169,8 +168,7 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
      - * ``+test=lane_reset`` (one-cycle pulses, and a one-cycle pulse of
          lane 0 across the first beat of a return)
        * ``link_messages.m``
-       * The crossing check of ``signoff`` (later, in the first whole
-         sign-off run)
+       * The crossing check of ``signoff`` (sign-off run 2)
    * - S5
      - A tile is stored in part, evicted and stored again. A gather needing a
        block that the new store entry lacks waits on the entry and then reads
@@ -191,5 +189,5 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
        and OCV.
      - * The tx_data window in the ``func`` constraints (+/-374.4 ps
          against tx_fclk)
-       * Sign-off timing and the transmit spread script at the first
-         routed build (later)
+       * Sign-off timing in sign-off run 2 and after the transmit clock
+         change, and the transmit spread script at SS and FF

@@ -647,12 +647,14 @@ Sizes
 
 * Macros: 16 x (16.72 x 84.0) = 22,472 um2 and 4 x (16.72 x 21.6) =
   1,445 um2, so 23,916 um2.
-* Cells: about 10,000 um2 after scan, taps, the tree and repair. Of this,
-  19,050 flops at 0.365 um2 as scan flops take 6,944 um2.
+* Cells: the plan estimated 10,000 um2 after scan, taps, the tree and repair.
+  Synthesis gave 12,710 um2 before scan, and the first full pass measured
+  16,130 um2 of standard cells and taps (see `RTL freeze`_).
 * Utilization is cells, taps and macros over the core.
-* Core: 285 x 237 um (67,545 um2, 1.20:1). The width is set by the macro
-  field below. At 10,000 um2 of cells this is 50% utilization, and 52% is
-  reached at 11,200 um2.
+* Core: 302.40 x 252.72 um (76,423 um2, 1.197:1, 5,600 sites by 936 rows),
+  sized from the synthesized area for 52%. The planned 285 x 237 um would
+  have stood near 60% after repair. The extra width goes to the centre
+  column and the extra height to the north and south bands.
 
 The outline is fixed at RTL freeze from the cell area of the first full pass
 (scan flops, taps, tree and repair included), as (macros + cells) / 0.52 at
@@ -718,9 +720,36 @@ Bands
 Power and routing
 -----------------
 
-M1 and M2 carry the rails and M8 and M9 a mesh, joined by via stacks. The
-SRAM M4 supply pins are joined to M8, and the block's supply pins are on M9.
-Signals route on M2 to M7.
+M1 and M2 carry the rails, which are stacked straight up to vertical M9 straps
+(1.6 um wide, one net every 5.4 um). The M9 straps are the block's supply
+pins. Over the SRAM field, M5 straps cross the SRAM M4 supply pins and join
+horizontal M8 straps, which cross the M9 straps. Over the cells M8 is left
+out, because an M8 strap runs along the rails and would cut a rail of the
+other net off from M9 wherever it lay over it. The pads of every via stack
+are kept at minimum width, since a pad as wide as an M9 or M8 strap breaks
+the 0.64 um maximum width of M6 and M7. Signals route on M2 to M7.
+
+The forwarded clock is balanced against the transmit flops by the driver of
+the tx_fclk pin. After routing, a scripted change on the routed database
+gives that buffer its regular-threshold twin (same footprint, no new
+wiring), which moves the tx_fclk edge about 17 ps later at SS and 5 ps at FF
+and centres tx_data in its window.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``48a4e99`` after the first full pass. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit. The first full pass (run F4 in runs/) measured:
+
+* standard cells after scan, the tree and repair, with taps and end caps:
+  16,130 um2 (102,353 cells with a logic function and 9,574 taps)
+* macros: 23,916 um2
+* utilization 52.4% of the 302.40 x 252.72 um core
+
+At 52% and 1.2:1 this gives an outline of 77,012 um2, a core of about
+304.0 x 253.3 um. The current core is 0.8% smaller and within the 56% limit,
+so it stays until the outline joins the limits.
 
 Clocking and budgets
 ====================

@@ -5,10 +5,14 @@ design = "design.json"
 # hour at the default time-outs.
 patience = 5
 
+# A trial layout can be judged from another build folder with -D build=FOLDER.
+[vars]
+build = "build/hailsham_ibc"
+
 [files]
-synth = "build/hailsham_ibc/synth.v"
-def = "build/hailsham_ibc/final/hailsham_ibc.def"
-gds = "build/hailsham_ibc/final/hailsham_ibc.gds"
+synth = "$build/synth.v"
+def = "$build/final/hailsham_ibc.def"
+gds = "$build/final/hailsham_ibc.gds"
 
 [[mode]]
 name = "func"
