@@ -55,6 +55,7 @@ set data_width 16.72
 set group_width [expr {2 * $data_width + $bank_channel}]
 set group_left [dict create 0 0.0 1 $group_width 2 [expr {$core_width - 2 * $group_width}] \
     3 [expr {$core_width - $group_width}]]
+set row_gap 2.16                       ;# step between the two macro rows
 set data_count 0
 set tag_count 0
 set bad_macros {}
@@ -70,7 +71,7 @@ foreach inst $macros {
         set column [expr {$ram / 2}]
         set want_left [expr {[dict get $group_left $bank] + $column * ($data_width + $bank_channel)}]
         set want_orient [expr {$column == 0 ? "MY" : "R0"}]
-        set want_bottom [expr {$sram_bottom + ($ram % 2) * 84.0}]
+        set want_bottom [expr {$sram_bottom + ($ram % 2) * (84.0 + $row_gap)}]
         if {abs($left - $want_left) > 0.01 || $orient ne $want_orient || abs($bottom - $want_bottom) > 0.01} {
             lappend bad_macros "$name at $left,$bottom $orient"
         }
