@@ -33,7 +33,9 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_128x64} -volt
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
 add_pdn_stripe -grid sram -layer M8 -width $mesh_width -spacing 2.0 -pitch 7.2 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -min_width_layers {M6 M7}
+# Only the M6 pads are kept narrow here: an M7 pad at minimum width leaves V7 without its 11 nm
+# enclosure on two sides.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -min_width_layers {M6}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
