@@ -102,12 +102,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # A lane chain starts on a falling-edge capture flop, so its input counts from the falling edge.
+# Like the core ports, they count from the mean arrival of their lane clock at the port registers.
 foreach lane {0 1 2 3} {
     set chain [expr {16 + $lane}]
-    set_input_delay -clock rx_lclk$lane -clock_fall -max $scan_budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay -clock rx_lclk$lane -clock_fall -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay -clock rx_lclk$lane -max $scan_budget [get_ports "scan_out\[$chain\]"]
-    set_output_delay -clock rx_lclk$lane -min 0 [get_ports "scan_out\[$chain\]"]
+    set lane_outside [at_mean_arrival rx_lclk$lane]
+    set_input_delay {*}$lane_outside -clock_fall -max $scan_budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$lane_outside -clock_fall -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$lane_outside -max $scan_budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$lane_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # RECEIVE LANES

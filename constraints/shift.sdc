@@ -61,12 +61,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 foreach lane {0 1 2 3} {
     set chain [expr {16 + $lane}]
-    set_input_delay -clock rx_lclk$lane -max $budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay -clock rx_lclk$lane -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay -clock rx_lclk$lane -max $budget [get_ports "scan_out\[$chain\]"]
-    set_output_delay -clock rx_lclk$lane -min 0 [get_ports "scan_out\[$chain\]"]
-    set_input_delay -clock rx_lclk$lane -max $budget [get_ports "rx_data$lane\[*\]"]
-    set_input_delay -clock rx_lclk$lane -min 0 [get_ports "rx_data$lane\[*\]"]
+    set lane_outside [at_mean_arrival rx_lclk$lane]
+    set_input_delay {*}$lane_outside -max $budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$lane_outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$lane_outside -max $budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$lane_outside -min 0 [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}$lane_outside -max $budget [get_ports "rx_data$lane\[*\]"]
+    set_input_delay {*}$lane_outside -min 0 [get_ports "rx_data$lane\[*\]"]
 }
 
 set_output_delay -clock tx_fclk -max $budget [get_ports {tx_data[*]}]
