@@ -72,3 +72,64 @@ record          no row in ``runs/signoff.csv``                         The next 
 
 Setup passed at every corner in both modes (worst +17.8 ps). The drc check ran its deck on 162 of
 the die's 806 windows, as it does by default.
+
+Run F4 and sign-off run 2
+-------------------------
+
+F4 carries every fix of the table above, and the via pads of the power grid at minimum width.
+Global routing now ends with 201 one-track overflows instead of about 2,500, because the narrow
+pads leave M3 to M7 tracks free over the rails. ``signoff run -j 4 --record`` on F4 passed lock,
+size, placement, structure, design, grid, crossings, equiv, lvs, macros, rtl, parasitics,
+electrical, corners, power, bench, ir, routing, gatesim and mutants. Static drop was 2.14% on VDD
+and 2.65% on VSS, against 3%. Two checks failed::
+
+    FAIL  slack        35 of 36 items passed
+        fail output_setup/func/SS: -0.003479 ns (at least 0), u_link.tx_data_reg[39]$_DFF_P_/QN
+        to tx_data[39]; 3 of 834 endpoints miss
+    FAIL  drc          3 of 4 items passed
+        fail rule/V7.M7.EN.1: 31 of 'Min. enclosure of V7 by M7 on at least two opposite
+        sides : 11nm' at (96.92, 208.14) ...
+
+The transmit data reached their pins 3.5 ps too late at SS against the forwarded clock, while
+their hold had 22 ps to spare at SS and 41 ps at FF. The ECO stage (``flow/eco.tcl``) gives the
+tx_fclk pin's buffer its regular-threshold twin, which has the same footprint, so no wire moves.
+The project's spread script measured the change before and after:
+
+===========  ====================  ====================  ==============
+Corner       Before (d - c, ps)    After (d - c, ps)     Window (ps)
+===========  ====================  ====================  ==============
+SS           -27.7 to +31.2        -45.5 to +14.0        -62.0 to +43.0
+FF           -11.9 to +19.1        -17.5 to +13.8        -62.0 to +43.0
+===========  ====================  ====================  ==============
+
+The low-threshold twin moved the edge by only 7 ps at SS, which by the same measure would have
+left about 3 ps of setup. The V7 faults lay at the SRAM via stacks, where the M7 pads had been made
+minimum width as well. Only the M6 pads there need it, and ``1d6fff6`` keeps M7 at its normal
+width. The rebuild from the power grid on took two minutes and gave the same timing.
+
+Sign-off run 3 and what is still open
+-------------------------------------
+
+Run 3 judged the ECO layout of ``1d6fff6`` on the layout, logic and timing checks that the
+changes could move (``--only`` placement, grid, routing, antenna, drc, lvs, parasitics, slack,
+electrical, corners, power, ir, equiv, structure, crossings, macros). All passed but drc.
+Setup and hold pass at every corner in both modes, with +10.4 ps of setup and +3.2 ps of hold at
+the worst endpoints. The 5,362 maximum-width markers of run 1 are gone, but the 31 V7 enclosure
+markers of run 2 stand at the same places::
+
+    FAIL  drc          3 of 4 items passed
+        fail rule/V7.M7.EN.1: 31 of 'Min. enclosure of V7 by M7 on at least two opposite
+        sides : 11nm' at (96.92, 208.14) in hailsham_ibc, (196.68, 208.14) ...
+
+So the narrower M7 pads were not their cause. They lie where the first M5 strap of an upper-row
+SRAM crosses its topmost M8 strap (y = 207.4 to 209.0 um), and only there. The cause is not found
+yet; it is the next work, with a look at those vias in the layout.
+
+Run 2's timing audit also failed the ``sdc`` check for the lane-clocked ports, whose budgets
+counted from the lane clock's edge instead of the mean arrival at their registers (72 to 83 ps
+short). The constraints now use the mean arrival for them as for the core ports. A layout built
+with them passed ``--only slack`` (see the README), but the ``sdc`` check takes the 100-minute
+audit and has not been run again.
+
+What was not run: a whole sign-off run on the final layout (the audit alone takes about 100
+minutes at this size); the drc deck on more than the 162 of 806 windows that it draws by default.

@@ -20,9 +20,11 @@ S8     94d5b98    detailed placement   -28.0      -1,942      -          -      
 S24    94d5b98    detailed placement   -28.1      -1,964      -          -                     -      57.7%
 F1     7c4e1e6    GDS                  -4.5       -22.8       +8.8       2,083 (one track)     10     52%
 F2     7c4e1e6 +  GDS                  -25.4      -149.2      +9.2       2,180 (one track)     0      52%
-F3     48a4e99    GDS, sign-off run    +10.0      0           +8.9       2,513 (one track)     0      52.3%
+F3     48a4e99    GDS, sign-off run 1  +10.0      0           +8.9       2,513 (one track)     0      52.3%
+F4     e78551a    GDS, sign-off run 2  -7.4       -27.1       +6.2       201 (one track)       0      52.4%
+F4e    1d6fff6    ECO, sign-off run 3  +5.6       0           see text   201 (one track)       0      52.4%
 =====  =========  ===================  =========  ==========  =========  ====================  =====  ============
 
-Records: P1 to P6 in ``placement_trial.rst``, S8 and S24 in ``sb_entries.rst``, F1 to F3 in
-``first_full_pass.rst``. P1 to P5 ran on RTL that was committed later as b314103, with small changes.
+Records: P1 to P6 in ``placement_trial.rst``, S8 and S24 in ``sb_entries.rst``, F1 to F4e in
+``first_full_pass.rst``. F4e is F4 with the ECO stage and the SRAM via pads of ``1d6fff6``. P1 to P5 ran on RTL that was committed later as b314103, with small changes.
 F2 is F1 with the macro row gap of ``115737b``. The tx_data paths of P1 to S24 are judged against an ideal tx_fclk.
