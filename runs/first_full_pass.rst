@@ -128,7 +128,8 @@ yet; it is the next work, with a look at those vias in the layout.
 Run 2's timing audit also failed the ``sdc`` check for the lane-clocked ports, whose budgets
 counted from the lane clock's edge instead of the mean arrival at their registers (72 to 83 ps
 short). The constraints now use the mean arrival for them as for the core ports. A layout built
-with them passed ``--only slack`` (see the README), but the ``sdc`` check takes the 100-minute
+with them (commit ``4b06eab``) passed ``--only slack,electrical``, with +24.8 ps of setup and
++1.3 ps of hold, but the ``sdc`` check takes the 100-minute
 audit and has not been run again.
 
 What was not run: a whole sign-off run on the final layout (the audit alone takes about 100
