@@ -36,10 +36,10 @@ lappend lef_files $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_128x6
 set dont_use_cells {*DFFHQx4_* *DFFLQx4_* *DFFASRHQN* *ICG* *DHLx* *DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # FLOORPLAN
-# All sizes in um. The core is 5,600 sites by 936 rows, and the die margin is 8 rows, so that the
+# All sizes in um. The core is 5,640 sites by 936 rows, and the die margin is 8 rows, so that the
 # die corner and the macros sit on the 2.16 um step where rows and M4 tracks meet.
 set site asap7sc7p5t
-set core_width 302.4
+set core_width 304.56
 set core_height 252.72
 set core_margin 2.16
 set sram_bottom 38.88                  ;# SRAM field from the core's lower edge
