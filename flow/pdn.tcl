@@ -33,12 +33,24 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_128x64} -volt
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
 add_pdn_stripe -grid sram -layer M8 -width $mesh_width -spacing 2.0 -pitch 7.2 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-# Only the M6 pads are kept narrow here: an M7 pad at minimum width leaves V7 without its 11 nm
-# enclosure on two sides.
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -min_width_layers {M6}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# The technology's rule for M7 to M8 vias gives M7 no enclosure, so a column of V7 cuts ends flush
+# with its M7 pad, and the deck wants 11 nm on two opposite sides of each cut. Every generated V7
+# via gets 11 nm along M7, as the M6 to M7 vias already have.
+foreach via [[ord::get_db_block] getVias] {
+    if {![$via hasParams]} {
+        continue
+    }
+    set params [$via getViaParams]
+    if {[[$params getBottomLayer] getName] eq "M7" && [$params getYBottomEnclosure] < [ord::microns_to_dbu 0.011]} {
+        $params setYBottomEnclosure [ord::microns_to_dbu 0.011]
+        $via setViaParams $params
+    }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
