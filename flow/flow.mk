@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
 
 .PHONY: synth floorplan pdn scan place cts route eco finish picture check-floorplan check-floorplan-bad \
-	checks checks-bad lane-table views signoff FORCE
+	checks checks-bad lane-table views signoff placement-picture FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -78,6 +78,12 @@ picture: $(BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) DEF=$(BUILD)/placed.def IMAGE=$(BUILD)/placed.png \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl
 
+# The README's picture: placed cells, macros, and the cells of the through-bus and lane regions.
+placement-picture: $(BUILD)/placed.def
+	$(PYTHON_EXE) flow/placement_picture.py $(BUILD)/placed.def $(BUILD)/placement.png \
+	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
 check-floorplan-bad: $(BUILD)/placed.def
 	$(LAYOUT_ENV) tests/cases/check_floorplan_bad.sh $(BUILD)/placed.def
 
@@ -123,7 +129,7 @@ checks-bad: $(BUILD)/final/$(DESIGN).gds
 
 # SIGN-OFF
 signoff: $(BUILD)/final/$(DESIGN).gds
-	signoff run $(SIGNOFF_CFG) --out build/signoff-full; status=$$?; \
+	signoff run $(SIGNOFF_CFG) -j 4 --record --out build/signoff-full; status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory lane-table || status=1; \
 	$(MAKE) --no-print-directory scan-sim xcheck || status=1; \
