@@ -651,10 +651,12 @@ Sizes
   Synthesis gave 12,710 um2 before scan, and the first full pass measured
   16,130 um2 of standard cells and taps (see `RTL freeze`_).
 * Utilization is cells, taps and macros over the core.
-* Core: 302.40 x 252.72 um (76,423 um2, 1.197:1, 5,600 sites by 936 rows),
-  sized from the synthesized area for 52%. The planned 285 x 237 um would
-  have stood near 60% after repair. The extra width goes to the centre
-  column and the extra height to the north and south bands.
+* Core: 304.56 x 252.72 um (76,968 um2, 1.205:1, 5,640 sites by 936 rows).
+  The die adds a margin of 2.16 um on each side, so it is 308.88 x 257.04 um
+  (79,395 um2, 1.202:1), inside the limits of 79,000 to 79,900 um2 and 1.18
+  to 1.22. The planned 285 x 237 um would have stood near 60% after repair.
+  The extra width goes to the centre column and the extra height to the north
+  and south bands.
 
 The outline is fixed at RTL freeze from the cell area of the first full pass
 (scan flops, taps, tree and repair included), as (macros + cells) / 0.52 at
@@ -664,20 +666,20 @@ channels must keep rows over 14 um long.
 Macro field
 -----------
 
-The SRAM field runs from y = 30 to 200 um (two macros of 84.0 um, 2.16 um
+The SRAM field runs from y = 41.0 to 211.2 um on the die (two macros of
+84.0 um, 2.16 um
 apart). The lowest pins of a macro lie 0.048 um above its lower edge, which is
 too close on M4 to the macro below for the router, so the rows are one 2.16 um
 step apart. The tag pairs leave the same step between them.
 West to east it holds bank 0, bank 1, the centre column, bank 2 and bank 3.
 
 * A bank group is 2 x 2 macros of one bank. The pins of both columns face a
-  common channel of 20 um (west column mirrored MY, east column R0), so a group
-  is 2 x 16.72 + 20 = 53.4 um wide.
+  common channel of 22 um (west column mirrored MY, east column R0), so a group
+  is 2 x 16.72 + 22 = 55.44 um wide.
 * The outer columns of banks 0 and 3 stand flush with the west and east core
-  edges. The width left, 285 - 4 x 53.4 - 60 = 11.2 um, forms four gaps of
-  2.8 um between the groups and the centre column. That is also the keep-out
-  around each macro, so a channel keeps rows of 20 - 2 x 2.8 = 14.4 um, which
-  get taps.
+  edges, and banks 1 and 2 stand against them. The centre column takes the
+  rest, 304.56 - 4 x 55.44 = 82.8 um. The keep-out around each macro is
+  2.0 um, so a channel keeps rows of 22 - 2 x 2.0 = 18 um, which get taps.
 * rd_out lies in the bottom 37 um of each macro, so the bank mux and read
   register sit at the channel's south end.
 * Each channel also holds its bank's slice of the landing slots. We estimate
@@ -690,32 +692,35 @@ West to east it holds bank 0, bank 1, the centre column, bank 2 and bank 3.
 Centre column
 -------------
 
-The centre column is 60 um wide. From south to north it holds the aligner,
+The centre column is 82.8 um wide (60 um in the first plan). From south to
+north it holds the aligner,
 prediction buffer and output register, then the intake, scoreboard and gather
-queue, then the four tag SRAMs in a 2 x 2 group at mid height (y = 92.4 to
-135.6 um, pins facing an inner channel of 26.6 um), and the lane merge and
+queue, then the four tag SRAMs at mid height (y = 103.4 to 148.8 um on the
+die), two backed against bank 1 and two against bank 2 with their pins facing
+the scoreboard between them (49.4 um), and the lane merge and
 refill distribution at the north end.
 
 Bands
 -----
 
 * South band, 30 um: command, recon, prediction, register, clock, reset and
-  scan pins with their port registers. The 474 pins at 0.58 um take 275 um
-  of the 285 um edge.
+  scan pins with their port registers. The 474 pins at 0.576 um take 273 um
+  of the 308.88 um edge.
 * North band, 28 um at the top edge: each lane's 38 pins (clock in the
   middle of its group), its capture flops at the edge and its elastic buffer,
   and the transmit framer and output flops beside the tx_fclk gate. The
-  225 pins at 1.2 um take 270 um. At 237 um the core leaves 11 um of rows
-  between the field and this band, which the lane merge and transmit queue
-  may use.
-* Through bus: 576 pins on each of the west and east edges, on M6 at 0.40 um,
-  take 230 um and are centred on the edge. The outer macro columns block only
+  225 pins at 1.2 um take 269 um. Each lane's capture flops and elastic
+  buffer are held in a region 20 um deep under its own pins until the clock
+  tree is built.
+* Through bus: 576 pins on each of the west and east edges, on M6 at 0.384 um,
+  take 221 um and are centred on the edge. The outer macro columns block only
   M1 to M4, so M6 passes over them. Stage 1 lies in bank 0's channel and
-  stage 2 in bank 3's, between y = 60 um and the top of the field, ordered
-  by pin, so a pin is up to about 60 um along the channel and 27 um across
-  from its flop. The hop between the stages (231.6 um) crosses on M6 above
-  y = 60 um, which keeps it out of the south end of the centre column where
-  the bank reads converge.
+  stage 2 in bank 3's, each held until the clock tree in a region of 18 x 60
+  um at mid height of the field (y = 95.0 to 155.0 um on the die), so a pin is
+  up to about 80 um along the channel and 30 um across from its flop. The hop
+  between the stages (about 249 um) crosses on M6 at mid height, which keeps
+  it out of the south end of the centre column where the bank reads
+  converge.
 
 Power and routing
 -----------------
@@ -727,7 +732,11 @@ horizontal M8 straps, which cross the M9 straps. Over the cells M8 is left
 out, because an M8 strap runs along the rails and would cut a rail of the
 other net off from M9 wherever it lay over it. The pads of every via stack
 are kept at minimum width, since a pad as wide as an M9 or M8 strap breaks
-the 0.64 um maximum width of M6 and M7. Signals route on M2 to M7.
+the 0.64 um maximum width of M6 and M7. The kit's rule for generated M7 to
+M8 vias gives M7 no enclosure, so a column of V7 cuts would end flush with
+its M7 pad, and the kit's deck wants 11 nm on two opposite sides of each
+cut. The power grid script therefore gives every generated V7 via 11 nm of
+M7 along the strap (runs/drc_v7.rst). Signals route on M2 to M7.
 
 The forwarded clock is balanced against the transmit flops by the driver of
 the tx_fclk pin. After routing, a scripted change on the routed database
@@ -745,11 +754,13 @@ test, written in its commit. The first full pass (run F4 in runs/) measured:
 * standard cells after scan, the tree and repair, with taps and end caps:
   16,130 um2 (102,353 cells with a logic function and 9,574 taps)
 * macros: 23,916 um2
-* utilization 52.4% of the 302.40 x 252.72 um core
+* utilization 52.4% of the 302.40 x 252.72 um core of that pass
 
 At 52% and 1.2:1 this gives an outline of 77,012 um2, a core of about
-304.0 x 253.3 um. The current core is 0.8% smaller and within the 56% limit,
-so it stays until the outline joins the limits.
+304.0 x 253.3 um, and with the die margin a die of about 79,400 um2. The
+specification's limits now hold that outline (die area 79,000 to 79,900 um2,
+aspect 1.18 to 1.22), and the core was rebuilt at 304.56 x 252.72 um on the
+2.16 um step, which places at 51.7% and ends at 52.0% after routing.
 
 Clocking and budgets
 ====================
@@ -869,6 +880,28 @@ number follows the row cuts of the floorplan and not the design. The field's
 At the first synthesis the count is the synthesized cell count, since scan
 replacement swaps flops one for one. The tree and repair buffers are added at
 each later stage and recorded in runs/.
+
+Corrected planned size
+----------------------
+
+The statement of work estimated about 50,000 placed instances. At
+SB_ENTRIES = 16 the design has about 100,000 (100,981 placed in the trial of
+runs/sb_entries.rst, about 102,000 after the tree and repair), so the planned
+size is now about 100,000 placed instances. Synthesis gave 82,482 cells
+against the 44,800 of the table above, and repair, the tree and port buffers
+add about 18,000 more. Two causes are known:
+
+* every one of the 20,052 flops is a scan flop (``SDFHx1``), which has only
+  an inverted output, so about one cell in seven is an inverter on a flop
+  output
+* the logic per flop is larger than the table assumed, about 4.1 synthesized
+  cells for each flop against 2.4 in the table
+
+We have not measured the count unit by unit, since the design is
+synthesized flat.
+
+No setting from 8 to 24 comes near 50,000 (71,877 at 8), and only 16 and
+above meet the mixed-rate goal, so we keep 16.
 
 Power and IR drop
 =================
