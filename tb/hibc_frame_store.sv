@@ -112,6 +112,7 @@ module hibc_frame_store
   longint       reads = 0;
   longint       stores = 0;
   longint       stored_blocks = 0;
+  longint       single_block_stores = 0;
   longint       sync_messages = 0;
   longint       echoes = 0;
   longint       cut_stores = 0;
@@ -361,6 +362,7 @@ module hibc_frame_store
 
     in_store = 0;
     stores++;
+    single_block_stores += ($countones(store_mask) == 1) ? 1 : 0;
     comp   = store_key >> 20;
     tile_y = (store_key >> 10) & 10'h3ff;
     tile_x = store_key & 10'h3ff;

@@ -232,30 +232,34 @@ package hibc_stimulus_pkg;
 
     // Random prediction units inside the current coding unit, referring into the regions.
     static function void random_predictions(rect_t regions[$], int count, int min_size, int max_size,
-                                            logic [2:0] mask_set,
-                                      bit random_masks = 1);
+                                            logic [2:0] mask_set, bit random_masks = 1);
       for (int n = 0; n < count; n++) begin
-        int         width;
-        int         height;
-        int         offset_x;
-        int         offset_y;
-        int         left;
-        int         top;
-        logic [2:0] mask;
+        int width;
+        int height;
         width  = 4 * pick(min_size / 4, max_size / 4);
         height = 4 * pick(min_size / 4, max_size / 4);
-        if (width > plan_cu_size) width = plan_cu_size;
-        if (height > plan_cu_size) height = plan_cu_size;
-        offset_x = 4 * pick(0, (plan_cu_size - width) / 4);
-        offset_y = 4 * pick(0, (plan_cu_size - height) / 4);
-        if (offset_x > 60) offset_x = 60;
-        if (offset_y > 60) offset_y = 60;
-        do begin
-          mask = random_masks ? 3'($urandom) & mask_set : mask_set;
-        end while (mask == 0);
-        if (find_reference(regions, width, height, mask, offset_x, offset_y, left, top)) begin
-          reference(left, top, width, height, mask, offset_x, offset_y);
-        end
+        sized_prediction(regions, width, height, mask_set, random_masks ? 3'b000 : mask_set);
+      end
+    endfunction
+
+    // One prediction unit of the given size at a random place. A zero mask is drawn from mask_set.
+    static function void sized_prediction(rect_t regions[$], int width, int height, logic [2:0] mask_set,
+                                          logic [2:0] mask);
+      int offset_x;
+      int offset_y;
+      int left;
+      int top;
+      if (width > plan_cu_size) width = plan_cu_size;
+      if (height > plan_cu_size) height = plan_cu_size;
+      offset_x = 4 * pick(0, (plan_cu_size - width) / 4);
+      offset_y = 4 * pick(0, (plan_cu_size - height) / 4);
+      if (offset_x > 60) offset_x = 60;
+      if (offset_y > 60) offset_y = 60;
+      while (mask == 0) begin
+        mask = 3'($urandom) & mask_set;
+      end
+      if (find_reference(regions, width, height, mask, offset_x, offset_y, left, top)) begin
+        reference(left, top, width, height, mask, offset_x, offset_y);
       end
     endfunction
 

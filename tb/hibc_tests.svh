@@ -4,26 +4,32 @@
   logic [11:0] unmapped[6] = '{12'h014, 12'h018, 12'h01C, 12'h044, 12'h100, 12'hFFC};
 
   // WORKLOAD
+  // The mixed window runs along CTU row 1 from CTU 2 for MIXED_CYCLES after MIXED_WARMUP, at one recon
+  // block every third cycle, so it needs MIXED_CTUS CTUs of row 1 and row 0 reconstructed one CTU beyond.
+  localparam int CTU_BLOCKS    = 3 * 256;
+  localparam int MIXED_WARMUP  = 200;
+  localparam int MIXED_CYCLES  = 240000;
+  localparam int MIXED_CTUS    = (MIXED_WARMUP + MIXED_CYCLES) / (3 * CTU_BLOCKS) + 1;
+  localparam int STATUS_PERIOD = 16;
+
   task automatic test_workload();
     rect_t  row_left[$];
-    rect_t  near[$];
-    rect_t  above[$];
     longint hits_before;
     longint misses_before;
     longint replays_before;
     longint gathers_before;
     longint start;
     longint delivered;
-    longint beats;
-    longint reads;
     int     latency;
     real    rate;
 
+    // Row 0 alone takes about 190,000 cycles, because its stores fill the transmit lane.
+    cycle_limit = 600000;
     power_up();
     stim::segment(1, 0, 119, 0, 67, 0);
 
     // CTU row 0 and the first two CTUs of row 1, all components, in decoding order
-    for (int x = 0; x < 8; x++) begin
+    for (int x = 0; x < MIXED_CTUS + 3; x++) begin
       stim::recon_rect(3'b111, 64 * x, 0, 64, 64);
     end
     for (int x = 0; x < 2; x++) begin
@@ -36,7 +42,7 @@
     for (int x = 0; x < 2; x++) begin
       stim::reference(64 * x, 64, 64, 64, 3'b111);
     end
-    wait_idle();
+    wait_idle(400000);
     read_counter(REG_CNT_HIT, hits_before);
     read_counter(REG_CNT_MISS, misses_before);
     read_counter(REG_CNT_REPLAY, replays_before);
@@ -73,29 +79,21 @@
     u_regs.expect_read(REG_CNT_MISS, 32'(misses_before));
     u_regs.expect_read(REG_CNT_REPLAY, 32'(replays_before));
 
-    // mixed: CTU (2,1) is reconstructed, one block every third cycle, while predictions run ahead
+    // mixed: CTU row 1 from CTU 2 on, one recon block every third cycle, while predictions run ahead
     u_frame_store.set_latency(64, 64, 64, 64);
     stim::accepted_only = 1;
     u_decoder.set_pacing(0, 3, 1, 0);
-    for (int cu = 0; cu < 4; cu++) begin
-      stim::recon_rect(3'b111, 128 + 32 * (cu & 1), 64 + 32 * (cu >> 1), 32, 32);
+    for (int ctu = 2; ctu < 2 + MIXED_CTUS; ctu++) begin
+      for (int cu = 0; cu < 4; cu++) begin
+        stim::recon_rect(3'b111, 64 * ctu + 32 * (cu & 1), 64 + 32 * (cu >> 1), 32, 32);
+      end
     end
-    above.push_back('{64, 0, 192, 64});
     mixed_running = 1;
     fork
-      mixed_traffic(above);
+      mixed_traffic();
     join_none
-    cycles(200);
-    start = cycle;
-    delivered = u_checker.delivered;
-    beats = u_frame_store.nonidle_beats;
-    reads = u_frame_store.reads;
-    cycles(2100);
-    rate = real'(u_checker.delivered - delivered) * 1000.0 / real'(cycle - start);
-    $display("FIGURE mixed_blocks_per_kcycle %0.1f", rate);
-    $display("FIGURE tx_load_pct %0.1f", real'(u_frame_store.nonidle_beats - beats) * 100.0 / real'(cycle - start));
-    $display("INFO mixed window: %0d tile reads, %0d recon blocks accepted so far", u_frame_store.reads - reads,
-             u_decoder.recons_accepted);
+    cycles(MIXED_WARMUP);
+    mixed_window();
     mixed_running = 0;
     u_decoder.set_pacing(0, 1, 1, 0);
     final_checks();
@@ -103,37 +101,197 @@
 
   // Keeps commands queued: nine references in ten in the current CTU or the one to its left, one in the row
   // above. The current coding unit is the 32x32 one whose recon blocks are being sent.
-  task automatic mixed_traffic(rect_t above[$]);
-    int current;
-    int base;
+  // The tiles of the row above are seldom cached, so the rate moves with how many tiles these references
+  // read. Every group of ten references therefore has exactly one to the row above, at a random place in
+  // the group, and their widths, heights and masks are dealt from shuffled decks of every value.
+  task automatic mixed_traffic();
+    int     current;
+    int     base;
+    int     ctu_x;
+    int     references;
+    int     above_place;
+    int     widths[$];
+    int     heights[$];
+    int     masks[$];
+    longint pushed;
     current = -1;
+    ctu_x = 128;
+    references = 0;
+    above_place = 0;
     base = int'(u_decoder.recons_accepted);
     while (mixed_running) begin
       if (stim::commands.size() < 6) begin
         rect_t near[$];
+        rect_t above[$];
         int    done;
-        near.delete();
-        done = (int'(u_decoder.recons_accepted) - base) / 192;
-        if (done > 3) begin
-          done = 3;
+        done = (int'(u_decoder.recons_accepted) - base) / (CTU_BLOCKS / 4);
+        if (done > 4 * MIXED_CTUS - 1) begin
+          done = 4 * MIXED_CTUS - 1;
         end
         if (done != current) begin
           current = done;
-          stim::coding_unit(128 + 32 * (current & 1), 64 + 32 * (current >> 1), 32);
+          ctu_x = 64 * (2 + current / 4);
+          stim::coding_unit(ctu_x + 32 * (current & 1), 64 + 32 * ((current >> 1) & 1), 32);
         end
-        near.push_back('{64, 64, 64, 64});
-        for (int cu = 0; cu < current; cu++) begin
-          near.push_back('{128 + 32 * (cu & 1), 64 + 32 * (cu >> 1), 32, 32});
+        near.push_back('{ctu_x - 64, 64, 64, 64});
+        for (int cu = 0; cu < current % 4; cu++) begin
+          near.push_back('{ctu_x + 32 * (cu & 1), 64 + 32 * (cu >> 1), 32, 32});
         end
-        if ($urandom % 10 == 0) begin
-          stim::random_predictions(above, 1, 8, 32, 3'b111, 1);
+        above.push_back('{ctu_x - 64, 0, 192, 64});
+        if (references % 10 == 0) begin
+          above_place = stim::pick(0, 9);
+        end
+        pushed = stim::commands_pushed;
+        if (references % 10 == above_place) begin
+          if (masks.size() == 0) begin
+            fill_deck(masks, 1, 7, 1);
+            fill_deck(widths, 8, 32, 4);
+            fill_deck(heights, 8, 32, 4);
+          end
+          stim::sized_prediction(above, deal(widths), deal(heights), 3'b111, 3'(deal(masks)));
         end
         else begin
           stim::random_predictions(near, 1, 8, 32, 3'b111, 1);
         end
+        if (stim::commands_pushed != pushed) begin
+          references++;
+        end
       end
       cycles(1);
     end
+  endtask
+
+  function automatic void fill_deck(ref int deck[$], input int first, int last, int step);
+    deck.delete();
+    for (int value = first; value <= last; value += step) begin
+      deck.push_back(value);
+    end
+  endfunction
+
+  function automatic int deal(ref int deck[$]);
+    int index;
+    int value;
+    index = stim::pick(0, deck.size() - 1);
+    value = deck[index];
+    deck.delete(index);
+    return value;
+  endfunction
+
+  // MIXED WINDOW
+  // Besides the figures, the window reports where the cycles go: the block's counters, STATUS sampled
+  // every STATUS_PERIOD cycles, the ports and what reached the frame store.
+  bit     mixed_measuring = 0;
+  longint mixed_cmd_waits = 0;       // cycles with a command offered and not taken
+  longint mixed_rcn_waits = 0;       // the same for recon blocks
+  longint mixed_pred_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (mixed_measuring) begin
+      mixed_cmd_waits += (cmd_valid === 1'b1 && cmd_ready !== 1'b1) ? 1 : 0;
+      mixed_rcn_waits += (rcn_valid === 1'b1 && rcn_ready !== 1'b1) ? 1 : 0;
+      mixed_pred_cycles += (pred_valid === 1'b1) ? 1 : 0;
+    end
+  end
+
+  task automatic mixed_window();
+    logic [11:0] counters[5] = '{REG_CNT_PRED, REG_CNT_HIT, REG_CNT_MISS, REG_CNT_REPLAY, REG_CNT_RCN};
+    string       names[5] = '{"CNT_PRED", "CNT_HIT", "CNT_MISS", "CNT_REPLAY", "CNT_RCN"};
+    longint      at_start[5];
+    longint      at_end[5];
+    int          reads_before[int];
+    longint      start;
+    longint      length;
+    longint      delivered;
+    longint      beats;
+    longint      reads;
+    longint      recons;
+    longint      stores;
+    longint      single_stores;
+    longint      above_reads;
+    logic [31:0] status;
+    longint      samples;
+    longint      entries_sum;
+    longint      queued_sum;
+    int          entries_most;
+    int          entries_seen[int];
+    longint      crowded_samples;
+    string       line;
+    real         rate;
+
+    foreach (counters[k]) begin
+      read_counter(counters[k], at_start[k]);
+    end
+    reads_before = u_frame_store.reads_per_key;
+    start = cycle;
+    delivered = u_checker.delivered;
+    beats = u_frame_store.nonidle_beats;
+    reads = u_frame_store.reads;
+    recons = u_decoder.recons_accepted;
+    stores = u_frame_store.stores;
+    single_stores = u_frame_store.single_block_stores;
+    mixed_cmd_waits = 0;
+    mixed_rcn_waits = 0;
+    mixed_pred_cycles = 0;
+    samples = 0;
+    entries_sum = 0;
+    queued_sum = 0;
+    entries_most = 0;
+    mixed_measuring = 1;
+
+    // STATUS sampling
+    while (cycle - start < MIXED_CYCLES) begin
+      u_regs.read(REG_STATUS, status);
+      samples++;
+      entries_sum += status[12:8];
+      queued_sum += status[21:16];
+      entries_seen[status[12:8]] = entries_seen.exists(status[12:8]) ? entries_seen[status[12:8]] + 1 : 1;
+      if (status[12:8] > entries_most) begin
+        entries_most = status[12:8];
+      end
+      while (cycle - start < MIXED_CYCLES && (cycle - start) % STATUS_PERIOD != 0) begin
+        cycles(1);
+      end
+    end
+    mixed_measuring = 0;
+    length = cycle - start;
+    if (stim::recons.size() == 0) begin
+      hibc_model::fail("mixed window ran out of recon blocks");
+    end
+
+    // FIGURES
+    rate = real'(u_checker.delivered - delivered) * 1000.0 / real'(length);
+    $display("FIGURE mixed_blocks_per_kcycle %0.1f", rate);
+    $display("FIGURE tx_load_pct %0.1f", real'(u_frame_store.nonidle_beats - beats) * 100.0 / real'(length));
+
+    // WHERE THE CYCLES GO
+    foreach (counters[k]) begin
+      read_counter(counters[k], at_end[k]);
+    end
+    line = "";
+    foreach (counters[k]) begin
+      line = {line, $sformatf(" %s %0.1f", names[k], real'(32'(at_end[k] - at_start[k])) * 1000.0 / real'(length))};
+    end
+    $display("INFO mixed window of %0d cycles, per 1,000 cycles:%s", length, line);
+    above_reads = 0;
+    foreach (u_frame_store.reads_per_key[key]) begin
+      if (((key >> 10) & 10'h3ff) < 8) begin
+        above_reads += u_frame_store.reads_per_key[key] - (reads_before.exists(key) ? reads_before[key] : 0);
+      end
+    end
+    $display("INFO mixed window: %0d recon blocks, %0d tile reads (%0d in the row above), %0d stores (%0d %s)",
+             u_decoder.recons_accepted - recons, u_frame_store.reads - reads, above_reads,
+             u_frame_store.stores - stores, u_frame_store.single_block_stores - single_stores, "of one block");
+    $display("INFO mixed window ports: command waiting %0.1f%%, recon block waiting %0.1f%%, pred_valid %0.1f%% %s",
+             real'(mixed_cmd_waits) * 100.0 / real'(length), real'(mixed_rcn_waits) * 100.0 / real'(length),
+             real'(mixed_pred_cycles) * 100.0 / real'(length), "of cycles");
+    crowded_samples = 0;
+    foreach (entries_seen[used]) begin
+      crowded_samples += (used >= entries_most - 1) ? entries_seen[used] : 0;
+    end
+    $display("INFO mixed window STATUS (%0d samples): entries in use %0.2f on average, at most %0d, %0.1f%% %s %0.2f",
+             samples, real'(entries_sum) / real'(samples), entries_most,
+             real'(crowded_samples) * 100.0 / real'(samples),
+             "of samples within one of that; gathers queued on average", real'(queued_sum) / real'(samples));
   endtask
 
   task automatic wait_first_prediction();
