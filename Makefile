@@ -12,7 +12,7 @@ RTL_FILES := \
 
 SIM_MODELS := sim/fakeram7_128x64.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all test model bench signoff clean-build scan-trace scan-sim-bad xcheck-bad scan-sim-placed
+.PHONY: all test model bench signoff clean-build scan-trace scan-sim-bad xcheck-bad scan-sim-placed rate-probe
 
 all: test
 
@@ -22,6 +22,23 @@ test:
 
 model:
 	bash model/murphi/run_models.sh build/model
+
+# RATE PROBE
+# The workload run with tb/rate_probe.sv bound in, which reports how the tag pipeline and the scoreboard
+# spend the mixed window (runs/mixed_rate.rst). SEED picks the random stream.
+RATE_PROBE ?= build/rate_probe
+SEED ?= 1
+BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+
+rate-probe:
+	@mkdir -p $(RATE_PROBE)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	    --x-initial unique --x-assign unique --build-jobs $(THREADS) --Mdir $(RATE_PROBE) \
+	    --top-module hibc_tb -o bench -Itb -Imodel $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/rate_probe.sv \
+	    > $(RATE_PROBE)/build.log 2>&1 || { tail -n 20 $(RATE_PROBE)/build.log; exit 1; }
+	$(RATE_PROBE)/bench +test=workload +seed=$(SEED) > $(RATE_PROBE)/run.log 2>&1; status=$$?; \
+	grep -E "^(FIGURE|INFO mixed|PROBE|BENCH)" $(RATE_PROBE)/run.log; \
+	grep -q "^BENCH PASS" $(RATE_PROBE)/run.log && grep -q "^PROBE TR" $(RATE_PROBE)/run.log || status=1; exit $$status
 
 # SCAN SHIFT AND RESET SIMULATIONS
 # The simulator runs are in tools/tools.mk. The chains are traced from the netlist each time, because
