@@ -941,14 +941,17 @@ The workload run prints:
 * ``FIGURE hit_blocks_per_kcycle``: predictions per 1,000 cycles with
   commands always available, predictions always accepted, prediction units
   from 8x8 to 64x64 and every gather hitting (at least 995).
-* ``FIGURE mixed_blocks_per_kcycle``: the same with recon blocks offered every
-  third cycle, nine references in ten within the current CTU and the one to
-  its left, one in ten in the CTU row above, and a frame-store latency of 64
-  cycles (at least 334).
+* ``FIGURE mixed_blocks_per_kcycle``: the same while CTU row 1 is
+  reconstructed from CTU 2 on, with recon blocks offered every third cycle,
+  nine references in ten within the current CTU and the one to its left,
+  exactly one in each ten in the CTU row above, and a frame-store latency of
+  64 cycles (at least 334).
 * ``FIGURE tx_load_pct``: the transmit lane's load in that run.
 
-Both rates are taken over at least 2,000 cycles after the pipeline has
-filled.
+Both rates are taken after the pipeline has filled, the hit rate over 3,000
+cycles and the mixed rate over 240,000. The mixed window is that long so
+that its figure moves by less than 2% with the seed and the simulator
+(``runs/mixed_rate.rst``).
 
 The runs together reach every line and branch of the RTL. Four mutants of
 the default draw survive them, and we keep them as known gaps:

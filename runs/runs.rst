@@ -26,5 +26,5 @@ F4e    1d6fff6    ECO, sign-off run 3  +5.6       0           see text   201 (on
 =====  =========  ===================  =========  ==========  =========  ====================  =====  ============
 
 Records: P1 to P6 in ``placement_trial.rst``, S8 and S24 in ``sb_entries.rst``, F1 to F4e in
-``first_full_pass.rst``. F4e is F4 with the ECO stage and the SRAM via pads of ``1d6fff6``. P1 to P5 ran on RTL that was committed later as b314103, with small changes.
+``first_full_pass.rst``. The bench's mixed-rate runs, which build no layout, are in ``mixed_rate.rst``. F4e is F4 with the ECO stage and the SRAM via pads of ``1d6fff6``. P1 to P5 ran on RTL that was committed later as b314103, with small changes.
 F2 is F1 with the macro row gap of ``115737b``. The tx_data paths of P1 to S24 are judged against an ideal tx_fclk.

@@ -49,3 +49,12 @@ no cell in a macro halo and all 24,973 scan flops in the 20 chains. Only the uti
 failed (57.7% against at most 56%), as expected for a core sized for 16. The channels therefore
 hold the larger design at placement; a core for 24 entries at 52% would be about 11% larger
 (44,086 um2 of cells and macros against 39,785 at 16).
+
+Longer window
+-------------
+
+The mixed rates above come from one window of 2,100 cycles, which moves by about a fifth with the
+random stream. Over the 240,000-cycle window of ``mixed_rate.rst``, with the RTL of ``a9e3a31`` and
+only ``SB_ENTRIES`` changed, 12 entries give 301.7 on average over four seeds, 16 give 327.0, 20 give
+335.2 and 24 give 337.6. Sixteen entries therefore do not meet the goal, and the decision above is
+open again.

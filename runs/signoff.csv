@@ -1,8 +1,8 @@
 name,figure,value
 hailsham_ibc,bench_hit_blocks_per_kcycle,1000
 hailsham_ibc,bench_hit_latency_cycles,7
-hailsham_ibc,bench_mixed_blocks_per_kcycle,348.6
-hailsham_ibc,bench_tx_load_pct,74.6
+hailsham_ibc,bench_mixed_blocks_per_kcycle,327.4
+hailsham_ibc,bench_tx_load_pct,77
 hailsham_ibc,cell_area_um2,15878.3
 hailsham_ibc,core_area_um2,76422.5
 hailsham_ibc,die_area_um2,78839.3
