@@ -99,4 +99,6 @@ xcheck:
 	timeout $(SIM_TIMEOUT_S) poppy sim --top reset_x_tb $(patsubst rtl/%,$(XCHECK_RTL)/%,$(DESIGN_FILES)) \
 	    $(SIM_MODELS) tb/reset_x_tb.sv > $(XCHECK)/sim.log 2>&1; status=$$?; \
 	grep -E "^(xcheck|    |[a-z_]+(\[[0-9:]+\])? +(known|UNKNOWN)|XCHECK|ERROR)|error:" $(XCHECK)/sim.log; \
-	grep -q "^XCHECK PASS" $(XCHECK)/sim.log || status=1; exit $$status
+	grep -q "^XCHECK PASS" $(XCHECK)/sim.log || status=1; \
+	if grep -q "ProcAssertFail" $(XCHECK)/sim.log; then echo "xcheck: design assertion failed"; status=1; fi; \
+	exit $$status
