@@ -219,7 +219,7 @@ module gather_gen (
     end
   end
 
-  load_needs_room : assert property (@(posedge clk) disable iff (rst)
+  load_needs_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(load && held_valid && !held_taken));
 
 endmodule

@@ -171,6 +171,6 @@ module gather_queue
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !(push && full));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && full));
 
 endmodule

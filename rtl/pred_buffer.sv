@@ -120,6 +120,7 @@ module pred_buffer
 
   // CHECKS
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && count == COUNT_W'(PB_DEPTH) && !take_queue));
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(push && count == COUNT_W'(PB_DEPTH) && !take_queue));
 
 endmodule

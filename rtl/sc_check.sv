@@ -2,6 +2,8 @@
 module sc_check
   import hibc_pkg::*;
 (
+  input  logic                              rst,       // checks only
+
   // OP IN SC
   input  logic                              sc_gather,
   input  logic                              sc_store,
@@ -342,7 +344,7 @@ module sc_check
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       for (int e = 0; e < SB_ENTRIES; e++) begin
-        if ((sc_gather || sc_store) && !sc_conflict && lane_hit[t] && set_match[t][e]
+        if (rst === 1'b0 && (sc_gather || sc_store) && !sc_conflict && lane_hit[t] && set_match[t][e]
             && entry_slot[e][0] == lane_way[t]) begin
           assert (entry_key[e] == lane_key[t]);
         end

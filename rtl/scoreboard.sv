@@ -229,6 +229,7 @@ module scoreboard
   end
 
   sc_check u_check (
+    .rst            (rst),
     .sc_gather      (sc_gather),
     .sc_store       (sc_store),
     .sc_mark        (sc_mark),
@@ -629,7 +630,7 @@ module scoreboard
   // The way a mark writes holds the key of its entry.
   always_comb begin
     for (int e = 0; e < E; e++) begin
-      if (mark_onehot[e] && !sc_conflict) begin
+      if (rst === 1'b0 && mark_onehot[e] && !sc_conflict) begin
         if (slot[e][0]) begin
           assert (sc_lane_word[slot[e][9:8]][63] && sc_lane_word[slot[e][9:8]][62:41] == key[e]);
         end

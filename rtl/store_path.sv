@@ -210,7 +210,7 @@ module store_path
   assign wa_pending = wa_busy & ~wa_handed;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (occupancy <= 3'd4) && ((entered[2:0] - retired[2:0]) <= occupancy));
 
 endmodule

@@ -558,7 +558,7 @@ module tag_pipe
 
   // CHECKS
   // The replay ring relies on at most three gathers in the buffer and the stages together.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ({1'b0, ring_count} + {2'b00, tc.gather} + {2'b00, sc.gather}) <= 3'd3);
 
 endmodule

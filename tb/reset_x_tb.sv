@@ -111,12 +111,7 @@ module reset_x_tb;
     $display("xcheck: outputs checked for %0d core cycles after the last reset release:", CheckCycles);
     foreach (names[index]) $display("    %s", names[index]);
 
-    // The design's assertions are disabled by its synchronized resets, which stay unknown until the
-    // synchronizers have filled, so they are held off for the first half of the reset.
-    $assertoff(0, dut);
-    repeat (ResetCycles / 2) @(posedge core_clk);
-    $asserton(0, dut);
-    repeat (ResetCycles / 2) @(posedge core_clk);
+    repeat (ResetCycles) @(posedge core_clk);
     #(Period * 0.37);
     core_rst_n = 1'b1;
     for (int lane = 0; lane < 4; lane++) begin
