@@ -91,14 +91,56 @@ pred_valid then stays unknown, because its enable depends on its own value::
     pred_valid       UNKNOWN in 1222 samples, first at 20.220 ns (0.4 cycles after release)
     ERROR: tb/reset_x_tb.sv:154: XCHECK FAIL: 1 of 7 outputs unknown
 
+Assertions while the reset is unknown
+-------------------------------------
+
+In the first runs four of the design's concurrent assertions (in ``tag_pipe.sv``,
+``gather_queue.sv``, ``store_path.sv`` and ``pred_buffer.sv``) failed at the first two core_clk
+edges, 0.444 and 1.333 ns. Each was written with ``disable iff (rst)``, and an unknown rst does not
+disable an assertion. The synchronized reset is unknown until the two synchronizer flops and the
+register behind them have been clocked, three edges after power-up. The reset testbench held every
+assertion off for the first 8 reset cycles to get past this, which would also have hidden a real
+failure in that window.
+
+We now disable each concurrent assertion while its reset is anything but a known 0
+(``disable iff (rst !== 1'b0)``). The two immediate checks, in ``sc_check.sv`` and
+``scoreboard.sv``, judge only while ``rst === 1'b0``, and ``sc_check`` takes rst as an input for
+that alone. Every assertion in the RTL is in the core_clk domain and uses its synchronized core
+reset. No other RTL line changed, and the design as the synthesis tool elaborates it is the same
+file, byte for byte, before and after. The testbench no longer turns assertions off, and ``make
+xcheck`` now also fails when the simulator reports an assertion failure.
+
+===========================================  ==================  =======
+Run of ``make xcheck``                       Assertion failures  Result
+===========================================  ==================  =======
+Before, with the testbench's hold-off        0 (held off)        pass
+Before, without the hold-off                 8 (4 x 2 edges)     fail
+After                                        0                   pass
+===========================================  ==================  =======
+
+A guard that is too wide would hide real faults, so we negated each of the seven asserted
+expressions in turn in a copy of the RTL. In the reset testbench each negated concurrent assertion
+first failed at 16.443 ns, the edge at which rst falls, and then at every edge (615 failures).
+The reset testbench sends no traffic, so it does not reach the two immediate checks. In the bench's
+``+test=workload``, run in four states in the simulator, every negated check failed in traffic
+(the concurrent ones from 17.3 ns, ``sc_check`` from 1.062 us and ``scoreboard`` from 1.070 us).
+With the checks as written, all 12 bench runs passed in four states with no assertion failure.
+
+``make xcheck-bad`` now has a second case, ``check_unguarded``, which puts back ``disable iff
+(rst)`` on the gather queue's assertion in a copy of the RTL::
+
+    pred_valid_unreset: refused
+        pred_valid       UNKNOWN in 1222 samples, first at 20.220 ns (0.4 cycles after release)
+        ERROR: tb/reset_x_tb.sv:149: XCHECK FAIL: 1 of 7 outputs unknown
+    check_unguarded: refused
+        xcheck: design assertion failed
+
 Findings and what was not run
 -----------------------------
 
-- Four of the design's assertions (``tag_pipe.sv`` line 558, ``gather_queue.sv`` 174,
-  ``store_path.sv`` 185 and ``pred_buffer.sv`` 123) fail in the first two cycles of a four-state
-  run. Their ``disable iff (rst)`` sees an unknown reset until the reset synchronizers have filled.
-  The reset testbench holds the design's assertions off for the first 8 reset cycles. The bench
-  runs in two states and does not see this.
+- The bench runs in two states in sign-off, so only the four-state runs above show that the
+  assertions keep quiet while the reset is unknown. The four-state bench runs are not a make
+  target.
 - The final netlist has not been simulated, because routing has not finished. The placed netlist
   has no clock tree, and its chains are stitched as in the final one.
 - The shift runs with zero-delay cells, so it shows connection, order and polarity of the chains,
