@@ -115,3 +115,16 @@ min = 334
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 52% utilization of the first full pass's 40,046 um2 of cells, taps
+# and macros gives a core of about 304.0 x 253.3 um at 1.2:1; the die adds the core margin.
+[[goal]]
+figure = "die_area_um2"
+min = 79000
+max = 79900
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.18
+max = 1.22
