@@ -1,12 +1,14 @@
-=============
-Design review
-=============
+==========
+Plan check
+==========
 
-The plan was reviewed before design work by engineers who had no part in it
-and worked concrete cases through it (R1 to R11). A second review of the plan
-added six cases (S1 to S6). Every fault below was fixed in the plan, and
-:doc:`plan` holds the rules as they now stand. Sign-off run 2 is the whole
-``signoff run`` of ``runs/first_full_pass.rst``.
+Before design work the plan was checked case by case against the
+requirements. Concrete cases were worked through its rules, its budgets were
+recomputed, and each fault is given below with the case that fails (R1 to
+R11). A second pass over the plan added six cases (S1 to S6). Every fault
+below was fixed in the plan, and :doc:`plan` holds the rules as they now
+stand. Sign-off run 2 is the whole ``signoff run`` of
+``runs/first_full_pass.rst``.
 
 Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
 ``make model`` (``model/murphi/link_messages.m`` for the messages and

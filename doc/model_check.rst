@@ -10,10 +10,11 @@ runs each for at most five minutes on four threads, prints one ``MODEL``
 line per variant and fails if a variant that must pass fails or one that
 must fail passes. It installs nothing and runs outside CI.
 
-Each model carries a switch for every rule that a review finding or the
-model itself added. The variant with every switch on must pass. The plan's
-rules without those additions, and each addition turned off alone, must
-fail, and their traces are the counterexamples listed below. Every
+Each model carries a switch for every rule that a fault of the plan check
+(:doc:`design_review`) or the model itself added. The variant with every
+switch on must pass. The plan's rules without those additions, and each
+addition turned off alone, must fail, and their traces are the
+counterexamples listed below. Every
 counterexample is also a directed test in the bench (see `Directed tests`_).
 
 Link message model
@@ -140,9 +141,9 @@ Three tiles in one set of two ways is the smallest size at which an
 allocation must evict a cached tile. Two entries is the smallest number at
 which the last entry can be reserved for stores. The counts of recon blocks
 and gathers keep the state space finite and the run under five minutes.
-Two variants need more to reach their failure: the one for the second
-review's S5 takes four recon blocks, and the one for S1 takes five recon
-blocks with a gather queue of one.
+Two variants need more to reach their failure: the one for S5 takes four
+recon blocks, and the one for S1 takes five recon blocks with a gather queue
+of one.
 
 The model checks:
 
@@ -325,7 +326,7 @@ from the first operation shown.
 Link
 ~~~~
 
-**Second review S4, lane reset seen only by sampling**
+**S4, lane reset seen only by sampling**
 (``link_lane_resumes``). SYNC 1 is sent and its echo is in both lane buffers.
 Lane 0 is reset for one lane-clock cycle. The core discards up to the echo on
 both lanes before its synchronizer has seen the reset, and the link comes up.
@@ -399,7 +400,7 @@ decides (a recon block of a new tile, then a mark of another tile of the
 set). After both, the tag must show both tiles, and a gather of T2.b0 must
 return T2.b0.
 
-**Second review S3, back-to-back operations on one set**
+**S3, back-to-back operations on one set**
 (``sc_case3_no_replay``). The mark of T1 (setting b1 valid) is at SC in
 cycle n. The recon block T2.b1 of a new tile is at SC in cycle n+1 with the
 word from before cycle n, allocates way 1 and writes the word back with T1.b1
@@ -425,7 +426,7 @@ at SC in the cycle after a mark of the same set, then a gather of the marked
 block. The prediction must be delivered and equal the marked block's recon
 samples.
 
-**Second review S5, a store entry that does not supply the gather's block**
+**S5, a store entry that does not supply the gather's block**
 (``sc_case5_no_refill``). T0.b1 and T1.b1 are stored into ways 0 and 1 and
 marked, and both entries wait to be sent. The recon block T2.b0 finds no free
 entry and is written around. Once T0's entry is sent and freed, the recon
@@ -439,8 +440,8 @@ that waits for the write-around's acknowledgment. (An earlier run found the
 same fault with two evictions instead of a write-around: a gather of T2.b1
 read block b1 of way 0 while it still held T0.b1.)
 
-**Second review S1, refills or stores hold every entry while the decoder
-waits** (``sc_case1_no_write_around``). Gather G1 is issued and waits in the
+**S1, refills or stores hold every entry while the decoder waits**
+(``sc_case1_no_write_around``). Gather G1 is issued and waits in the
 prediction buffer, and gather G2 waits in the queue behind it. The recon
 blocks of two new tiles allocate both entries on new slots, and rule 6 holds
 their SRAM writes until G2 issues. The next recon block finds no entry and

@@ -442,7 +442,7 @@ order, so that store operation also passes SC first.
 Settled cases
 -------------
 
-The second review of the plan worked six cases through it. These rules settle
+A second check of the plan worked six cases through it. These rules settle
 them:
 
 * Refills can no longer hold every entry while the decoder waits for
