@@ -141,9 +141,30 @@ Three tiles in one set of two ways is the smallest size at which an
 allocation must evict a cached tile. Two entries is the smallest number at
 which the last entry can be reserved for stores. The counts of recon blocks
 and gathers keep the state space finite and the run under five minutes.
-Two variants need more to reach their failure: the one for S5 takes four
-recon blocks, and the one for S1 takes five recon blocks with a gather queue
-of one.
+
+Three variants that must fail are sized for their own fault:
+
+* ``sc_case5_no_refill`` (S5) takes four recon blocks.
+* ``sc_case1_no_write_around`` (S1) takes one entry, four recon blocks and a
+  gather queue of one.
+* ``sc_stores_behind_gathers`` takes four recon blocks, three gathers and a
+  gather queue of one.
+
+The last two also run with symmetry reduction, as the variants that must pass
+do. The other variants that must fail run without it, because it renames
+tiles and blocks from one step of a trace to the next. Symmetry reduction
+leaves out no behavior of the model. Without it, and with two entries and
+five recon blocks for S1, both variants stopped at the five-minute limit at
+about 29 million states in an earlier run of ``make model``. The S1 variant
+found nothing in 15 minutes either (about 77 million states), and the other
+one failed in time in only some runs.
+
+At one entry the S1 variant leaves out a deadlock in which two entries are
+held at once (two stores, or a refill and a store). It still shows the fault
+it is meant to show, because its only entry is held by rule 6 while the
+decoder waits. With one entry there is no last entry to reserve, so the
+reservation is checked only by the variants that must pass, which keep two
+entries.
 
 The model checks:
 
@@ -155,7 +176,7 @@ The model checks:
 * Deadlock: while work is in flight, the decoder takes predictions (or waits
   only on rcn_ready) and the frame store and the store sender owe nothing,
   some gather is delivered, some store passes SC, an entry writes or an
-  entry is freed within 8 cycles. Rumur's own liveness check is too slow at
+  entry is freed within 12 cycles. Rumur's own liveness check is too slow at
   this size, so we use this watchdog.
 
 It leaves out gathers that read more than one tile (SC allocates at most one
@@ -168,28 +189,31 @@ read of the same cycle) and the 16-cycle forced write.
 Results
 -------
 
-The figures come from one run of ``make model`` on four threads, with
+The figures come from two runs of ``make model``, one after the other on the
+models and ``run_models.sh`` as they stand here, each on four threads, with
 rumur 2025.02.02 and the generated C built with ``-O2 -mcx16``. A time of
-``<1`` is a run that the script timed at 0 s.
+``<1`` is a run that the script timed at 0 s. Every variant gave its expected
+result in both runs. The two runs of ``make model`` took 5.5 and 6.4 minutes,
+builds included.
 
-Two variants did not behave as the table expects, so ``make model`` reports
-both as wrong and fails. ``sc_case1_no_write_around`` and
-``sc_stores_behind_gathers`` must fail, but neither found an error before the
-five-minute limit stopped it, at about 29 million states each. Both run
-without symmetry reduction, with five and four recon blocks and a gather
-queue of one.
+A variant that must pass explores its whole state space, so it gives the same
+count in every run. A variant that must fail stops at its first error. On four
+threads the order in which states are explored changes from run to run, and so
+do the count, the time and, where a variant has more than one fault, the error
+found first. ``link_plan`` ended on an overflow of an elastic buffer in the
+first run and on the stale echo in the second.
 
-* We ran ``sc_stores_behind_gathers`` twice more on its own. It found the
-  expected deadlock both times, after 2,953,191 states in 31 s and 4,993,821
-  states in 44 s. On four threads the order in which states are explored
-  varies from run to run, and so does whether this variant fails in time.
-* We ran ``sc_case1_no_write_around`` once more for 15 minutes. It stopped
-  at about 77 million states without an error, so its S1 counterexample
-  below comes from an earlier run and was not found again.
+On one thread the search is breadth-first and gives the same count in every
+run. We built the two cut-down variants as ``run_models.sh`` does, but with
+``--threads 1``, and ran each twice.
+``sc_case1_no_write_around`` found its deadlock after 1,292,092 states in
+61 s, and ``sc_stores_behind_gathers`` after 3,767,271 states in 166 s, both
+times. Neither therefore depends on the order of the four-thread search to
+fail within five minutes.
 
-``sc_case5_no_refill`` fails as it must, but with a different error from the
-one listed before (a gather that reads a slot nobody wrote, rather than one
-that delivers old samples). Its new trace is given below.
+``sc_case5_no_refill`` does. On one thread it found no error within five
+minutes, and on four threads it failed after 12 s and 50 s here and after
+151 s in an earlier run. It has the smallest margin of all variants.
 
 .. list-table:: Variants and results
    :header-rows: 1
@@ -197,55 +221,74 @@ that delivers old samples). Its new trace is given below.
    * - Variant
      - Switches
      - Expected
-     - States
-     - Time (s)
+     - States, run 1
+     - Time (s), run 1
+     - States, run 2
+     - Time (s), run 2
      - Error found
    * - link_fixed
      - all on
      - pass
      - 2,853,132
-     - 20
+     - 18
+     - 2,853,132
+     - 18
      -
    * - link_plan
      - plan rules only
      - fail
-     - 3,169
+     - 2,086
      - <1
-     - echo on a link that is up
+     - 4,379
+     - <1
+     - elastic buffer overflows while the core is not reading it (run 1),
+       echo on a link that is up (run 2)
    * - link_lane_resumes
      - lane resumes alone after reset
      - fail
-     - 5,456
+     - 1,474
+     - <1
+     - 6,541
      - <1
      - lanes merged out of step
    * - link_unnumbered_sync
      - SYNC without number
      - fail
-     - 2,402
+     - 2,676
+     - <1
+     - 4,296
      - <1
      - echo on a link that is up
    * - link_ack_at_header
      - acknowledgment entry taken at the header
      - fail
-     - 7,555
+     - 6,718
+     - <1
+     - 2,884
      - <1
      - refill returned samples older than a store before its read
    * - link_echo_clears_all
      - echo clears the whole table
      - fail
-     - 6,692
+     - 7,144
+     - <1
+     - 6,319
      - <1
      - refill returned samples older than a store before its read
    * - link_drain_held_only
      - only the held lane is drained while down
      - fail
-     - 9,462
-     - 1
+     - 23,194
+     - <1
+     - 7,619
+     - <1
      - elastic buffer overflows while the core is not reading it
    * - link_sync_after_reset
      - SYNC 1 as soon as the lanes are ready
      - fail
-     - 10,549
+     - 11,839
+     - <1
+     - 12,370
      - <1
      - echo on a link that is up
    * - sc_fixed
@@ -253,67 +296,89 @@ that delivers old samples). Its new trace is given below.
      - pass
      - 588,069
      - 11
+     - 588,069
+     - 11
      -
    * - sc_fixed_decoder_waits
      - all on, decoder waits on rcn_ready
      - pass
      - 583,943
-     - 10
+     - 11
+     - 583,943
+     - 12
      -
    * - sc_fixed_four_stores
      - all on, four recon blocks, one gather
      - pass
      - 1,324,897
-     - 25
+     - 24
+     - 1,324,897
+     - 24
      -
    * - sc_fixed_three_gathers
      - all on, three gathers
      - pass
      - 2,289,821
-     - 46
+     - 50
+     - 2,289,821
+     - 47
      -
    * - sc_plan
      - plan rules only
      - fail
-     - 125,497
-     - 1
+     - 130,626
+     - 2
+     - 630,167
+     - 7
      - an entry's slot holds its tile in the tag (invariant)
    * - sc_r1_no_forwarding
      - no forwarding into TC
      - fail
-     - 1,112,567
-     - 12
+     - 125,506
+     - 1
+     - 309,361
+     - 3
      - an entry's slot holds its tile in the tag (invariant)
    * - sc_r2_hold_in_sc
      - hold in SC instead of replay
      - fail
-     - 574,104
-     - 7
+     - 196,110
+     - 2
+     - 905,780
+     - 12
      - no gather delivered and no store accepted
    * - sc_case1_no_write_around
-     - no reservation or write-around
+     - no reservation or write-around, one entry
      - fail
-     - none (stopped at 300 s)
-     - 301
-     - none, the run timed out
+     - 720,010
+     - 8
+     - 277,915
+     - 3
+     - no gather delivered and no store accepted
    * - sc_case3_no_replay
      - no replay after a same-set write
      - fail
-     - 281,715
+     - 284,676
      - 3
+     - 124,987
+     - 1
      - an entry's slot holds its tile in the tag (invariant)
-   * - sc_stores_behind_gathers
-     - stores wait behind replayed gathers, decoder waits
-     - fail
-     - none (stopped at 300 s)
-     - 301
-     - none, the run timed out
    * - sc_case5_no_refill
      - store-only entry never turned into a refill
      - fail
-     - 11,811,599
-     - 151
+     - 1,054,728
+     - 12
+     - 3,932,426
+     - 50
      - gather read a slot that was never written
+   * - sc_stores_behind_gathers
+     - stores wait behind replayed gathers, decoder waits
+     - fail
+     - 507,985
+     - 5
+     - 617,943
+     - 7
+     - no gather delivered and no store accepted
 
 Counterexamples
 ---------------
@@ -373,16 +438,17 @@ eight tile reads and acknowledges stores sent before the reset. No elastic
 buffer may overflow, and the link must come up with correct data.
 
 **Stale echo after a core reset** (``link_sync_after_reset``, found by the
-model, and ``link_plan``, whose run ends on this fault before it reaches
-S4). SYNC 1 is sent and the frame store holds its echo. A core reset
-follows, the core sends SYNC 1 again, and the echo of the old SYNC 1 brings
-the link up early. The echo of the new SYNC 1 then arrives on a link that is
-up. With traffic in between, the model also finds a return for no
-outstanding read after the next core reset. Test: frame-store latency of 300
-cycles, core reset 10 cycles after the first SYNC 1. The link must come up
-only after the frame store has answered everything sent before the reset,
-and no return, acknowledgment or echo may arrive that the core does not
-expect (the dropped-return count stays 0).
+model, and ``link_plan``, whose runs end on this fault or on the overflow
+of ``link_drain_held_only`` before they reach S4). SYNC 1 is sent and the
+frame store holds its echo. A core reset follows, the core sends SYNC 1
+again, and the echo of the old SYNC 1 brings the link up early. The echo of
+the new SYNC 1 then arrives on a link that is up. With traffic in between,
+the model also finds a return for no outstanding read after the next core
+reset. Test: frame-store latency of 300 cycles, core reset 10 cycles after
+the first SYNC 1. The link must come up only after the frame store has
+answered everything sent before the reset, and no return, acknowledgment or
+echo may arrive that the core does not expect (the dropped-return count
+stays 0).
 
 SC pipeline
 ~~~~~~~~~~~
@@ -421,7 +487,7 @@ word it read before the mark instead of going back to TR. In cycle n+2 it
 allocates way 1 for T1 and writes the whole word back with T0.b1 invalid.
 Without a replay T0's entry is never marked done, so it is never freed. Both
 stores are sent and acknowledged, a gather of T0.b1 waits on T0's entry, and
-nothing moves for the watchdog's 8 cycles. Test: a recon block of a new tile
+nothing moves for the watchdog's 12 cycles. Test: a recon block of a new tile
 at SC in the cycle after a mark of the same set, then a gather of the marked
 block. The prediction must be delivered and equal the marked block's recon
 samples.
@@ -441,16 +507,31 @@ same fault with two evictions instead of a write-around: a gather of T2.b1
 read block b1 of way 0 while it still held T0.b1.)
 
 **S1, refills or stores hold every entry while the decoder waits**
-(``sc_case1_no_write_around``). Gather G1 is issued and waits in the
-prediction buffer, and gather G2 waits in the queue behind it. The recon
-blocks of two new tiles allocate both entries on new slots, and rule 6 holds
-their SRAM writes until G2 issues. The next recon block finds no entry and
-replays at SC, the decoder's next recon block waits on rcn_ready, and the
-decoder holds pred_ready low until it is taken. Nothing moves again. Test: a
+(``sc_case1_no_write_around``, at one entry). T1.b1 is stored into way 0,
+and its entry is freed once marked and sent. Gather G1 of T1.b1 is issued and
+waits in the prediction buffer, and gather G2 of T1.b1 waits in the queue
+behind it. The recon block T0.b0 of a new tile takes the only entry on a new
+slot (way 1), and rule 6 holds its SRAM write until G2 issues. The next recon
+block, T2.b0, finds no entry and replays at SC, the decoder's next recon block
+waits on rcn_ready, and the decoder holds pred_ready low until it is taken.
+Nothing moves again. An earlier run at two entries found the same deadlock
+with the recon blocks of two new tiles holding both entries. Test: a
 decoder that holds pred_ready low while rcn_ready is low, with the
 prediction buffer full, a queued gather, and recon blocks of more new tiles
 than there are free entries. Every recon block must be accepted (written
 around where needed) and every prediction delivered.
+
+**Stores behind replayed gathers** (``sc_stores_behind_gathers``, found by
+the model). T1.b1 is stored into way 0, and gathers G1, G2 and G3 of T1.b1
+follow it while the decoder holds pred_ready low. The recon block T1.b0 is
+accepted, which fills the recon FIFO, and T0.b1 is offered. Once T1's entry
+is marked, G1 is issued and waits in the prediction buffer, G2 takes the one
+place in the queue, and G3 replays at SC because the queue is full. The store
+operation of T1.b0 can enter TR only while the replay buffer is empty, which
+puts it one stage behind G3. Each time G3 replays, the store goes back into
+the replay buffer behind it, so it never reaches SC. The recon FIFO stays
+full, rcn_ready stays low and the decoder keeps pred_ready low. This trace has
+no directed case of its own.
 
 Decisions
 ---------

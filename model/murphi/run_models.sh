@@ -8,33 +8,34 @@ threads=4
 limit=300
 
 # VARIANTS
-# name, model, expected result, then constant overrides separated by commas
+# name, model, expected result, symmetry reduction, then constant overrides separated by commas
 variants=(
-  "link_fixed|link_messages|pass|"
-  "link_plan|link_messages|fail|LANE_HANDSHAKE: 0,ACK_AT_QUEUE: false,ECHO_RETIRES_SENT: false,DISCARD_WHILE_DOWN: false,RESET_QUIET: false"
-  "link_lane_resumes|link_messages|fail|LANE_HANDSHAKE: 1"
-  "link_unnumbered_sync|link_messages|fail|SYNC_NUMBERED: false"
-  "link_ack_at_header|link_messages|fail|ACK_AT_QUEUE: false"
-  "link_echo_clears_all|link_messages|fail|ECHO_RETIRES_SENT: false"
-  "link_drain_held_only|link_messages|fail|DISCARD_WHILE_DOWN: false"
-  "link_sync_after_reset|link_messages|fail|RESET_QUIET: false"
-  "sc_fixed|sc_pipeline|pass|"
-  "sc_fixed_decoder_waits|sc_pipeline|pass|DECODER_WAITS: true"
-  "sc_fixed_four_stores|sc_pipeline|pass|STORES: 4,GATHERS: 1"
-  "sc_fixed_three_gathers|sc_pipeline|pass|GATHERS: 3"
-  "sc_plan|sc_pipeline|fail|RESERVE_FOR_STORES: false,SAME_SET_REPLAY: false,STORE_ENTRY_REFILL: false,STORES_PASS_REPLAY: false"
-  "sc_r1_no_forwarding|sc_pipeline|fail|FORWARD_TC: false"
-  "sc_r2_hold_in_sc|sc_pipeline|fail|REPLAY_TO_TR: false"
-  "sc_case1_no_write_around|sc_pipeline|fail|RESERVE_FOR_STORES: false,DECODER_WAITS: true,STORES: 5,QUEUE_DEPTH: 1"
-  "sc_case3_no_replay|sc_pipeline|fail|SAME_SET_REPLAY: false"
-  "sc_case5_no_refill|sc_pipeline|fail|STORE_ENTRY_REFILL: false,STORES: 4"
-  "sc_stores_behind_gathers|sc_pipeline|fail|STORES_PASS_REPLAY: false,DECODER_WAITS: true,STORES: 4,GATHERS: 3,QUEUE_DEPTH: 1"
+  "link_fixed|link_messages|pass|on|"
+  "link_plan|link_messages|fail|off|LANE_HANDSHAKE: 0,ACK_AT_QUEUE: false,ECHO_RETIRES_SENT: false,DISCARD_WHILE_DOWN: false,RESET_QUIET: false"
+  "link_lane_resumes|link_messages|fail|off|LANE_HANDSHAKE: 1"
+  "link_unnumbered_sync|link_messages|fail|off|SYNC_NUMBERED: false"
+  "link_ack_at_header|link_messages|fail|off|ACK_AT_QUEUE: false"
+  "link_echo_clears_all|link_messages|fail|off|ECHO_RETIRES_SENT: false"
+  "link_drain_held_only|link_messages|fail|off|DISCARD_WHILE_DOWN: false"
+  "link_sync_after_reset|link_messages|fail|off|RESET_QUIET: false"
+  "sc_fixed|sc_pipeline|pass|on|"
+  "sc_fixed_decoder_waits|sc_pipeline|pass|on|DECODER_WAITS: true"
+  "sc_fixed_four_stores|sc_pipeline|pass|on|STORES: 4,GATHERS: 1"
+  "sc_fixed_three_gathers|sc_pipeline|pass|on|GATHERS: 3"
+  "sc_plan|sc_pipeline|fail|off|RESERVE_FOR_STORES: false,SAME_SET_REPLAY: false,STORE_ENTRY_REFILL: false,STORES_PASS_REPLAY: false"
+  "sc_r1_no_forwarding|sc_pipeline|fail|off|FORWARD_TC: false"
+  "sc_r2_hold_in_sc|sc_pipeline|fail|off|REPLAY_TO_TR: false"
+  "sc_case1_no_write_around|sc_pipeline|fail|on|RESERVE_FOR_STORES: false,DECODER_WAITS: true,ENTRIES: 1,STORES: 4,QUEUE_DEPTH: 1"
+  "sc_case3_no_replay|sc_pipeline|fail|off|SAME_SET_REPLAY: false"
+  "sc_case5_no_refill|sc_pipeline|fail|off|STORE_ENTRY_REFILL: false,STORES: 4"
+  "sc_stores_behind_gathers|sc_pipeline|fail|on|STORES_PASS_REPLAY: false,DECODER_WAITS: true,STORES: 4,GATHERS: 3,QUEUE_DEPTH: 1"
 )
 
 # BUILD
-# Symmetry reduction renames tiles along a trace, so the runs that must fail go without it.
+# Symmetry reduction renames tiles and blocks along a trace, so most runs that must fail go without
+# it. The two that keep it find their deadlock within the time limit only with it.
 build_variant() {
-  local name=$1 model=$2 expect=$3 overrides=$4
+  local name=$1 model=$2 symmetry=$3 overrides=$4
   local source=$build/$name.m
   cp "$here/$model.m" "$source"
   local setting
@@ -45,11 +46,11 @@ build_variant() {
     grep -q "^  $constant: " "$source"
     sed -i -E "s/^  $constant: [^;]*;/  $constant: $value;/" "$source"
   done
-  local symmetry=heuristic
-  if [ "$expect" = fail ]; then
-    symmetry=off
+  local reduction=off
+  if [ "$symmetry" = on ]; then
+    reduction=heuristic
   fi
-  rumur --quiet --threads $threads --deadlock-detection stuck --symmetry-reduction $symmetry \
+  rumur --quiet --threads $threads --deadlock-detection stuck --symmetry-reduction $reduction \
     --pack-state off --output "$build/$name.c" "$source"
   cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
 }
@@ -57,8 +58,8 @@ build_variant() {
 # The generated C of the pipeline model takes minutes to compile, so four compile at once.
 running=0
 for variant in "${variants[@]}"; do
-  IFS='|' read -r name model expect overrides <<< "$variant"
-  build_variant "$name" "$model" "$expect" "$overrides" &
+  IFS='|' read -r name model expect symmetry overrides <<< "$variant"
+  build_variant "$name" "$model" "$symmetry" "$overrides" &
   running=$((running + 1))
   if [ $running -ge $threads ]; then
     wait -n
@@ -70,7 +71,7 @@ wait
 # RUN
 failures=0
 for variant in "${variants[@]}"; do
-  IFS='|' read -r name model expect overrides <<< "$variant"
+  IFS='|' read -r name model expect symmetry overrides <<< "$variant"
   start=$SECONDS
   code=0
   timeout $limit "$build/$name" > "$build/$name.log" 2>&1 || code=$?
