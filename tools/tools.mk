@@ -99,13 +99,13 @@ xcheck:
 	timeout $(SIM_TIMEOUT_S) poppy sim --top reset_x_tb $(patsubst rtl/%,$(XCHECK_RTL)/%,$(DESIGN_FILES)) \
 	    $(SIM_MODELS) tb/reset_x_tb.sv > $(XCHECK)/sim.log 2>&1; status=$$?; \
 	grep -E "^(xcheck|    |[a-z_]+(\[[0-9:]+\])? +(known|UNKNOWN)|XCHECK|ERROR)|error:" $(XCHECK)/sim.log; \
-	grep -q "^XCHECK PASS" $(XCHECK)/sim.log || status=1; exit $$status
+	grep -q "^XCHECK PASS" $(XCHECK)/sim.log || status=1; \
+	if grep -q "ProcAssertFail" $(XCHECK)/sim.log; then echo "xcheck: design assertion failed"; status=1; fi; \
+	exit $$status
 
 # BENCH IN FOUR STATES
-# One bench run, with SEED for every process (--seed) and for the test's own stream (+seed). The design's
-# assertions fail at the first two rising edges (0.444 and 1.333 ns, Time 4444 and 13333 in 100 fs) while
-# the reset synchronizer still holds X, which makes the exit status 1. The run therefore passes on its
-# BENCH PASS line with no assertion failure from 2 ns on.
+# One bench run, with SEED for every process (--seed) and for the test's own stream (+seed). It passes on
+# its BENCH PASS line with no assertion failure from 2 ns on (Time 20000 in 100 fs).
 BENCH_SIM ?= build/bench_sim
 TEST ?= workload
 
