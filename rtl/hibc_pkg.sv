@@ -6,6 +6,7 @@ package hibc_pkg;
   localparam int GQ_DEPTH    = 32;   // held gathers
   localparam int ACK_ENTRIES = 32;   // unacknowledged store writes
   localparam int PB_DEPTH    = 4;    // prediction buffer after the aligner
+  localparam int MARK_WAIT   = 8;    // cycles without a store before a store-only entry marks
   localparam int ENTRY_W     = 5;
 
   // GEOMETRY

@@ -305,10 +305,19 @@ module scoreboard
   // Registered and held until TR takes it. A request that went stale meanwhile is harmless,
   // because SC settles the entry only if it is still complete with nothing pending, and only
   // a settle can free it.
+  // A store-only entry marks once all four blocks are stored, after its stores pause, or when
+  // entries run short. Marking at each block took a TR cycle for every join.
   logic [E-1:0] mark_candidate;
+  logic [E-1:0] mark_ready;
   logic [E-1:0] mark_pick;
 
-  assign mark_candidate = valid & ~written & ~marking & complete & ~pending_any;
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      mark_ready[e] = refill[e] | (stored[e] == 4'b1111) | (timer[e] >= 5'(MARK_WAIT)) | low_free;
+    end
+  end
+
+  assign mark_candidate = valid & ~written & ~marking & complete & ~pending_any & mark_ready;
   assign mark_pick = lowest(mark_candidate);
 
   always_ff @(posedge clk) begin
