@@ -5,9 +5,10 @@ Plan check
 Before design work the plan was checked case by case against the
 requirements. Concrete cases were worked through its rules, its budgets were
 recomputed, and each fault is given below with the case that fails (R1 to
-R11). A second pass over the plan added six cases (S1 to S6). Every fault
-below was fixed in the plan, and :doc:`plan` holds the rules as they now
-stand. Sign-off run 2 is the whole ``signoff run`` of
+R11). A second pass over the plan added six cases (S1 to S6). The change
+after RTL freeze that holds a store-only entry's mark (C1 to C3) was checked
+the same way against the plan's rules. Every fault below was fixed in the
+plan, and :doc:`plan` holds the rules as they now stand. Sign-off run 2 is the whole ``signoff run`` of
 ``runs/first_full_pass.rst``.
 
 Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
@@ -193,3 +194,32 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
          against tx_fclk)
        * Sign-off timing in sign-off run 2 and after the transmit clock
          change, and the transmit spread script at SS and FF
+   * - C1
+     - A store-only entry that waits for its next block before it marks is
+       never marked if stores keep joining it, and gathers of its tile wait
+       for ever.
+     - none
+     - No fault: each block position is stored once in a picture, so an
+       entry takes at most four joins, and the fourth makes it mark at once.
+       The timer restarts only on a join and counts to 31.
+     - * ``+test=store_order`` and ``+test=workload``
+       * Not in ``sc_pipeline.m``, which marks a complete entry at once
+   * - C2
+     - With entries short, a store entry that holds back its mark holds its
+       entry longer, so a gather finds no free entry and the store after it
+       is written around more often.
+     - low
+     - The entry marks at once when no more than 2 entries are free, as its
+       send already does. In the mixed window the write-arounds went from
+       298 to 342 in 240,000 cycles and the figure from 328.4 to 373.9
+       (seed 1).
+     - * ``+test=backpressure``, ``+test=workload`` and ``make rate-probe``
+   * - C3
+     - A gather that reads a block just stored into a partial tile waits for
+       the mark, now up to 8 cycles after the last block, which could break
+       the hit latency of 8 cycles.
+     - none
+     - No fault: the latency limit holds without contention, and a gather
+       that depends on an unmarked store entry waited before the change as
+       well. Hits on marked tiles are unchanged.
+     - * ``+test=workload`` (hit latency of 7 cycles)

@@ -186,6 +186,13 @@ legality, link resets and resynchronization (the message model covers
 them), the timing of bank write arbitration (a write waits only for the DA
 read of the same cycle) and the 16-cycle forced write.
 
+It also marks a complete entry in the first cycle that TR can take the mark.
+The RTL holds the mark of a store-only entry until its four blocks are
+stored, 8 cycles pass without a store, or entries run short (plan, Entry
+life). That hold came after these runs and is not in the model. It delays a
+mark only, which rule 1 already makes gathers wait for, and the plan check
+(C1 to C3) and the bench cover it.
+
 Results
 -------
 

@@ -381,6 +381,14 @@ Entry life
   blk_valid for ``stored | returned | keep``. The entry stops blocking gathers
   when its mark is written. A store that joins after the write adds a
   further write and mark.
+* A store-only entry requests its mark only when all four blocks are stored,
+  when 8 cycles (MARK_WAIT) have passed without a store joining it, or when no
+  more than 2 entries are free. The blocks of one tile then share one tag
+  write, because a mark for each block took a TR cycle that gathers need
+  (runs/mixed_rate.rst). A gather on that tile waits at most 8 cycles longer
+  after the tile's last block. The wait always ends, because each block
+  position is stored once in a picture, so the fourth store or the timer ends
+  it.
 * A refill-only entry is freed at its mark. An entry with stores is freed
   when it is marked and its send is done. No entry is freed while its tile
   read is outstanding (sent and not all four beats returned), so a late

@@ -164,6 +164,51 @@ The rest is not what holds the rate back. The decoder always has a command waiti
 so the intake takes what TR admits. The transmit lane is loaded to 76.9%, its tile reads take 1.4% of
 cycles and leave first, and CNT_MISS is 14.0 per 1,000 cycles.
 
+Design changes
+--------------
+
+Two changes were tried against the causes above, each on the RTL of this record with the same
+bench.
+
+1. ``SB_ENTRIES`` = 20 (replays for want of an entry). The sign-off bench gave 333.9, still under
+   334, and two directed runs (``lane_reset`` and ``store_order``) failed, because they fill exactly
+   16 entries to reach their case. Synthesized and built to GDS on the fixed outline, the design
+   stood at 55% utilization and the layout tool's worst setup slack was -10.7 ps. Not kept.
+2. A store-only entry holds its mark until all four blocks are stored, 8 cycles pass without a
+   store, or no more than 2 entries are free (commit ``6466e9e``, plan section Entry life). The
+   marks of one tile then share one TR cycle. Seed 1 with the probe::
+
+       FIGURE mixed_blocks_per_kcycle 373.9
+       PROBE TR: new gathers 37.4%, replayed gathers 6.7%, stores 33.3%, marks 9.9% (1.6% for refills)
+       PROBE TR held by the previous tag write: stores 9.1%, gathers 2.9%, marks 0.7%; TR empty 0.0%
+       PROBE tag writes in 19.7% of cycles
+       PROBE write-arounds 342, replays 10082, gather queue full 4.9%
+
+   Kept. Bench, mutants (the same four survivors) and coverage pass, and the sign-off bench gives
+   372.1 with a transmit lane load of 78.3%.
+
+With the second change, over the same 240,000-cycle window (``make rate-probe SEED=N`` in
+Verilator, ``make bench-sim SEED=N`` in the four-state simulator, on commit ``75dce45``; Verilator
+seeds 1 to 4 ran on ``6466e9e``, which has the same logic):
+
+=======  ============  =============
+Seed     Verilator     Four-state
+=======  ============  =============
+1        373.9         371.0
+2        372.6         375.4
+3        375.1         372.6
+4        376.6         373.9
+5        374.9         378.0
+6        373.0         371.8
+7        375.6         372.7
+8        375.2         375.8
+Mean     374.6         373.9
+Spread   4.0 (1.1%)    7.0 (1.9%)
+=======  ============  =============
+
+Over all 16 runs the figure lies between 371.0 and 378.0, 1.9% about the mean of 374.3, and it
+meets the goal of 334 by 11% in every run.
+
 Run time
 --------
 
@@ -207,4 +252,3 @@ Not checked
   unknown test and with a log that has a later failure).
 * The longer workload has not run at gate level. At the 3.2 us of simulated time per second of an
   earlier gate-level run, each of gatesim's eight workload runs would take about 2 minutes.
-* Marking a store entry once per tile was not tried.
