@@ -4,13 +4,14 @@ BUILD ?= build/hailsham_ibc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 THREADS ?= 8
 OPENROAD ?= openroad
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
 
 .PHONY: synth floorplan pdn scan place cts route eco finish picture check-floorplan check-floorplan-bad \
-	checks checks-bad lane-table views signoff FORCE
+	checks checks-bad lane-table views views-check views-check-bad signoff FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -82,14 +83,44 @@ check-floorplan-bad: $(BUILD)/placed.def
 	$(LAYOUT_ENV) tests/cases/check_floorplan_bad.sh $(BUILD)/placed.def
 
 # HAND-OFF VIEWS
-# LEF and a timing model for each corner, beside the GDS, netlist, SPEF and SDC in final/.
+# LEF and a timing model for each corner, and an SDC for each mode that needs no script of ours,
+# beside the GDS, netlist, SPEF and SDC in final/. Each hand-off SDC holds scan enable as sign-off
+# does in its mode.
+VIEWS = $(BUILD)/views
+VIEW_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+
 views: $(BUILD)/final/$(DESIGN).gds
-	@mkdir -p $(BUILD)/views
+	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	    $(LAYOUT_ENV) CORNER=$$corner $(LAYOUT) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 \
-	        || { tail -n 20 $(BUILD)/views/$$corner.log; exit 1; }; \
+	    $(LAYOUT_ENV) THREADS=$(THREADS) CORNER=$$corner $(LAYOUT) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
+	        || { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
-	@ls $(BUILD)/views/*.lib $(BUILD)/views/*.lef
+	for run in $(VIEW_MODES); do \
+	    mode=$${run%%:*}; \
+	    $(LAYOUT_ENV) THREADS=$(THREADS) MODE=$$mode SDC=$${run#*:} SIGNOFF_MODE=1 $(LAYOUT) flow/views_sdc.tcl \
+	        > $(VIEWS)/sdc_$$mode.log 2>&1 || { tail -n 20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	    tclsh scripts/check_plain_sdc.tcl $(VIEWS)/$(DESIGN)_$$mode.sdc || exit 1; \
+	done
+	@ls $(VIEWS)/$(DESIGN)*
+
+# Each hand-off SDC is read in a new timer session on the final netlist and must give every slack of
+# the constraints within 1 ps at both corners.
+VIEWS_CHECK_ENV = $(LAYOUT_ENV) NETLIST=$(BUILD)/final/$(DESIGN).v SPEF=$(BUILD)/final/$(DESIGN).spef \
+	OPENROAD=$(OPENROAD)
+
+views-check: $(BUILD)/final/$(DESIGN).gds
+	@status=0; \
+	for run in $(VIEW_MODES); do \
+	    for corner in slow fast; do \
+	        $(VIEWS_CHECK_ENV) python3 scripts/check_handoff_sdc.py --mode $${run%%:*} --corner $$corner \
+	            --constraints $${run#*:} --handoff $(VIEWS)/$(DESIGN)_$${run%%:*}.sdc --work $(VIEWS)/check \
+	            || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+views-check-bad: $(BUILD)/final/$(DESIGN).gds
+	$(VIEWS_CHECK_ENV) tests/cases/handoff_sdc_bad.sh $(VIEWS) $(VIEWS)/check_bad
 
 # OWN CHECKS ON THE FINAL LAYOUT
 # Targets that sign-off does not measure, each printed against its limit. All run, and any miss
@@ -128,4 +159,5 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) --no-print-directory lane-table || status=1; \
 	$(MAKE) --no-print-directory scan-sim xcheck || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
 
 # One corner a session: with both loaded, the fast model would take slow clock-to-output delays.
 set corner $::env(CORNER)
