@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
 
 .PHONY: synth floorplan pdn scan place cts route eco finish picture check-floorplan check-floorplan-bad \
-	checks checks-bad lane-table views views-check views-check-bad signoff FORCE
+	checks checks-bad lane-table views views-check views-check-bad views-load views-load-bad signoff FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -122,6 +122,21 @@ views-check: $(BUILD)/final/$(DESIGN).gds
 views-check-bad: $(BUILD)/final/$(DESIGN).gds
 	$(VIEWS_CHECK_ENV) tests/cases/handoff_sdc_bad.sh $(VIEWS) $(VIEWS)/check_bad
 
+# The views as an integrator reads them: a small top level around the block is linked and timed
+# at each corner, and the block is placed in a floorplan of its own.
+VIEWS_TOP ?= tests/cases/views_top.v
+VIEWS_LOAD_ENV = $(LAYOUT_ENV) VIEWS=$(VIEWS) TOP_NETLIST=$(VIEWS_TOP)
+
+views-load:
+	@for corner in slow fast; do \
+	    $(VIEWS_LOAD_ENV) CORNER=$$corner $(OPENROAD) -exit -no_init scripts/load_views.tcl \
+	        > $(VIEWS)/load.$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/load.$$corner.log; exit 1; }; \
+	    grep "^views " $(VIEWS)/load.$$corner.log || exit 1; \
+	done
+
+views-load-bad:
+	$(VIEWS_LOAD_ENV) OPENROAD=$(OPENROAD) tests/cases/views_load_bad.sh $(VIEWS)/load_bad
+
 # OWN CHECKS ON THE FINAL LAYOUT
 # Targets that sign-off does not measure, each printed against its limit. All run, and any miss
 # fails the target.
@@ -159,5 +174,5 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) --no-print-directory lane-table || status=1; \
 	$(MAKE) --no-print-directory scan-sim xcheck || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory views-check views-load || status=1; \
 	exit $$status

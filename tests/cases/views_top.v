@@ -1,0 +1,95 @@
+// A top level around hailsham_ibc with a register on each side of the command handshake and one on lane 0.
+module ibc_top (
+  input          core_clk,
+  input          core_rst_n,
+  input          scan_en,
+  input  [19:0]  scan_in,
+  output [19:0]  scan_out,
+  input          command_offered,
+  output         command_taken,
+  input  [63:0]  cmd_data,
+  input          rcn_valid,
+  output         rcn_ready,
+  input  [127:0] rcn_data,
+  input  [23:0]  rcn_pos,
+  output         pred_valid,
+  input          pred_ready,
+  output [127:0] pred_data,
+  output         pred_last,
+  output         pred_error,
+  input          reg_req,
+  input          reg_write,
+  input  [11:0]  reg_addr,
+  input  [31:0]  reg_wdata,
+  output         reg_ack,
+  output [31:0]  reg_rdata,
+  input  [575:0] thru_in,
+  output [575:0] thru_out,
+  input          rx_lclk0,
+  input          rx_lclk1,
+  input          rx_lclk2,
+  input          rx_lclk3,
+  input          rx_rst_n0,
+  input          rx_rst_n1,
+  input          rx_rst_n2,
+  input          rx_rst_n3,
+  input          lane0_bit,
+  input  [35:1]  rx_data0,
+  input  [35:0]  rx_data1,
+  input  [35:0]  rx_data2,
+  input  [35:0]  rx_data3,
+  output         tx_fclk,
+  output [71:0]  tx_data
+);
+  wire cmd_valid_n;
+  wire cmd_valid;
+  wire cmd_ready;
+  wire rx_data0_bit;
+
+  DFFHQNx1_ASAP7_75t_R u_cmd_valid (.CLK(core_clk), .D(command_offered), .QN(cmd_valid_n));
+  INVx2_ASAP7_75t_R u_cmd_valid_inv (.A(cmd_valid_n), .Y(cmd_valid));
+  DFFHQNx1_ASAP7_75t_R u_cmd_ready (.CLK(core_clk), .D(cmd_ready), .QN(command_taken));
+  DFFHQNx1_ASAP7_75t_R u_lane0_bit (.CLK(rx_lclk0), .D(lane0_bit), .QN(rx_data0_bit));
+
+  hailsham_ibc u_ibc (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .rcn_valid(rcn_valid),
+    .rcn_ready(rcn_ready),
+    .rcn_data(rcn_data),
+    .rcn_pos(rcn_pos),
+    .pred_valid(pred_valid),
+    .pred_ready(pred_ready),
+    .pred_data(pred_data),
+    .pred_last(pred_last),
+    .pred_error(pred_error),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .thru_in(thru_in),
+    .thru_out(thru_out),
+    .rx_lclk0(rx_lclk0),
+    .rx_lclk1(rx_lclk1),
+    .rx_lclk2(rx_lclk2),
+    .rx_lclk3(rx_lclk3),
+    .rx_rst_n0(rx_rst_n0),
+    .rx_rst_n1(rx_rst_n1),
+    .rx_rst_n2(rx_rst_n2),
+    .rx_rst_n3(rx_rst_n3),
+    .rx_data0({rx_data0, rx_data0_bit}),
+    .rx_data1(rx_data1),
+    .rx_data2(rx_data2),
+    .rx_data3(rx_data3),
+    .tx_fclk(tx_fclk),
+    .tx_data(tx_data)
+  );
+endmodule
