@@ -90,6 +90,10 @@ if set(original) != set(handoff):
     missing = sorted(set(original) ^ set(handoff))
     fail(f"{len(missing)} rows in only one table, first {missing[0]}")
 
+def shown(value):
+    return "none" if value is None else f"{value:.2f} ps"
+
+
 misses = []
 largest = (0.0, "")
 for key in sorted(original):
@@ -98,13 +102,13 @@ for key in sorted(original):
         after = handoff[key][index]
         if before is None or after is None:
             if before is not after:
-                misses.append(f"{key} {check}: {before} against {after}")
+                misses.append(f"{key} {check}: {shown(before)} against {shown(after)}")
             continue
         difference = abs(before - after)
         if difference > largest[0]:
             largest = (difference, f"{key} {check}")
         if difference > LIMIT_PS:
-            misses.append(f"{key} {check}: {before:.2f} against {after:.2f} ps")
+            misses.append(f"{key} {check}: {shown(before)} against {shown(after)}")
 
 block_before = original["block"]
 block_after = handoff["block"]
