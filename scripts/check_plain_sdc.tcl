@@ -1,5 +1,4 @@
-# Every statement may call only SDC commands and use no variable. Names in braces are taken out
-# before the search, since pin names hold brackets and dollar signs.
+# SDC commands, with the Tcl list that SDC allows
 set allowed {
     current_design create_clock create_generated_clock set_propagated_clock set_clock_uncertainty
     set_input_delay set_output_delay set_driving_cell set_load set_case_analysis set_timing_derate
@@ -29,6 +28,8 @@ foreach line [split $text "\n"] {
     append statement $line "\n"
     if {[string index $line end] eq "\\" || ![info complete $statement]} continue
     incr statements
+
+    # Names in braces are taken out before the search, since pin names hold brackets and dollar signs.
     set bare $statement
     while {[regsub -all {\{[^{}]*\}} $bare {} bare]} {}
     set words [lindex [regexp -inline {^\s*([A-Za-z_:]+)} $bare] 1]

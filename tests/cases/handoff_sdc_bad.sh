@@ -14,7 +14,7 @@ grep -v '^set_case_analysis 1 \[get_ports {scan_en}\]$' "$views/hailsham_ibc_shi
 
 status=0
 
-# The constraints as written, which source a helper, set variables and loop.
+# The constraints as written, which source a script of the sign-off tools, set variables and loop.
 for file in ${FUNC_SDC:-constraints/func.sdc} ${SHIFT_SDC:-constraints/shift.sdc}; do
     if tclsh scripts/check_plain_sdc.tcl "$file" > "$work/plain.out" 2>&1; then
         echo "plain_sdc: $file passed as plain SDC"
