@@ -1,0 +1,190 @@
+Hand-off views
+==============
+
+We added to ``make views`` a stand-alone SDC for each mode, checked that each one times the final
+netlist as the constraints do, and loaded the views as an integrator would. All of it ran on a
+routed build of the previous outline (302.40 x 252.72 um core, die 306.72 x 257.04 um), its ECO
+database and ``final/`` folder, with the scripts of commit ``b8b6565`` (``views-check-bad`` with
+those of ``ef47560``, which only print a missing slack as none). Its lane table at both
+corners is figure for figure that of run F4e (``1d6fff6``) in the README, and its final SDC still
+counts the lane-clocked ports from the lane clock's edge, as the constraints did before ``4b06eab``.
+The constraints read here are the current ones. The build has no stage checksums, so every target
+was run with the GDS marked old, which keeps make from rebuilding the stages::
+
+    make views BUILD=$B THREADS=4 -o $B/final/hailsham_ibc.gds
+
+==================  ====================================================  ===========
+Target              Prints                                                Time
+==================  ====================================================  ===========
+views               one line for each hand-off SDC from the plain-SDC     46 s
+                    check, then the files written
+views-check         for each mode and corner, both worst slacks and the   14 min
+                    largest difference against 1 ps, ok or MISS
+views-check-bad     each spoiled input refused, with its misses           6 min
+views-load          for each corner, the link, the abstract, the worst    18 s
+                    top-level slacks, the clock period and the floorplan
+views-load-bad      each bad input refused, with the tool's error         11 s
+lane-table          the lane table at SS and FF                           6 min
+==================  ====================================================  ===========
+
+Hand-off SDC
+------------
+
+``flow/views_sdc.tcl`` loads the libraries of both corners, the ECO database and the final SPEF,
+reads a mode's constraints with the sign-off mode set (scan_en held low in ``func`` and high in
+``shift``) and writes them back with ``write_sdc``. The driving cell loses its library name, so the
+file serves both corners. ``scripts/check_plain_sdc.tcl`` then takes the braces' contents out of
+every statement and refuses any command that is not SDC and any variable::
+
+    hailsham_ibc_func.sdc: 5594 statements of plain SDC (create_clock, create_generated_clock,
+    current_design, get_clocks, get_lib_cells, get_pins, get_ports, list, set_case_analysis,
+    set_clock_uncertainty, set_driving_cell, set_false_path, set_input_delay, set_load,
+    set_max_delay, set_output_delay, set_propagated_clock, set_timing_derate)
+    hailsham_ibc_shift.sdc: 5579 statements of plain SDC (...)
+
+The core ports count from ``u_data.u_slots.g_bank[3].slot[11][22]`` and lanes 0 to 3 from one
+register each, among them the first stage of lane 2's core reset synchronizer.
+
+``make views-check`` runs ``scripts/sdc_slack.tcl`` twice in new sessions of the open timer on the
+final netlist and SPEF, once on the constraints and once on the hand-off SDC, and compares the two
+slack tables. A table has 1,859 rows: the block, the paths through the SRAMs, the six clocks and the
+1,851 ports, each with its setup and hold slack. A port's row makes a budget moved on one port show
+even where it does not set the block's worst path.
+
+==========  ===================  ===================  ====================================  ======
+Mode        Worst setup (ps),    Worst hold (ps),     Largest difference (ps)               Result
+            constraints and      constraints and
+            hand-off             hand-off
+==========  ===================  ===================  ====================================  ======
+func SS     +9.16 and +8.70      +2.38 and +2.38      0.46 (port:rcn_data[101] setup)       ok
+func FF     +19.46 and +19.46    +6.27 and +6.27      0.30 (port:cmd_data[17] setup)        ok
+shift SS    +424.85 and +424.85  +18.12 and +18.12    0.46 (port:cmd_data[15] setup)        ok
+shift FF    +669.24 and +669.24  +6.27 and +6.27      0.30 (port:cmd_data[15] setup)        ok
+==========  ===================  ===================  ====================================  ======
+
+The paths through the SRAMs have +65.33 ps of setup and +94.83 ps of hold at SS in ``func``, and
++360.87 and +19.10 ps at FF, in both sessions alike.
+
+The differences come from the reference register. The constraints, read in a session of one
+corner, pick the register nearest that corner's mean arrival, while the hand-off SDC names the one
+nearest the mean at both corners. The first version wrote the SDC from a session of the slow
+corner alone, which passed at SS but moved port slacks by up to 4.5 ps at FF (measured with an
+earlier form of the slack table):
+
+=========================  ================  ==================================  ================
+Hand-off SDC written with  Largest, SS (ps)  Largest, FF (ps)                    FF hold, func
+                                                                                 (constraints and
+                                                                                 hand-off, ps)
+=========================  ================  ==================================  ================
+SS libraries only          0.60              4.46 (cmd_data[43] setup), 1,624    +6.27 and +4.05
+                                             rows over 0.5
+SS and FF libraries        0.46              0.30                                +6.27 and +6.27
+=========================  ================  ==================================  ================
+
+``make views-check-bad`` refuses all four of its bad inputs. The constraints themselves fail the
+plain-SDC check, and two hand-off SDCs spoiled by ``tests/cases/handoff_sdc_bad.sh`` fail the
+comparison at SS::
+
+    plain_sdc: constraints/func.sdc refused
+        func.sdc: 'set' in: set period 888.8
+        func.sdc: 57 statements, 49 refused, not plain SDC
+    plain_sdc: constraints/shift.sdc refused
+        shift.sdc: 30 statements, 19 refused, not plain SDC
+    input_delay: refused
+        func slow: worst setup +9.16 and +8.70 ps, hold +2.38 and +2.38 ps (constraints and hand-off)
+            port:cmd_valid setup: 82.62 ps against 72.16 ps
+        func slow: 1 of 3718 slacks differ by more than 1 ps, largest difference 10.46 ps
+        (port:cmd_valid setup) MISS
+    scan_enable_free: refused
+        shift slow: worst setup +424.85 and -1792.32 ps, hold +18.12 and +18.12 ps
+            port:scan_en setup: none against -1792.32 ps
+        shift slow: 7 of 3718 slacks differ by more than 1 ps, largest difference 2372.78 ps
+        (clock:rx_lclk1 setup) MISS
+
+The input-delay case moves cmd_valid's maximum input delay from 400 to 410 ps. The block's worst
+setup does not move with it, so a comparison of the worst slacks alone would have passed it. The
+scan-enable case drops the ``set_case_analysis`` of shift, and the functional paths then miss by
+1.8 ns at 10 ns with 2 ns budgets.
+
+Loading the views
+-----------------
+
+``make views-load`` runs ``scripts/load_views.tcl`` in a new OpenROAD session for each corner. It
+reads the kit's technology and cell LEFs without the SRAMs, the block's LEF, the kit's Liberty
+files and the block's model of that corner, and links ``tests/cases/views_top.v``. That top level
+holds the block, a register and inverter driving cmd_valid, a register taking cmd_ready and a
+register on rx_lclk0 driving rx_data0[0]. It creates the five clocks at 888.8 ps, runs
+``report_checks`` and ``report_clock_min_period``, and then places the block by query of its size
+in a die 21.6 um larger on every side, places the top-level pins, and runs global and detailed
+placement and ``check_placement``::
+
+    views link (slow): ibc_top with 5 instances, each with a Liberty cell and a LEF master
+    views abstract: hailsham_ibc 306.72 x 257.04 um, 1853 pins (699 on M5, 1152 on M6, 2 on M9)
+    views timing (slow): worst setup +296.6 ps at u_ibc/rx_data0[0], worst hold +199.2 ps at u_ibc/cmd_valid
+    views period (slow): core_clk period_min = 430.99 fmax = 2320.22
+    views floorplan: die 349.92 x 300.24 um, u_ibc at (21.60, 21.60) to (328.32, 278.64), 4 cells placed beside it
+    views timing (fast): worst setup +377.3 ps at u_ibc/rx_data0[0], worst hold +97.7 ps at u_ibc/cmd_valid
+    views period (fast): core_clk period_min = 222.05 fmax = 4503.41
+
+The slow model needs cmd_valid at the pin 344.3 ps before the next core_clk edge at the block's
+clock pin (188.2 ps of insertion and 156.1 ps of setup in the report), and rx_data0[0] 72.1 ps
+before the falling edge of rx_lclk0. Linking leaves a LEF master without
+a Liberty cell as a black box with only a warning, so the script looks every instance up in both.
+``make views-load-bad`` refuses its three bad inputs::
+
+    missing_lef: refused
+        Error: load_views.tcl, 17 views: no file .../load_bad/missing_lef/hailsham_ibc.lef
+    unlinked_cell: refused
+        [ERROR ORD-2013] instance u_ibc LEF master hailsham_ibc_v2 not found.
+    no_model: refused
+        Error: load_views.tcl, 41 views: 1 instances without a Liberty cell or LEF master: u_ibc (hailsham_ibc)
+
+Findings
+--------
+
+The lane table took the first path group's slack, not the worst. A crossing with a maximum delay
+forms a path group of its own, and for lane 0 at SS that group came first, so the README's lane 0
+setup of 191.9 ps is scan_en into a lane flop through the crossing bound. The worst path that
+rx_lclk0 captures is the lane's scan input at 89.8 ps, and the worst from the lane's data pins has
+286.3 ps. ``b8b6565`` takes the least of all groups and adds the slack from the data pins:
+
+====  ==============  ==============  ==============  ==============  ==============  ==============
+Lane  Setup SS (ps)   Setup FF (ps)   From the pins   From the pins   Insertion and   Insertion and
+      before, after   before, after   SS, setup and   FF, setup and   skew SS (ps)    skew FF (ps)
+                                      hold (ps)       hold (ps)
+====  ==============  ==============  ==============  ==============  ==============  ==============
+0     191.9, 89.8     453.3, 230.5    286.3, 256.1    310.2, 282.1    78.2, 4.4       48.9, 4.0
+1     195.4, 91.1     461.1, 235.5    290.6, 255.4    313.4, 281.3    83.8, 4.6       53.0, 2.9
+2     214.7, 94.6     455.9, 233.1    295.0, 248.9    316.3, 276.3    88.1, 4.1       55.5, 3.9
+3     192.7, 120.6    456.0, 246.2    285.7, 257.1    310.5, 282.1    84.2, 5.4       52.7, 3.0
+====  ==============  ==============  ==============  ==============  ==============  ==============
+
+The figures before are those of the README and of a run of the earlier script on this build, which
+agree to the last digit. The hold slack of the paths the lane clock captures did not change, because
+the crossings have no hold check.
+
+The constraints pick their reference registers when they are read, so the order of reading
+matters. ``scripts/timing_setup.tcl``, which the own checks and the lane table use, reads the
+constraints before the SPEF. In a session in that order the worst setup at SS is -7.1 ps, from
+pred_ready to ``u_data.u_buffer.pb_room``, where the SPEF read first gives pred_ready +9.2 ps. The
+hand-off SDC is written with the SPEF read first. We have not changed the own checks. Of their
+figures only the lane table's scan inputs rest on a budget counted from a reference register, and
+those moved by less than 1 ps (89.8 against 90.5 ps in lane 0).
+
+That session was ``scripts/timing_setup.tcl`` at SS, followed by ``report_checks`` and
+``find_timing_paths`` by hand. It also looked for paths through the 20 SRAMs, and none starts at an
+input or ends at an output. The worst at SS run from the tag pipeline into a tag macro's address (+65.3 ps of setup)
+and from a landing slot into a data macro's write data (+94.8 ps of hold), as in the slack tables.
+
+The abstract obstructs M1 to M9 and the implant layers over the whole outline, the M9 supply
+straps included.
+
+What was not run or checked
+---------------------------
+
+- The wider outline has not been built, so every figure here is from the previous one.
+- The timing models were not compared with the flat timing of the final netlist. The top level of
+  ``make views-load`` times only three ports through them.
+- ``make views-check`` compares with the constraints as this project's timer reads them. The order
+  in which sign-off reads the SPEF and the constraints was not checked.
+- The hand-off SDC was not read by any timer other than OpenROAD.
