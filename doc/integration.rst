@@ -2,63 +2,435 @@
 Integrating Hailsham-IBC
 =========================
 
-Each decoder core of the SoC has one ``hailsham_ibc``, a flat hard block of
-285 x 237 um in ASAP7 (the outline is fixed at RTL freeze). It sits between
-the decoder's command, recon and prediction ports on its south edge, the
-frame-store link on its north edge, and the through bus from west to east.
-Ports and registers are specified in :doc:`interface`, and the design in
-:doc:`plan`.
+Each decoder core of the SoC has one ``hailsham_ibc``, a flat hard block in
+ASAP7 with 20 SRAM macros and core_clk at 1.125 GHz (888.8 ps). It takes
+commands and reconstructed blocks from the decoder and returns predictions on
+its south edge, talks to the frame store over the link on its north edge, and
+passes the SoC's through bus from west to east. The ports and registers are
+specified in :doc:`interface` and the design in :doc:`plan`.
+
+**The block is not signed off.** The open items are listed at the end.
+
+Figures in these notes name the run and commit that gave them. They come
+from builds of the previous outline (302.40 x 252.72 um core), mostly run F4e
+of ``runs/first_full_pass.rst`` and the views run of ``runs/views.rst``, and
+will be replaced by those of the release build on the outline below.
+
+Outline
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - 308.88 x 257.04 um (79,395 um2)
+   * - Core
+     - 304.56 x 252.72 um (76,968 um2), 5,640 sites by 936 rows, 1.205:1
+   * - Margin
+     - 2.16 um (8 rows) between core and die on every side
+   * - Macros
+     - 16 ``fakeram_256x128`` and 4 ``fakeram7_128x64``, 23,916 um2
+
+The core was sized at RTL freeze from the first full pass (run F4, commit
+``e78551a``): 16,130 um2 of standard cells and taps and 23,916 um2 of
+macros at 52% utilization give 77,012 um2. The chosen core keeps the height
+of the earlier one and is 2.16 um (40 sites) wider, which puts the same
+cells and macros at 52.0%. The die corner and the macros stay on the
+2.16 um step where rows and M4 tracks meet.
+
+The abstract obstructs M1 to M9 and the threshold implant layers over the
+whole outline, so the SoC can route no signal over the block. Signals
+connect at the edge pins and supplies at the M9 straps.
+
+Pins
+====
+
+Every signal pin is 0.24 um deep at the die edge and as wide as its layer's
+minimum width. The pins of an edge are placed on tracks in the order below,
+each bus from bit 0, and the group is centred on the edge. The exact
+coordinates are in the LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 15 7 10 52
+
+   * - Edge
+     - Layer
+     - Pitch
+     - Pins
+     - Span
+     - Order (west to east, or south to north)
+   * - south
+     - M5
+     - 0.576 um (12 tracks)
+     - 474
+     - 272.45 um
+     - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata,
+       scan_en, scan_in, scan_out, cmd_valid, cmd_ready, cmd_data,
+       core_clk, core_rst_n, pred_ready, pred_valid, pred_last,
+       pred_error, pred_data, rcn_valid, rcn_ready, rcn_pos, rcn_data
+   * - north
+     - M5
+     - 1.2 um (25 tracks)
+     - 225
+     - 268.80 um
+     - lane 0, lane 1, transmit, lane 2, lane 3. A lane group is
+       rx_dataK[17:0], rx_lclkK, rx_rst_nK, rx_dataK[35:18] and the
+       transmit group is tx_data[35:0], tx_fclk, tx_data[71:36], each from
+       the low bit
+   * - west
+     - M6
+     - 0.384 um (6 tracks)
+     - 576
+     - 220.80 um
+     - thru_in, bit 0 at y = 18.128 um and bit 575 at y = 238.928 um
+   * - east
+     - M6
+     - 0.384 um (6 tracks)
+     - 576
+     - 220.80 um
+     - thru_out, at the heights of thru_in
+
+On the wider outline the south group starts about 18.2 um and the north
+group about 20.0 um from the west die edge, and both land on the nearest
+track. The die height does not change, so the through-bus pins keep the
+heights above, which the views run read from the abstract of the previous
+outline. The neighbouring blocks must place their bus pins at the same
+heights and pitch to abut. The outer SRAM columns block only M1 to M4 inside
+the block, so the bus crosses them on M6.
+
+Supplies and IR drop
+====================
+
+VDD and VSS are M9 straps of 1.6 um, vertical and running the height of the
+core. Each net has a strap every 10.8 um and the two alternate every 5.4 um,
+starting with VSS 5.4 um from the core's west edge. The abstract of the
+previous outline has 28 of each, and the wider core keeps that number. The
+SoC grid must connect to them on M9 or from above it.
+
+Static drop adds across the levels of the grid, so the block's own drop and
+the drop of the SoC grid to the M9 straps together must stay within the
+chip's limit. Our sign-off holds the block's own drop, with ideal sources at
+its M9 straps, to 3% of 0.7 V (21 mV) on each rail. Against a chip limit of
+3%, the block's grid takes most of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 22 36
+
+   * - Rail
+     - Block's own drop
+     - Share of 3%
+     - Left for the grid above
+   * - VDD
+     - 2.14% (15.0 mV)
+     - 71%
+     - 0.86% (6.0 mV)
+   * - VSS
+     - 2.65% (18.6 mV)
+     - 88%
+     - 0.35% (2.5 mV)
+
+The drops are those of sign-off run 2 (run F4, commit ``e78551a``). Run 3 on
+the ECO layout (F4e, ``1d6fff6``) passed the same check. They are estimates,
+because the analysis takes assumed macro power (1.4 mW for each
+``fakeram_256x128`` and 0.6 mW for each ``fakeram7_128x64``, 24.8 mW in
+all) and the cell power of the bench workload, 145.7 mW for the block in run
+3. If the SoC cannot keep its own drop to our pins within what is left, the
+block's limit must be lowered to the share it is given and the block signed
+off again.
 
 Clocks
 ======
 
-* core_clk comes from the SoC PLL at 1.125 GHz (888.8 ps) to the south-edge
-  pin. The SoC must guarantee a duty cycle of 45 to 55% at the pin. tx_fclk
-  is core_clk inverted, so the transmit window at the pins holds only within
-  that range. The block's timing assumes 27 ps of setup and 8 ps of hold
-  uncertainty, and its own tree has at most 350 ps of insertion, which the
-  Liberty view gives for balancing.
-* rx_lclk0-3 come with the receive lanes from the frame-store side, at
-  1.125 GHz from the same source as core_clk and with unknown phase. Each
-  must have 45 to 55% duty at the pin, with its data edge-aligned within
-  +/-60 ps. Lanes may differ by up to one period.
-* tx_fclk and tx_data leave together at the north edge. The block keeps each
-  tx_data bit valid from 330 ps before to 330 ps after the tx_fclk rising
-  edge at its own pins. Any skew between the pins and the frame store
-  belongs to the SoC.
-* In scan shift the tester drives core_clk and rx_lclk0-3 at 10 ns.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Clock
+     - Source
+     - Assumptions
+   * - core_clk
+     - SoC PLL, south pin
+     - 888.8 ps. Duty cycle 45 to 55% at the pin. Insertion 240.0 ps and
+       skew 27.0 ps at SS (F4e, ``make checks``), against limits of 350 and
+       80 ps.
+   * - rx_lclk0-3
+     - frame store, one with each lane, north pins
+     - 888.8 ps from the same source as core_clk, with a phase that is
+       unknown against core_clk and against each other. Lanes may differ by
+       up to one period. Duty cycle 45 to 55%, data edge-aligned within
+       +/-60 ps at the pins.
+   * - tx_fclk
+     - core_clk inverted through the clock gate at the north edge, output
+     - Runs whenever core_clk runs, reset included, and rests high while
+       CTRL[1] (link enable) is clear.
+
+The timing of both modes assumes 27 ps of setup and 8 ps of hold
+uncertainty on every clock, 5% on-chip variation (derates of 0.95 and 1.05)
+and twice that on the SRAMs' own delays.
+
+The duty cycle enters in two places, and the SoC must guarantee the 45 to
+55% at the pins for both:
+
+- The lane data are captured on the falling edge of the lane clock, in the
+  middle of the eye. The falling edge moves by up to 44.44 ps, so the
+  half-period paths of each lane carry that on top of the uncertainty
+  (71.44 ps setup, 52.44 ps hold).
+- The rising edge of tx_fclk is the falling edge of core_clk, so the same
+  44 ps is added on both sides of the 330 ps that the frame store needs,
+  and the constraints set 374 ps of output delay each way.
+
+In shift mode the tester drives core_clk and rx_lclk0-3 at 10 ns.
+
+Timing at the pins
+==================
+
+Port budgets are the external share of the cycle, given as input or output
+delay in ``func`` mode. For the core_clk ports and the scan ports they count
+from the clock as it arrives at the register nearest the mean arrival of the
+port's clock inside the block. The SoC must therefore clock its own
+registers of these interfaces with the block's mean insertion, which the
+timing models carry, and then has the budget below. The lane data count from
+the lane clock at its pin, and tx_data from tx_fclk at its pin. In ``shift``
+mode every port has 2,000 ps of the 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 18 40
+
+   * - Ports
+     - Clock
+     - Budget (ps)
+     - Block keeps, after 27 ps uncertainty
+   * - cmd_valid, cmd_data, cmd_ready
+     - core_clk
+     - 400
+     - 461.8 ps
+   * - rcn_valid, rcn_data, rcn_pos, rcn_ready
+     - core_clk
+     - 350
+     - 511.8 ps
+   * - pred_ready, pred_valid, pred_data, pred_last, pred_error
+     - core_clk
+     - 445
+     - 416.8 ps
+   * - reg_*
+     - core_clk
+     - 320
+     - 541.8 ps
+   * - thru_in, thru_out
+     - core_clk
+     - 480
+     - 381.8 ps
+   * - scan_in, scan_out
+     - chain's clock
+     - 444.4 (half period)
+     - idle in ``func``, timed for hold repair
+   * - rx_data0-3
+     - rx_lclkK at pin
+     - -60 to +60
+     - see the lane table
+   * - tx_data
+     - tx_fclk at pin
+     - -374 to +374
+     - see the transmit spread
+   * - core_rst_n, rx_rst_n0-3
+     - none
+     - maximum delay 888.8
+     - no hold check
+
+Receive lanes
+-------------
+
+One row per lane from ``make lane-table``: the worst setup and hold slack of
+the paths from the lane's data pins, and the clock insertion and skew within
+the lane. Slack has the derates and uncertainty, insertion and skew are at
+nominal delays. No path here passes an SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 12 12 11 11 11 11
+
+   * - Lane
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+     - Insertion SS (ps)
+     - Insertion FF (ps)
+     - Skew SS (ps)
+     - Skew FF (ps)
+   * - 0
+     - 286.3
+     - 256.1
+     - 310.2
+     - 282.1
+     - 78.2
+     - 48.9
+     - 4.4
+     - 4.0
+   * - 1
+     - 290.6
+     - 255.4
+     - 313.4
+     - 281.3
+     - 83.8
+     - 53.0
+     - 4.6
+     - 2.9
+   * - 2
+     - 295.0
+     - 248.9
+     - 316.3
+     - 276.3
+     - 88.1
+     - 55.5
+     - 4.1
+     - 3.9
+   * - 3
+     - 285.7
+     - 257.1
+     - 310.5
+     - 282.1
+     - 84.2
+     - 52.7
+     - 5.4
+     - 3.0
+
+The figures are from the views run on the layout of run F4e (``1d6fff6``)
+with the scripts of ``b8b6565``. Insertion is limited to 120 ps and skew
+within a lane to 25 ps. The worst path that a lane clock captures is not
+from the data pins but the lane's scan input in ``func``, with 89.8, 91.1,
+94.6 and 120.6 ps of setup at SS. The worst hold a lane clock captures is
+inside the lane, at least 38.8 ps at SS and 17.4 ps at FF. The lane table
+of the README took the first path group instead of the worst and gave
+higher setup figures.
+
+Transmit lane
+-------------
+
+The spread is the data arrival at a tx_data pin less the arrival of the
+tx_fclk rising edge at its pin, each from its own ideal edge, at nominal
+delays (``scripts/check_tx_spread.tcl``). The frame store needs each bit from
+330 ps before to 330 ps after that edge. Half a period is 444.4 ps, so at
+50% duty the spread may be +/-114.4 ps. The duty cycle takes 44.4 ps of it
+and the uncertainty 27 ps late and 8 ps early, which leaves the window below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Spread d - c (ps)
+     - Window (ps)
+   * - SS
+     - -45.5 to +14.0
+     - -62.0 to +43.0
+   * - FF
+     - -17.5 to +13.8
+     - -62.0 to +43.0
+
+These are the figures of run F4e (``make checks``), which the views run
+repeated on the same layout.
+
+The tx_fclk pin buffer was given its regular-threshold twin after routing,
+which moved the edge about 17 ps later at SS and centred the data in the
+window (``flow/eco.tcl``, run F4e).
+
+Block worst slack
+-----------------
+
+The table gives the block's worst slack over all its paths, with the
+derates and uncertainty. The SRAM row is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Run
+     - Setup (ps)
+     - Hold (ps)
+   * - sign-off run 3 (F4e, ``1d6fff6``), every corner, both modes
+     - +10.4
+     - +3.2
+   * - views run, ``func``, SS and FF
+     - +9.16 and +19.46
+     - +2.38 and +6.27
+   * - views run, ``shift``, SS and FF
+     - +424.85 and +669.24
+     - +18.12 and +6.27
+   * - views run, paths through the SRAMs, ``func``, SS and FF
+     - +65.33 and +360.87
+     - +94.83 and +19.10
+
+The views run times the F4e layout with the current constraints, in which
+the lane-clocked ports count from the mean arrival. Its worst setup at SS is
+the path from pred_ready and its worst hold is at a tx_data pin. A build of
+``4b06eab`` passed sign-off's slack check with +24.8 ps of setup and +1.3 ps
+of hold.
 
 Resets
 ======
 
-core_rst_n and rx_rst_n0-3 are asynchronous and active low. Each is
-synchronized inside the block in its own clock domain.
+core_rst_n and rx_rst_n0-3 are asynchronous, active low pins. Each is
+sampled by a two-flop synchronizer and one more register in every clock
+domain it reaches, which adds 3 cycles of that domain's clock on entry and
+on exit. A reset pin may be asserted at any time. The clocks must run while
+a reset is asserted, because every flop has a synchronous reset or none.
 
-* Hold core_rst_n low for at least 4 cycles with core_clk and all four lane
-  clocks running. Each lane's write side is reset in its own domain, and the
-  link waits until all four report it.
-* A core reset loses the recon blocks that were taken and not yet sent, and
-  the frame store drops a store cut short by it. Reset the decoder core with
-  the block and restart the picture with a new-picture segment.
-* After core_rst_n rises, the tags are cleared for 128 cycles. Register
-  requests before then get no reg_ack and must be sent again, so software
-  may poll ID (0x000) until it answers. The block sends SYNC 1 once every
-  lane is out of reset and 1,024 cycles have passed, so that every answer
-  to a message sent before the reset has arrived. The link comes up on its
-  own when the frame store has echoed SYNC 1 (STATUS[0]).
-* rx_rst_nK may be pulsed at any time with its lane clock running. The block
-  holds the lane until it has drained it, then resynchronizes the link. Hits
-  go on meanwhile, and rcn_ready is low until the link is up.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Domain
+     - Reset by
+     - Sequence
+   * - core (core_clk)
+     - core_rst_n
+     - Hold low for at least 4 cycles with core_clk and all four lane clocks
+       running. After release the tags are cleared for 128 cycles, with
+       cmd_ready, rcn_ready, pred_valid and reg_ack low. The register port
+       opens in the first cycle after the clear and cmd_ready one cycle
+       later. SYNC 1 leaves 1,024 cycles after the synchronized release,
+       once every lane has reported its own reset and no lane is held, and
+       the link is up (STATUS[0]) when all four lanes have echoed it.
+       rcn_ready opens with the link.
+   * - lane K write side (rx_lclkK)
+     - core_rst_n, and rx_rst_nK
+     - core_rst_n reaches each lane through a synchronizer in that lane's
+       clock. rx_rst_nK alone is seen if any rising edge of rx_lclkK samples
+       it low. The lane is then held until the core acknowledges, the link
+       goes down and resynchronizes with the next SYNC number. Hits go on
+       meanwhile and rcn_ready is low until the link is up.
+   * - through bus
+     - none
+     - passes data during a core reset
+   * - tx_fclk
+     - none
+     - runs through every reset
+
+At power-up we expect the SoC to start all five clocks, hold core_rst_n and
+rx_rst_n0-3 low for at least 4 cycles and then release them, the lanes in
+any order. A core reset loses the recon blocks that were taken and not yet
+sent, and the frame store drops a store cut short by it, so the decoder core
+must be reset with the block and the picture restarted with a new-picture
+segment. A register request that got no reg_ack must be sent again.
 
 Frame store
 ===========
 
-The frame store must meet the obligations listed in :doc:`plan` (Link), and
-send on all four lanes the beat formats of :doc:`interface`. The block sends
-nothing of a new picture before it has taken the new-picture segment, and
-nothing of the old picture after. The SoC must see that the frame store
-applies each message to the right picture, and old-picture stores may still
-await acknowledgment when the new picture starts.
+The frame store must meet the obligations of :doc:`plan` (Link) and send the
+beat formats of :doc:`interface` on all four lanes. Every answer must come
+within 1,000 cycles of its message, core resets included, because the block
+waits 1,024 cycles before its first SYNC. The block sends nothing of a new
+picture before it has taken the new-picture segment, and nothing of the old
+picture after. The SoC must see that the frame store applies each message to
+the right picture, because old-picture stores may still await acknowledgment
+when the new picture starts.
 
 Register port
 =============
@@ -66,63 +438,182 @@ Register port
 The register port is on core_clk with a 320 ps budget on both sides. A
 request is one cycle and reg_ack comes exactly one cycle later, so a bridge
 from a slower bus must register it on core_clk. PIC_SIZE is written while
-the block is idle, before the first segment of a picture. Clearing CTRL[1]
-stops the link, and setting it again resynchronizes it.
+STATUS shows the block idle, before the first segment of a picture. Clearing
+CTRL[1] takes the link down and stops tx_fclk, and setting it again
+resynchronizes the link.
 
 Through bus
 ===========
 
-thru_in[575:0] enters on the west edge and thru_out[575:0] leaves on the east
-edge two core_clk cycles later. Both have a 480 ps budget. The pins are on M6
-at 0.40 um, centred on each edge, so the neighbouring blocks must place their
-bus pins to match. The bus has no reset and passes data during a core reset.
-Its flops are on scan chains, so thru_out toggles in scan shift.
+thru_out is thru_in two core_clk cycles later, bit for bit. The bus passes
+two register stages, the first in the channel of bank 0 near the west edge
+and the second in that of bank 3 near the east edge. Its budget is 480 ps on
+both sides, which leaves the block 381.8 ps from pin to stage 1 and from
+stage 2 to pin. The neighbouring blocks have the 480 ps for their side,
+from their launching register or to their capturing one. The bus has no
+reset and passes data during a core reset. Its flops are on the scan
+chains, so thru_out toggles in shift.
 
 Scan
 ====
 
 There are 20 chains. scan_in[15:0] and scan_out[15:0] are on core_clk, and
-scan_in[16+K] and scan_out[16+K] belong to lane K on rx_lclkK. scan_en is
-high in shift and must be held low in functional mode. Shift runs at 100 MHz
-with 2,000 ps of input and output delay on the scan ports. From the flop
-estimate in :doc:`plan` (Sizing), at 16 entries a core chain holds about
-1,100 flops and a lane chain about 370. The stitched lengths are recorded
-with the layout.
+scan_in[16+K] and scan_out[16+K] belong to lane K on rx_lclkK. A lane chain
+starts with the lane's falling-edge capture flops, so that it shifts on one
+clock. The clock gates take scan_en as their test enable, so every gated
+clock runs in shift.
 
-IR drop
-=======
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
 
-Static IR drop adds across levels. Our sign-off holds the block's own drop,
-from its M9 supply pins, to 3% of the supply on each rail, and this counts
-against the 3% that the SoC shares out between its levels. The SoC grid's
-drop to our pins and ours together must stay within the SoC's limit. If the
-share given to this block is below 3%, its limit must be lowered to that
-share and the block signed off again. The analysis takes 24.8 mW for the 20
-macros and the cell power from the workload run.
+   * - Chains
+     - Clock
+     - Length (flops)
+     - Note
+   * - 0
+     - core_clk
+     - 1,132
+     -
+   * - 1 to 15
+     - core_clk
+     - 1,133 each
+     -
+   * - 16 to 19
+     - rx_lclk0 to 3
+     - 491, 491, 478, 465
+     - first 36, 36, 35 and 34 flops on the falling edge
+
+The lengths are those of the placed netlist of ``runs/scan_and_reset_sim.rst``,
+where a shift through all 20 chains passed.
+
+scan_en is high in ``shift``, with 2,000 ps of input delay like every other
+port, and must be held low in ``func``. Sign-off times each mode with
+scan_en held at that value, and the hand-off SDC of each mode does the same
+with ``set_case_analysis``. In ``func`` the scan ports are idle but still
+timed, with half a period at the pins and scan_en at the clock edge, so
+that the layout repairs their hold. scan_out is not defined in ``func``.
+
+SRAM views
+==========
+
+The ``fakeram_256x128`` and ``fakeram7_128x64`` macros have a typical view
+only, and the same view serves the slow and fast corners, with the SRAMs'
+own delays derated by 10% instead of 5%. Every figure on a path through an
+SRAM is therefore an estimate, and so are the IR drop and power above. No
+path from an input or to an output passes an SRAM (``runs/views.rst``), so
+the port budgets, the lane and transmit figures and the timing models' port
+arcs do not rest on these views.
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the final routed database.
+``make views`` writes the abstract, the timing models and the hand-off SDC
+from the routed database after the ECO stage, with its SPEF and the clock
+tree built. They stand in ``build/hailsham_ibc/views`` beside the files of
+``build/hailsham_ibc/final``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 26 74
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the merged layout, with the SRAM macros and standard cells
-   * - LEF
-     - the abstract: outline, pins by edge and layer, routing blockages on
-       M1 to M7, supply pins on M9
-   * - Liberty
-     - the timing model of the ports at the slow and fast corners, with the
-       clock insertion of core_clk and the lane clocks
-   * - netlist
-     - the final gate-level Verilog, with scan chains and clock tree
-   * - SPEF
+   * - ``final/hailsham_ibc.gds``
+     - the merged layout with the SRAM macros and standard cells
+   * - ``views/hailsham_ibc.lef``
+     - the abstract: outline, signal pins on M5 and M6, supply pins on M9,
+       and obstructions on M1 to M9 and the implant layers over the whole
+       outline
+   * - ``views/hailsham_ibc_slow.lib``, ``views/hailsham_ibc_fast.lib``
+     - timing models of the ports at SS and FF, one corner a session, with
+       the clock insertion of core_clk and the lane clocks inside
+   * - ``final/hailsham_ibc.v``
+     - the final gate-level netlist, with scan chains and clock trees
+   * - ``final/hailsham_ibc.spef``
      - parasitics extracted from the routed block
-   * - SDC
-     - the port constraints of both modes (``func`` and ``shift``), which the
-       SoC's own timing reads for the block
+   * - ``views/hailsham_ibc_func.sdc``, ``views/hailsham_ibc_shift.sdc``
+     - the constraints of each mode as the block was signed off, in plain
+       SDC, for timing the final netlist stand-alone or in the SoC's flat
+       timing
+
+The timing models are written from the ``func`` constraints without their
+driving cells, which would otherwise be counted into every arc from an
+input, and with scan_en free. ``make views-load`` reads them as an
+integrator would (``runs/views.rst``).
+
+The hand-off SDC and constraints/
+---------------------------------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` are the source. They
+set variables, loop over the lanes and source a script of the sign-off
+tools, which finds the register nearest the mean clock arrival for the port
+budgets. The hand-off SDC of a mode is what the layout tool holds after
+reading them on the routed database, with the libraries of both corners and
+the SPEF loaded, written back with every value resolved:
+
+- The budgets name their reference register, the one nearest the mean
+  arrival at SS and FF together, as a ``-reference_pin`` on each delay. The
+  file therefore belongs to one layout and is written anew with each build.
+- scan_en is held by ``set_case_analysis``, low in ``func`` and high in
+  ``shift``, as sign-off holds it.
+- The driving cell is named without its library, so the file serves both
+  corners.
+- Clocks are propagated, and the driving cell and 10 fF load of every port
+  stand for the block's surroundings when it is timed alone. In the SoC the
+  real drivers and loads replace them.
+
+``make views-check`` reads each hand-off SDC in a new timer session on the
+final netlist and its SPEF, and compares it with the constraints read in
+another. Every slack of the block, of the SRAM paths, of each capturing
+clock and of each port must agree within 1 ps at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - Mode, corner
+     - Worst setup (ps), constraints and hand-off
+     - Worst hold (ps), constraints and hand-off
+     - Largest difference (ps)
+   * - ``func``, SS
+     - +9.16 and +8.70
+     - +2.38 and +2.38
+     - 0.46
+   * - ``func``, FF
+     - +19.46 and +19.46
+     - +6.27 and +6.27
+     - 0.30
+   * - ``shift``, SS
+     - +424.85 and +424.85
+     - +18.12 and +18.12
+     - 0.46
+   * - ``shift``, FF
+     - +669.24 and +669.24
+     - +6.27 and +6.27
+     - 0.30
+
+The differences are the distance of the named register from the mean
+arrival at one corner, which a session of that corner alone picks instead
+(views run, ``runs/views.rst``).
+
+A hand-off SDC with one input delay moved by 10 ps, or with scan enable left
+free in shift, is refused (``make views-check-bad``).
+
+Not signed off
+==============
+
+- No whole sign-off run has been made on the final layout. The last whole
+  run (run 2) was on the layout before the ECO, and run 3 judged the ECO
+  layout on the checks it could move.
+- DRC: 31 markers of V7.M7.EN.1 at the SRAM power via stacks of the upper
+  row, cause not found (runs 2 and 3).
+- The ``sdc`` check of run 2 failed on the lane-clocked port budgets. The
+  constraints were corrected in ``4b06eab`` and passed the slack check on a
+  new build, but the ``sdc`` check has not been run again.
+- The wider outline has not been built. Every layout figure here is from the
+  previous outline.
+- The SRAM views are typical only (see `SRAM views`_).
+- The hand-off SDC check and the loading of the views are the project's
+  own. The timing models have not been compared with the flat timing of the
+  final netlist.
