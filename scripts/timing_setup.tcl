@@ -12,14 +12,16 @@ foreach file $files {
 }
 read_def $::env(DEF)
 
-set ::clock_tree_built 1
-read_sdc $constraints
+# The parasitics come first, because the constraints take their port budgets from the mean clock
+# arrival at the port registers, which must be the extracted one.
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
     error "no parasitics: SPEF is not set or missing"
 }
+set ::clock_tree_built 1
+read_sdc $constraints
 
 proc arrival {pin edge} {
     get_property $pin arrival_$edge
