@@ -1,6 +1,9 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $thread_count
 
+# The transmit pins are judged at the slow corner alone, as sign-off times a forwarded clock: with
+# both corners loaded the layout tool takes slow data against a fast clock edge.
+read_libraries
 read_db $build/routed.odb
 set block [ord::get_db_block]
 
@@ -30,5 +33,63 @@ if {$slower eq "NULL"} {
 }
 $driver swapMaster $slower
 puts "[$driver getName]: $master -> [$slower getName]"
+
+# TRANSMIT DATA
+# Hold repair before routing saw the forwarded clock with both corners and buffered some tx_data
+# bits that did not need it, so their data come late at SS while other bits have little hold. With
+# the routing extracted and the slow corner alone, each bit whose setup and hold slack differ by
+# more than 2 x balance_step takes the next faster or slower twin of the buffer that drives its
+# pin. A swap keeps footprint and pins, so no wire changes.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+read_spef $build/eco_before.spef
+set ::clock_tree_built 1
+read_timing
+set balance_step 8.0
+set threshold_order {R L SL}
+
+proc pin_driver {port} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "no cell drives $port"
+}
+
+proc port_slack {port min_max} {
+    set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $min_max] 0]
+    return [expr {[$path slack] * 1e12}]
+}
+
+set tx_ports {}
+foreach port_object [get_ports {tx_data[*]}] {
+    lappend tx_ports [get_full_name $port_object]
+}
+
+set swaps 0
+foreach port [lsort -dictionary $tx_ports] {
+    set driver [pin_driver $port]
+    for {set round 0} {$round < 2} {incr round} {
+        set setup [port_slack $port max]
+        set hold [port_slack $port min]
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(\w+_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+            error "$port is driven by $master, which has no threshold twins"
+        }
+        set position [lsearch $threshold_order $vt]
+        if {$hold - $setup > 2 * $balance_step && $position < 2} {
+            set next [lindex $threshold_order [expr {$position + 1}]]
+        } elseif {$setup - $hold > 2 * $balance_step && $position > 0} {
+            set next [lindex $threshold_order [expr {$position - 1}]]
+        } else {
+            break
+        }
+        $driver swapMaster [[ord::get_db] findMaster $stem$next]
+        puts [format "%s: %s -> %s%s (setup %.1f, hold %.1f ps before)" $port $master $stem $next $setup $hold]
+        incr swaps
+    }
+}
+puts "tx_data drivers swapped: $swaps"
 
 write_db $build/eco.odb
