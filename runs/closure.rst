@@ -134,3 +134,43 @@ Spread FF (ps)          not run               -14.7 to +16.7
 The spread figures are the project's script (nominal delays, window -62 to +43 ps). M1's was
 measured before that script read the SPEF ahead of the constraints, M2's after. The slacks are
 ``signoff run --only slack,electrical``.
+
+Static drop at the through-bus pins
+-----------------------------------
+
+The release run (run 5, ``c16ae82``) passed every check but ``ir``::
+
+    FAIL  ir           1 of 2 items passed
+        fail drop/VSS: 3.643 % (at most 3), 25.5 mV at output20607 (287.739, 155.52)
+
+Run 4 had 2.71% on VSS, at a stage-1 flop of the through bus in bank 0's channel (x = 38.1 um).
+The cell power is the same in both (122.9 and 120.6 mW over the cells). The worst node of run 5 is
+among the 576 pin buffers of thru_out. The outer column of bank 3 stands flush with the east core
+edge, between the pins and the stage-2 flops, so the pin buffers crowd the east edge of bank 3's
+channel (rows from x = 270.0 to 288.0 um) near the corner of the stage-2 region closest to their
+pins. There the nearest VSS strap that lies over rows is 10.4 um away (x = 277.56 um), because
+the next one (288.36 um) lies over the SRAM halo, where there are no rails to join.
+
+Three changes were tried, each built to GDS and judged by ``signoff run --only power,ir``:
+
+========================================================  =============  =============
+Change                                                    VDD            VSS
+========================================================  =============  =============
+none (run 5)                                              2.00%          3.64%
+through-bus regions 140 um high instead of 60             2.05%          3.97%
+M9 mesh 1.66 um further west, so that a VSS strap lies    3.12%          4.02%
+just inside the east edge of every bank channel
+one more M9 strap of a net near a channel edge            not built      not built
+========================================================  =============  =============
+
+The taller regions spread the flops, but the pin buffers gathered at the region's other corner
+(the worst node moved to y = 54.5 um). The shifted mesh took a strap of the other net away from
+the channel edges and moved the worst VSS node to bank 0's channel. For the third, a second
+``add_pdn_stripe`` on M9 in the core grid is dropped by the layout tool without a message, also
+with 1.0 um of clearance to every other strap, so the extra straps never reached the grid; a check
+that each such strap is present (written for that change and seen to fail) stopped the stage.
+
+``ir`` therefore stays in ``signoff/pending`` with the figure of run 5. The cause points at the
+floorplan rather than the grid: with rows between bank 3's outer column and the east edge (and the
+same on the west edge for thru_in), the pin buffers would sit along the pins instead of in one
+corner of a channel. That needs a floorplan change within the fixed outline and was not tried.
