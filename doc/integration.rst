@@ -11,10 +11,9 @@ specified in :doc:`interface` and the design in :doc:`plan`.
 
 **The block is not signed off.** The open items are listed at the end.
 
-Figures in these notes name the run and commit that gave them. They come
-from builds of the previous outline (302.40 x 252.72 um core), mostly run F4e
-of ``runs/first_full_pass.rst`` and the views run of ``runs/views.rst``, and
-will be replaced by those of the release build on the outline below.
+Figures in these notes come from the release run (run 5 of ``runs/runs.rst``,
+``make signoff`` on a clean checkout of commit ``c16ae82``), unless they name
+another run.
 
 Outline
 =======
@@ -97,8 +96,7 @@ coordinates are in the LEF abstract.
 On the wider outline the south group starts about 18.2 um and the north
 group about 20.0 um from the west die edge, and both land on the nearest
 track. The die height does not change, so the through-bus pins keep the
-heights above, which the views run read from the abstract of the previous
-outline. The neighbouring blocks must place their bus pins at the same
+heights above, as the abstract of the release build gives them. The neighbouring blocks must place their bus pins at the same
 heights and pitch to abut. The outer SRAM columns block only M1 to M4 inside
 the block, so the bus crosses them on M6.
 
@@ -107,15 +105,16 @@ Supplies and IR drop
 
 VDD and VSS are M9 straps of 1.6 um, vertical and running the height of the
 core. Each net has a strap every 10.8 um and the two alternate every 5.4 um,
-starting with VSS 5.4 um from the core's west edge. The abstract of the
-previous outline has 28 of each, and the wider core keeps that number. The
+starting with VSS 5.4 um from the core's west edge. The release abstract
+has 28 of each. The
 SoC grid must connect to them on M9 or from above it.
 
 Static drop adds across the levels of the grid, so the block's own drop and
 the drop of the SoC grid to the M9 straps together must stay within the
 chip's limit. Our sign-off holds the block's own drop, with ideal sources at
-its M9 straps, to 3% of 0.7 V (21 mV) on each rail. Against a chip limit of
-3%, the block's grid takes most of it:
+its M9 straps, to 3% of 0.7 V (21 mV) on each rail. VSS misses that in the
+release run, and against a chip limit of 3% the block's grid takes all of
+VSS's share and most of VDD's:
 
 .. list-table::
    :header-rows: 1
@@ -126,20 +125,21 @@ its M9 straps, to 3% of 0.7 V (21 mV) on each rail. Against a chip limit of
      - Share of 3%
      - Left for the grid above
    * - VDD
-     - 2.14% (15.0 mV)
-     - 71%
-     - 0.86% (6.0 mV)
+     - 2.00% (14.0 mV)
+     - 67%
+     - 1.00% (7.0 mV)
    * - VSS
-     - 2.65% (18.6 mV)
-     - 88%
-     - 0.35% (2.5 mV)
+     - 3.64% (25.5 mV)
+     - 121%
+     - none
 
-The drops are those of sign-off run 2 (run F4, commit ``e78551a``). Run 3 on
-the ECO layout (F4e, ``1d6fff6``) passed the same check. They are estimates,
+The drops are those of the release run. The VSS figure is at the pin
+buffers of thru_out in bank 3's channel, and it is open
+(``runs/closure.rst``). The drops are estimates,
 because the analysis takes assumed macro power (1.4 mW for each
 ``fakeram_256x128`` and 0.6 mW for each ``fakeram7_128x64``, 24.8 mW in
-all) and the cell power of the bench workload, 145.7 mW for the block in run
-3. If the SoC cannot keep its own drop to our pins within what is left, the
+all) and the cell power of the bench workload, 122.9 mW over the cells in
+the release run. If the SoC cannot keep its own drop to our pins within what is left, the
 block's limit must be lowered to the share it is given and the block signed
 off again.
 
@@ -155,8 +155,8 @@ Clocks
      - Assumptions
    * - core_clk
      - SoC PLL, south pin
-     - 888.8 ps. Duty cycle 45 to 55% at the pin. Insertion 240.0 ps and
-       skew 27.0 ps at SS (F4e, ``make checks``), against limits of 350 and
+     - 888.8 ps. Duty cycle 45 to 55% at the pin. Insertion 236.1 ps and
+       skew 26.3 ps at SS (``make checks``), against limits of 350 and
        80 ps.
    * - rx_lclk0-3
      - frame store, one with each lane, north pins
@@ -265,50 +265,48 @@ nominal delays. No path here passes an SRAM.
      - Skew SS (ps)
      - Skew FF (ps)
    * - 0
-     - 286.3
-     - 256.1
-     - 310.2
-     - 282.1
-     - 78.2
-     - 48.9
-     - 4.4
-     - 4.0
-   * - 1
-     - 290.6
-     - 255.4
-     - 313.4
-     - 281.3
-     - 83.8
-     - 53.0
-     - 4.6
-     - 2.9
-   * - 2
-     - 295.0
-     - 248.9
-     - 316.3
-     - 276.3
-     - 88.1
-     - 55.5
-     - 4.1
+     - 289.1
+     - 252.4
+     - 312.1
+     - 279.5
+     - 86.7
+     - 54.2
+     - 7.1
      - 3.9
+   * - 1
+     - 297.8
+     - 247.4
+     - 314.5
+     - 279.4
+     - 89.2
+     - 54.5
+     - 5.0
+     - 3.9
+   * - 2
+     - 298.6
+     - 248.3
+     - 314.1
+     - 279.8
+     - 87.1
+     - 53.0
+     - 4.9
+     - 2.9
    * - 3
-     - 285.7
-     - 257.1
-     - 310.5
-     - 282.1
-     - 84.2
-     - 52.7
-     - 5.4
-     - 3.0
+     - 292.4
+     - 260.3
+     - 311.8
+     - 283.4
+     - 86.3
+     - 53.1
+     - 6.2
+     - 3.7
 
-The figures are from the views run on the layout of run F4e (``1d6fff6``)
-with the scripts of ``b8b6565``. Insertion is limited to 120 ps and skew
-within a lane to 25 ps. The worst path that a lane clock captures is not
-from the data pins but the lane's scan input in ``func``, with 89.8, 91.1,
-94.6 and 120.6 ps of setup at SS. The worst hold a lane clock captures is
-inside the lane, at least 38.8 ps at SS and 17.4 ps at FF. The lane table
-of the README took the first path group instead of the worst and gave
-higher setup figures.
+The figures are from ``make lane-table`` in the release run. Insertion is
+limited to 120 ps and skew within a lane to 25 ps. The worst path that a
+lane clock captures is not from the data pins but the lane's scan input in
+``func``, with 155.1, 131.6, 155.6 and 137.0 ps of setup at SS for lanes 0
+to 3. The worst hold a lane clock captures is inside the lane, at least
+41.8 ps at SS and 17.6 ps at FF.
 
 Transmit lane
 -------------
@@ -328,18 +326,19 @@ and the uncertainty 27 ps late and 8 ps early, which leaves the window below.
      - Spread d - c (ps)
      - Window (ps)
    * - SS
-     - -45.5 to +14.0
+     - -36.9 to +15.5
      - -62.0 to +43.0
    * - FF
-     - -17.5 to +13.8
+     - -14.7 to +16.7
      - -62.0 to +43.0
 
-These are the figures of run F4e (``make checks``), which the views run
-repeated on the same layout.
+These are the figures of ``make checks`` in the release run.
 
-The tx_fclk pin buffer was given its regular-threshold twin after routing,
-which moved the edge about 17 ps later at SS and centred the data in the
-window (``flow/eco.tcl``, run F4e).
+After routing, the ECO stage (``flow/eco.tcl``) gives the tx_fclk pin buffer
+its regular-threshold twin, which moves the edge about 17 ps later at SS,
+and then steps the driver of each tx_data pin to a faster or slower
+threshold twin until its setup and hold at SS differ by at most 16 ps. No
+wire changes (``runs/closure.rst``).
 
 Block worst slack
 -----------------
@@ -354,24 +353,19 @@ derates and uncertainty. The SRAM row is an estimate.
    * - Run
      - Setup (ps)
      - Hold (ps)
-   * - sign-off run 3 (F4e, ``1d6fff6``), every corner, both modes
-     - +10.4
-     - +3.2
-   * - views run, ``func``, SS and FF
-     - +9.16 and +19.46
-     - +2.38 and +6.27
-   * - views run, ``shift``, SS and FF
-     - +424.85 and +669.24
-     - +18.12 and +6.27
-   * - views run, paths through the SRAMs, ``func``, SS and FF
-     - +65.33 and +360.87
-     - +94.83 and +19.10
+   * - sign-off, release run, every corner, both modes
+     - +15.6 (tx_data[5], SS)
+     - +6.0 (thru_in[559], FF)
+   * - ``make views-check``, ``func``, SS and FF
+     - +17.09 and +19.52
+     - +11.55 and +8.34
+   * - ``make views-check``, ``shift``, SS and FF
+     - +276.66 and +599.69
+     - +34.81 and +8.34
 
-The views run times the F4e layout with the current constraints, in which
-the lane-clocked ports count from the mean arrival. Its worst setup at SS is
-the path from pred_ready and its worst hold is at a tx_data pin. A build of
-``4b06eab`` passed sign-off's slack check with +24.8 ps of setup and +1.3 ps
-of hold.
+The views-check figures are the project's own timer on the same netlist and
+SPEF. Paths through the SRAMs rest on their typical-only views and are
+estimates.
 
 Resets
 ======
@@ -577,25 +571,25 @@ clock and of each port must agree within 1 ps at both corners.
      - Worst hold (ps), constraints and hand-off
      - Largest difference (ps)
    * - ``func``, SS
-     - +9.16 and +8.70
-     - +2.38 and +2.38
-     - 0.46
+     - +17.09 and +17.09
+     - +11.55 and +11.55
+     - 0.66
    * - ``func``, FF
-     - +19.46 and +19.46
-     - +6.27 and +6.27
-     - 0.30
+     - +19.52 and +19.52
+     - +8.34 and +8.50
+     - 0.25
    * - ``shift``, SS
-     - +424.85 and +424.85
-     - +18.12 and +18.12
-     - 0.46
+     - +276.66 and +276.66
+     - +34.81 and +35.47
+     - 0.66
    * - ``shift``, FF
-     - +669.24 and +669.24
-     - +6.27 and +6.27
-     - 0.30
+     - +599.69 and +599.69
+     - +8.34 and +8.50
+     - 0.26
 
 The differences are the distance of the named register from the mean
 arrival at one corner, which a session of that corner alone picks instead
-(views run, ``runs/views.rst``).
+(``runs/views.rst``).
 
 A hand-off SDC with one input delay moved by 10 ps, or with scan enable left
 free in shift, is refused (``make views-check-bad``).
@@ -603,17 +597,11 @@ free in shift, is refused (``make views-check-bad``).
 Not signed off
 ==============
 
-- No whole sign-off run has been made on the final layout. The last whole
-  run (run 2) was on the layout before the ECO, and run 3 judged the ECO
-  layout on the checks it could move.
-- DRC: 31 markers of V7.M7.EN.1 at the SRAM power via stacks of the upper
-  row, cause not found (runs 2 and 3).
-- The ``sdc`` check of run 2 failed on the lane-clocked port budgets. The
-  constraints were corrected in ``4b06eab`` and passed the slack check on a
-  new build, but the ``sdc`` check has not been run again.
-- The wider outline has not been built. Every layout figure here is from the
-  previous outline.
-- The SRAM views are typical only (see `SRAM views`_).
+- Static drop on VSS is 3.64% in the release run against at most 3% (see
+  `Supplies and IR drop`_ and ``runs/closure.rst``). It is the only check
+  of the release run that failed, so the block is not signed off.
+- The SRAM views are typical only (see `SRAM views`_), so every path and
+  power figure that touches an SRAM is an estimate.
 - The hand-off SDC check and the loading of the views are the project's
   own. The timing models have not been compared with the flat timing of the
   final netlist.

@@ -167,7 +167,8 @@ The constraints pick their reference registers when they are read, so the order 
 matters. ``scripts/timing_setup.tcl``, which the own checks and the lane table use, reads the
 constraints before the SPEF. In a session in that order the worst setup at SS is -7.1 ps, from
 pred_ready to ``u_data.u_buffer.pb_room``, where the SPEF read first gives pred_ready +9.2 ps. The
-hand-off SDC is written with the SPEF read first. We have not changed the own checks. Of their
+hand-off SDC is written with the SPEF read first. The own checks have since been changed to read
+the SPEF first (commit ``15f1fde``). Of their
 figures only the lane table's scan inputs rest on a budget counted from a reference register, and
 those moved by less than 1 ps (89.8 against 90.5 ps in lane 0).
 
@@ -182,9 +183,29 @@ straps included.
 What was not run or checked
 ---------------------------
 
-- The wider outline has not been built, so every figure here is from the previous one.
+- The sections above are from the previous outline. The release build on the wider outline is in
+  the next section.
 - The timing models were not compared with the flat timing of the final netlist. The top level of
   ``make views-load`` times only three ports through them.
 - ``make views-check`` compares with the constraints as this project's timer reads them. The order
   in which sign-off reads the SPEF and the constraints was not checked.
 - The hand-off SDC was not read by any timer other than OpenROAD.
+
+Release build
+-------------
+
+``make signoff`` on a clean checkout of ``c16ae82`` ran ``views``, ``views-check`` and
+``views-load`` on the release layout (core 304.56 x 252.72 um, die 308.88 x 257.04 um), with the
+SPEF read ahead of the constraints in every session::
+
+    func slow: worst setup +17.09 and +17.09 ps, hold +11.55 and +11.55 ps (constraints and hand-off)
+    func slow: 0 of 3718 slacks differ by more than 1 ps, largest difference 0.66 ps (port:pred_data[106] hold) ok
+    func fast: worst setup +19.52 and +19.52 ps, hold +8.34 and +8.50 ps (constraints and hand-off)
+    func fast: 0 of 3718 slacks differ by more than 1 ps, largest difference 0.25 ps (clock:rx_lclk0 setup) ok
+    shift slow: worst setup +276.66 and +276.66 ps, hold +34.81 and +35.47 ps (constraints and hand-off)
+    shift fast: worst setup +599.69 and +599.69 ps, hold +8.34 and +8.50 ps (constraints and hand-off)
+    views abstract: hailsham_ibc 308.88 x 257.04 um, 1853 pins (699 on M5, 1152 on M6, 2 on M9)
+    views timing (slow): worst setup +295.6 ps at u_ibc/rx_data0[0], worst hold +202.1 ps at u_ibc/cmd_valid
+    views floorplan: die 352.08 x 300.24 um, u_ibc at (21.60, 21.60) to (330.48, 278.64), 4 cells placed beside it
+
+The bad inputs (``views-check-bad``, ``views-load-bad``) were not run again on this layout.
