@@ -744,7 +744,7 @@ the 0.64 um maximum width of M6 and M7. The kit's rule for generated M7 to
 M8 vias gives M7 no enclosure, so a column of V7 cuts would end flush with
 its M7 pad, and the kit's deck wants 11 nm on two opposite sides of each
 cut. The power grid script therefore gives every generated V7 via 11 nm of
-M7 along the strap (runs/drc_v7.rst). Signals route on M2 to M7.
+M7 along the strap (runs/closure.rst, V7 enclosure). Signals route on M2 to M7.
 
 The forwarded clock is balanced against the transmit flops by the driver of
 the tx_fclk pin. After routing, a scripted change on the routed database

@@ -11,6 +11,7 @@ OPENROAD ?= openroad
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
 
 .PHONY: synth floorplan pdn scan place cts route eco finish picture check-floorplan check-floorplan-bad \
+	check-floorplan-final \
 	checks checks-bad lane-table views views-check views-check-bad views-load views-load-bad signoff \
 	placement-picture FORCE
 
@@ -85,6 +86,10 @@ placement-picture: $(BUILD)/placed.def
 	$(PYTHON_EXE) flow/placement_picture.py $(BUILD)/placed.def $(BUILD)/placement.png \
 	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+# The same check on the final layout, which the release run holds to the floorplan and scan targets.
+check-floorplan-final: $(BUILD)/final/$(DESIGN).gds
+	$(LAYOUT_ENV) DEF=$(BUILD)/final/$(DESIGN).def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(BUILD)/placed.def
 	$(LAYOUT_ENV) tests/cases/check_floorplan_bad.sh $(BUILD)/placed.def
@@ -177,6 +182,7 @@ checks-bad: $(BUILD)/final/$(DESIGN).gds
 # SIGN-OFF
 signoff: $(BUILD)/final/$(DESIGN).gds
 	signoff run $(SIGNOFF_CFG) -j 4 --record --out build/signoff-full; status=$$?; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory lane-table || status=1; \
 	$(MAKE) --no-print-directory scan-sim xcheck || status=1; \
