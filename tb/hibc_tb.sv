@@ -656,12 +656,22 @@ module hibc_tb;
   endtask
 
   // START-UP
+  // Lane 1 takes the earliest phase, so that it can be set one beat behind the other lanes and the
+  // skew between lanes stays within one period.
   task automatic start_lanes();
     real phases[4];
     real duties[4];
+    real earliest;
     foreach (phases[k]) begin
       phases[k] = 0.05 + 0.9 * real'($urandom % 1000) / 1000.0;
       duties[k] = 0.45 + 0.1 * real'($urandom % 1000) / 1000.0;
+    end
+    foreach (phases[k]) begin
+      if (phases[k] < phases[1]) begin
+        earliest  = phases[k];
+        phases[k] = phases[1];
+        phases[1] = earliest;
+      end
     end
     u_lane_clock0.start(period_ns, phases[0], duties[0]);
     u_lane_clock1.start(period_ns, phases[1], duties[1]);

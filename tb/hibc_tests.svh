@@ -702,6 +702,7 @@
     background_running = 0;
     cycles(1);
     wait_idle();
+    old_echo_discarded();
 
     // A one-cycle reset of lane 0 as the first beat of a return reaches it, at four offsets. The read is
     // sent again after the resynchronization and the prediction must be right.
@@ -757,6 +758,79 @@
     wait_idle();
     check_read_after_store(192, 64);
     final_checks();
+  endtask
+
+  // OLD ECHO DURING RESYNCHRONIZATION
+  // With lane 1 one beat behind the others, the link comes up when lane 1 shows the awaited echo. An
+  // echo of the abandoned SYNC is discarded on every lane, so the link must come up as long after the
+  // awaited echo as in a resynchronization without one.
+  task automatic old_echo_discarded();
+    longint syncs;
+    longint plain;
+    longint after_old;
+
+    u_lane_driver1.fall_behind();
+    cycles(40);
+
+    // plain resynchronization, echo held back for 60 cycles
+    syncs = u_frame_store.sync_messages;
+    lane_pulse(3, 3 * period_ns);
+    wait_sync_change(syncs, 3000);
+    u_frame_store.hold_echo = 1;
+    cycles(60);
+    u_frame_store.hold_echo = 0;
+    echo_to_ready(plain);
+    wait_link_up(3000);
+
+    // lane 1 reset while the echo of the first SYNC is held, which then comes 80 cycles ahead of the next
+    cycles(40);
+    syncs = u_frame_store.sync_messages;
+    lane_pulse(3, 3 * period_ns);
+    wait_sync_change(syncs, 3000);
+    u_frame_store.hold_echo = 1;
+    u_frame_store.echo_gap = 80;
+    cycles(4);
+    syncs = u_frame_store.sync_messages;
+    lane_pulse(1, period_ns);
+    wait_sync_change(syncs, 3000);
+    cycles(20);
+    u_frame_store.hold_echo = 0;
+    echo_to_ready(after_old);
+    u_frame_store.echo_gap = 0;
+    wait_link_up(3000);
+
+    $display("INFO rcn_ready %0d cycles after the awaited echo, %0d with an old echo ahead of it", plain,
+             after_old);
+    if (after_old != plain) begin
+      hibc_model::fail($sformatf("%s %0d cycles after the awaited echo, against %0d without the old echo",
+                                 "with an old echo discarded ahead of it the link came up", after_old, plain));
+    end
+    u_lane_driver1.catch_up();
+    cycles(40);
+  endtask
+
+  // Cycles from the frame store's echo that ends a resynchronization to rcn_ready high, with no recon
+  // block waiting.
+  task automatic echo_to_ready(output longint delay);
+    int waited;
+    waited = 0;
+    while (u_frame_store.down || rcn_ready === 1'b1) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 3000) begin
+        hibc_model::fail("the frame store sent no echo that ends the resynchronization");
+        finish_now();
+      end
+    end
+    while (rcn_ready !== 1'b1) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 3000) begin
+        hibc_model::fail("rcn_ready stayed low after the echo");
+        finish_now();
+      end
+    end
+    delay = cycle - u_frame_store.echo_cycle;
   endtask
 
   // PREDICTION BACKPRESSURE
@@ -1289,6 +1363,7 @@
 
     // A store into the data macro that every gather of a hit stream reads
     starved_write();
+    forced_write_timing();
     final_checks();
   endtask
 
@@ -1329,6 +1404,117 @@
     stim::reference(336, 4, 4, 4, 3'b001);
     wait_idle();
   endtask
+
+  // FORCED WRITE TIMING
+  // Tile (154,0) and tiles (152,0), (156,0), (158,0) and (152,2) lie in tag bank 0, so their blocks of
+  // bank 2 share data macro 0. A stream of hits that reads all four banks of (154,0) keeps block 2 of
+  // another tile from being written until the issue is held. The wait is counted from the write's own
+  // start, so the gaps in the stream must fall at the same distance from the recon transfer whatever
+  // cycle the block is taken in. The four runs take it at four consecutive cycles modulo 16.
+  int forced_tile_x[4] = '{152, 156, 158, 152};
+  int forced_tile_y[4] = '{0, 0, 0, 2};
+
+  bit     gap_watch = 0;
+  bit     gap_started = 0;
+  longint gap_last_valid = 0;
+  longint gap_cycles[$];
+
+  always @(negedge core_clk) begin
+    if (gap_watch) begin
+      if (pred_valid === 1'b1) begin
+        gap_started = 1;
+        gap_last_valid = cycle;
+      end
+      else if (gap_started) begin
+        gap_cycles.push_back(cycle);
+      end
+    end
+  end
+
+  task automatic forced_write_timing();
+    longint gaps[4][$];
+    longint taken[4];
+    string  first;
+    string  other;
+
+    // tile (154,0) whole and blocks 0, 1 and 3 of the other four, all cached before the runs
+    stim::recon_rect(3'b001, 1232, 0, 8, 8);
+    for (int t = 0; t < 4; t++) begin
+      stim::recon_block(0, 2 * forced_tile_x[t], 2 * forced_tile_y[t]);
+      stim::recon_block(0, 2 * forced_tile_x[t] + 1, 2 * forced_tile_y[t]);
+      stim::recon_block(0, 2 * forced_tile_x[t] + 1, 2 * forced_tile_y[t] + 1);
+    end
+    stim::coding_unit(1280, 64, 64);
+    wait_idle();
+    stim::reference(1233, 1, 4, 4, 3'b001);
+    wait_idle();
+
+    for (int run = 0; run < 4; run++) begin
+      forced_write_gaps(run, forced_tile_x[run], forced_tile_y[run], taken[run], gaps[run]);
+      if (run != 0 && taken[run] % 16 != (taken[0] + run) % 16) begin
+        hibc_model::fail($sformatf("recon block of run %0d taken at %0d modulo 16, expected %0d", run,
+                                   taken[run] % 16, (taken[0] + run) % 16));
+      end
+    end
+
+    // The first gap is the store's own TR cycle. Its write can start no earlier than the cycle after its
+    // SC and must then lose 16 cycles, so the forced gap comes at least 16 cycles after the first.
+    first = gap_list(gaps[0]);
+    $display("INFO gaps in the hit stream at %s cycles after the recon transfer", first);
+    if (gaps[0].size() < 2) begin
+      hibc_model::fail($sformatf("gaps at %s cycles after the recon transfer, where the store and its forced %s",
+                                 first, "write each take one"));
+    end
+    else if (gaps[0][1] - gaps[0][0] < 16) begin
+      hibc_model::fail($sformatf("forced write %0d cycles after the store's own gap, before it can have waited 16",
+                                 gaps[0][1] - gaps[0][0]));
+    end
+    for (int run = 1; run < 4; run++) begin
+      other = gap_list(gaps[run]);
+      if (other != first) begin
+        hibc_model::fail($sformatf("gaps at %s cycles after the recon transfer, %s in the first run",
+                                   other, first));
+      end
+    end
+  endtask
+
+  // One run: a stream of 48 hits starts at a cycle that is phase modulo 16, and block 2 of tile (x, y)
+  // follows about ten gathers in.
+  task automatic forced_write_gaps(int phase, int tile_x, int tile_y, output longint taken,
+                                   output longint gaps[$]);
+    while (cycle % 16 != phase) begin
+      cycles(1);
+    end
+    gap_cycles.delete();
+    gap_started = 0;
+    gap_watch = 1;
+    for (int n = 0; n < 48; n++) begin
+      stim::reference(1233, 1, 4, 4, 3'b001);
+    end
+    cycles(12);
+    stim::recon_block(0, 2 * tile_x, 2 * tile_y + 1);
+    wait_predictions();
+    gap_watch = 0;
+    taken = u_decoder.last_recon_cycle;
+    gaps.delete();
+    $display("INFO block 2 of tile (%0d,%0d) taken at cycle %0d, %0d modulo 16", tile_x, tile_y, taken,
+             taken % 16);
+    foreach (gap_cycles[i]) begin
+      if (gap_cycles[i] < gap_last_valid) begin
+        gaps.push_back(gap_cycles[i] - taken);
+      end
+    end
+    wait_idle();
+  endtask
+
+  function automatic string gap_list(longint gaps[$]);
+    string text;
+    text = "";
+    foreach (gaps[i]) begin
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", gaps[i])};
+    end
+    return (text == "") ? "no" : text;
+  endfunction
 
   // RANDOM MIX
   task automatic test_random();
