@@ -939,7 +939,8 @@ its last line, and has at most twelve runs, under 40 s together.
      - the figures below and the activity for power
    * - ``+test=misses``
      - refills against a frame store with latency up to 400 cycles,
-       out-of-order returns, lane skew up to a full period, all entries busy,
+       out-of-order returns, lane clock phases up to 0.9 period apart, all
+       entries busy,
        gathers straddling four missed tiles, recon at the 8K60 rate with a
        long frame-store latency
    * - ``+test=illegal``
@@ -951,7 +952,9 @@ its last line, and has at most twelve runs, under 40 s together.
        core reset while the frame store still owes the echo of SYNC 1
    * - ``+test=lane_reset``
      - each lane reset alone in mid-traffic, one-cycle pulses, a second lane
-       reset during resynchronization, a transfer in the first cycle after
+       reset during resynchronization, a transfer in the first cycle after,
+       an echo of an abandoned SYNC ahead of the awaited one with lane 1 a
+       beat behind the others
    * - ``+test=backpressure``
      - random pred_ready while refills evict tiles that older gathers read,
        a decoder that holds pred_ready low until its recon blocks are taken
@@ -970,7 +973,8 @@ its last line, and has at most twelve runs, under 40 s together.
    * - ``+test=store_order``
      - a gather after an accepted recon block it references, a gather that
        needs a block its store entry lacks, a store and a refill of one tile,
-       two stores of one tile, a command in the same cycle as its recon block
+       two stores of one tile, a command in the same cycle as its recon block,
+       a write held off its data macro by hits, taken at four phases
    * - ``+test=random +seed=7``
      - a random mix of everything
 
@@ -994,20 +998,35 @@ cycles and the mixed rate over 240,000. The mixed window is that long so
 that its figure moves by less than 2% with the seed and the simulator
 (``runs/mixed_rate.rst``).
 
-The runs together reach every line and branch of the RTL. Four mutants of
-the default draw survive them, and we keep them as known gaps:
+The runs together reach every line and branch of the RTL. In the default
+draw they catch 29 of 30 mutants over all modules and 19 of 20 in control
+logic (``signoff run signoff/hailsham_ibc.toml --only bench,mutants -j 4`` on
+commit ``67b1156``, ``runs/mutants.rst``). Two mutants survive, and we keep
+them as known gaps:
 
 * An inverted bit 33 of the tag write data changes a bit of way 1 that is
   written as 0 and never compared, so no output sees it.
-* A wait counter of bank 2 that runs freely still forces the write within
-  16 lost cycles. The ports show the gap in the issue but not how long the
-  write had waited.
-* A lane that takes an echo of any number is never misled by a frame store
-  that answers in order, because the only beat ahead of the awaited echo is
-  an earlier echo, which is dropped either way.
 * A store whose block is still being read for transmission replays only when
   the decoder sends one block position twice in a picture, which it must not
   do.
+
+Two more survived on ``1f9c84c`` (17 of 20 caught in control logic) and are
+now caught by directed tests:
+
+* A wait counter of bank 2 that runs freely still forces the write within
+  16 lost cycles, but at a cycle set by the counter and not by the start of
+  the wait. ``store_order`` therefore takes a store into the macro that a
+  hit stream reads at four consecutive cycles modulo 16, and the gaps in
+  the stream must fall at the same distance from the recon transfer in
+  every run.
+* A lane that takes an echo of any number is never misled by the beats
+  themselves, because the only beat ahead of the awaited echo is an earlier
+  echo. It differs only when it is the last lane to show the awaited echo,
+  since the link then comes up on the other three lanes one cycle early.
+  In the bench every lane shows a beat in the same core cycle whatever its
+  phase, so ``lane_reset`` sets lane 1 one beat behind the others and
+  requires the same link-up time after the awaited echo with and without an
+  old echo ahead of it.
 
 Our own scripts report what sign-off does not measure: utilization, core_clk
 skew and insertion, lane clock insertion and skew within each lane, the SLVT

@@ -36,5 +36,5 @@ Records: P1 to P6 in ``placement_trial.rst``, S8 and S24 in ``sb_entries.rst``, 
 the fixed outline (core 304.56 x 252.72 um). T20 is ``2e6e0e1`` with ``SB_ENTRIES`` = 20. M1 and M2
 carry the held store marks; M2 adds the transmit pin balance of the ECO, I1 and I2 are M2 with
 through-bus regions 140 um high and with the M9 mesh 1.66 um further west, and its WNS and hold are the
-layout tool's with both corners loaded, which misjudges the forwarded clock (``closure.rst``). The bench's mixed-rate runs, which build no layout, are in ``mixed_rate.rst``. F4e is F4 with the ECO stage and the SRAM via pads of ``1d6fff6``. P1 to P5 ran on RTL that was committed later as b314103, with small changes.
+layout tool's with both corners loaded, which misjudges the forwarded clock (``closure.rst``). The bench's mixed-rate runs, which build no layout, are in ``mixed_rate.rst``, and the mutant runs in ``mutants.rst``. F4e is F4 with the ECO stage and the SRAM via pads of ``1d6fff6``. P1 to P5 ran on RTL that was committed later as b314103, with small changes.
 F2 is F1 with the macro row gap of ``115737b``. The tx_data paths of P1 to S24 are judged against an ideal tx_fclk.
