@@ -84,8 +84,9 @@ branches on ``67b1156``, and the workload figures are unchanged (mixed rate 372.
 Not run or unchecked
 --------------------
 
-* gatesim was not run, because this build folder holds no netlist. The new checks will first run on
-  netlists at the next full sign-off.
+* gatesim ran on the synthesized netlist of ``make synth`` alone, where all 12 runs pass from the
+  three random starts and from all ones (lane_reset 14 and 14, store_order 7 24 33 in each). The
+  final netlist was not built, so its half of the check failed for the missing DEF.
 * The guard that fails when the four recon transfers are not at consecutive phases, and the time-outs
   of the link-up measurement, have not been seen to fail.
 * The README's table keeps the release run's mutant figures (29 of 30 and 17 of 20), since every
@@ -98,6 +99,8 @@ Commands
 
     signoff run signoff/hailsham_ibc.toml --only bench,mutants -j 4 --out OUT    # on 1f9c84c and 67b1156
     signoff run signoff/hailsham_ibc.toml --only design,coverage -j 4 --out OUT  # on 67b1156
+    make synth THREADS=4
+    signoff run signoff/hailsham_ibc.toml --only gatesim -j 4 --out OUT          # on 67b1156
     make bench-sim TEST=store_order SEED=1
     make bench-sim TEST=lane_reset SEED=1
     make bench-sim TEST=store_order SEED=1 RTL_FILES="COPY/hibc_pkg.sv COPY/..."  # mutated copy
