@@ -734,8 +734,8 @@ Power and routing
 -----------------
 
 M1 and M2 carry the rails, which are stacked straight up to vertical M9 straps
-(1.6 um wide, one net every 5.4 um). The M9 straps are the block's supply
-pins. Over the SRAM field, M5 straps cross the SRAM M4 supply pins and join
+(1.2 um wide, the nets alternating every 2.7 um, so each net every 5.4 um).
+The M9 straps are the block's supply pins. Over the SRAM field, M5 straps cross the SRAM M4 supply pins and join
 horizontal M8 straps, which cross the M9 straps. Over the cells M8 is left
 out, because an M8 strap runs along the rails and would cut a rail of the
 other net off from M9 wherever it lay over it. The pads of every via stack
@@ -745,6 +745,56 @@ M8 vias gives M7 no enclosure, so a column of V7 cuts would end flush with
 its M7 pad, and the kit's deck wants 11 nm on two opposite sides of each
 cut. The power grid script therefore gives every generated V7 via 11 nm of
 M7 along the strap (runs/closure.rst, V7 enclosure). Signals route on M2 to M7.
+
+Strap pitch
+~~~~~~~~~~~
+
+Sign-off feeds each net at its M9 straps, so the static drop of a cell lies
+in the block's own grid: the rail pair and the via stack that joins it to the
+strap. The rail pair (M1 and M2, 18 nm each, joined along their length) has
+r = 27.9 ohm/um from sign-off's sheet resistances (1.268 and 0.832 ohm a
+square). The stack has single cuts from V2 to V7. We take the stack's
+resistance and the current density from the VSS map of release 1.0 (mesh of
+10.8 um a net), on the rail at y = 155.52 um in bank 3's channel, where the
+thru_out port buffers had piled up:
+
+* the cell beside the stack at x = 277.56 um reads 10.95 mV,
+* the rail rises by 14.5 mV over the 9.5 um to its east end, fed from one
+  side, so j = 2 x 14.5 mV / (r x 9.5^2) = 11.5 uA/um,
+* the west side rises by 2.1 mV over 7.7 um (2.5 uA/um), so the stack
+  carries 128 uA and R_s = 85 ohm.
+
+For stacks G apart along a rail, the point midway between two of them
+drops R_s j G + r j G^2 / 8. A rail end at e beyond its last stack drops
+R_s j (G/2 + e) + r j e^2 / 2, which equals the midpoint at e = G/2 and then
+grows with the square of e. We hold every point to 2% (14 mV) at the
+densest current seen (11.5 uA/um), which leaves a third of the 3% limit for
+placements that pack switching cells more tightly. This gives two rules for
+each net on every rail:
+
+* stacks at most 10.1 um apart,
+* a rail end at most 5.9 um from a stack, with G = 5.4 um.
+
+With each net every 10.8 um, one mesh cannot meet the second rule. The rows
+end at the halos of four bank channels and of the centre column, and at the
+core edges, and these lie at no common multiple of the pitch. In release 1.0
+the row ends lay up to 10.4 um from a VSS stack in the bank channels and
+10.8 um from a VDD stack at the west core edge, and the model gives 33 mV at
+that density (25.5 mV read, since the west side of that stack carried less).
+The layout tool takes only one M9 strap definition in a core grid (see
+``tools/README.rst``), so straps cannot be added at the row ends. We halve
+the pitch instead. A row end then lies at most one pitch, less half a
+strap, from a strap over its rows, so within 5.6 um of a stack. The
+midpoints drop 6.5 mV and the row ends at most 13.2 mV at the densest
+current. The floorplan check measures both distances on every rail from
+the placed layout.
+
+The narrower straps (1.2 um, 1.5 um apart, above the 1.0 um spacing that M9
+needs beside wide metal) change nothing for sign-off, which feeds the whole
+strap, and each M8 to M9 via over an SRAM has 14 by 11 cuts in place of 14
+by 14, with twice as many vias. The
+stacks double, and global routing lost 2% of its track resources in M3 to
+M7 with no more overflow (``runs/ir_drop.rst``).
 
 The forwarded clock is balanced against the transmit flops by the driver of
 the tx_fclk pin. After routing, a scripted change on the routed database

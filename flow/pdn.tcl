@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -min_width_layers {M
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_128x64} -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
-add_pdn_stripe -grid sram -layer M8 -width $mesh_width -spacing 2.0 -pitch 7.2 -offset 1.0
+add_pdn_stripe -grid sram -layer M8 -width $sram_strap_width -spacing 2.0 -pitch 7.2 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -min_width_layers {M6}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114

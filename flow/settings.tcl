@@ -58,9 +58,10 @@ set side_pitch 0.384                   ;# 6 M6 tracks
 
 # POWER
 set rail_width 0.018
-set mesh_width 1.6
-set mesh_pitch 10.8                    ;# each net once a pitch, so every SRAM column crosses both
-set mesh_offset 5.4
+set mesh_width 1.2
+set mesh_pitch 5.4                     ;# each net; rail ends within 5.9 um of a stack
+set mesh_offset 2.7
+set sram_strap_width 1.6               ;# M8 over the SRAMs
 
 # PLACEMENT
 set signal_layers M2-M7

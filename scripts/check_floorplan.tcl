@@ -186,6 +186,66 @@ foreach line [lrange $wrong_side 0 4] {
 report "pins off their layer" [llength $wrong_layer] "0 (M2-M7, through bus M6)" [expr {![llength $wrong_layer]}]
 report "supply pin layers" [join [dict keys $supply_layers]] "M9" [expr {[dict keys $supply_layers] eq {M9}}]
 
+# POWER GRID
+# Each rail is fed by the via stacks from M2 up to the M9 straps. A rail end must lie within 5.9 um
+# of a stack of its net, and stacks along a rail at most 10.1 um apart, which keeps the static drop
+# under 2% at the densest switching of the through-bus port buffers (doc/plan.rst, Strap pitch).
+set stacks [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] ne "M2"} continue
+            dict lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+set worst_end 0
+set worst_end_at ""
+set worst_gap 0
+set worst_gap_at ""
+set bare_rails 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach rail [list [$box yMin] [$box yMax]] {
+        set along {}
+        if {[dict exists $stacks $rail]} {
+            foreach x [dict get $stacks $rail] {
+                if {$x >= [$box xMin] && $x <= [$box xMax]} {
+                    lappend along $x
+                }
+            }
+        }
+        if {![llength $along]} {
+            incr bare_rails
+            continue
+        }
+        set along [lsort -integer $along]
+        foreach {end x} [list [$box xMin] [lindex $along 0] [$box xMax] [lindex $along end]] {
+            if {abs($x - $end) > $worst_end} {
+                set worst_end [expr {abs($x - $end)}]
+                set worst_end_at [format "(%.2f, %.2f)" [um $end] [um $rail]]
+            }
+        }
+        foreach x [lrange $along 1 end] previous [lrange $along 0 end-1] {
+            if {$x - $previous > $worst_gap} {
+                set worst_gap [expr {$x - $previous}]
+                set worst_gap_at [format "(%.2f, %.2f)" [um $previous] [um $rail]]
+            }
+        }
+    }
+}
+report "rails without a stack" $bare_rails 0 [expr {$bare_rails == 0 && [dict size $stacks] > 0}]
+report "rail end to stack (um)" [format "%.2f at %s" [um $worst_end] $worst_end_at] "at most 5.9" \
+    [expr {[um $worst_end] <= 5.9 && [dict size $stacks] > 0}]
+report "stack to stack on a rail (um)" [format "%.2f at %s" [um $worst_gap] $worst_gap_at] "at most 10.1" \
+    [expr {[um $worst_gap] <= 10.1 && [dict size $stacks] > 0}]
+
 # ROUTING LAYERS
 report "signal layers" $signal_layers M2-M7 [expr {$signal_layers eq "M2-M7"}]
 

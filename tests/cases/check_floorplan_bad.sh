@@ -15,8 +15,14 @@ awk '/^ *- thru_in\[0\] / { pin = 1 }
      pin && /PLACED|FIXED/ { sub(/\( [0-9]+ [0-9]+ \) [NSEW]+/, "( 100000 241920 ) S"); pin = 0 }
      { print }' "$def" > "$work/pin_moved.def"
 
+# The via stacks of both nets over the east half of bank 3's channel left out, so the rails there
+# end 10 um from their last stack.
+awk '/ VIA23$/ { match($0, /\( [0-9]+ /); x = substr($0, RSTART + 2, RLENGTH - 3) + 0;
+                 if (x >= 279000 && x <= 288000) next }
+     { print }' "$def" > "$work/stacks_removed.def"
+
 status=0
-for case in macro_moved pin_moved; do
+for case in macro_moved pin_moved stacks_removed; do
     if DEF="$work/$case.def" openroad -exit -no_init scripts/check_floorplan.tcl > "$work/$case.log" 2>&1; then
         echo "$case: the check passed a spoiled floorplan"
         status=1
