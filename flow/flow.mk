@@ -11,8 +11,8 @@ OPENROAD ?= openroad
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
 
 .PHONY: synth floorplan pdn scan place cts route eco finish picture check-floorplan check-floorplan-bad \
-	checks checks-bad lane-table views views-check views-check-bad views-load views-load-bad signoff \
-	placement-picture FORCE
+	checks checks-bad lane-table views views-check views-check-bad views-compare views-compare-bad \
+	views-load views-load-bad signoff placement-picture FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -129,6 +129,24 @@ views-check: $(BUILD)/final/$(DESIGN).gds
 views-check-bad: $(BUILD)/final/$(DESIGN).gds
 	$(VIEWS_CHECK_ENV) tests/cases/handoff_sdc_bad.sh $(VIEWS) $(VIEWS)/check_bad
 
+# Each timing model against flat timing at its corner: the final netlist with its SPEF in one timer
+# session, and the model under a top level of the same ports in another, both from the external
+# constraints of tests/cases/views_compare.sdc. Every port's setup and hold slacks, for a rising and a
+# falling edge, must agree within 2 ps.
+VIEWS_COMPARE_ENV = $(VIEWS_CHECK_ENV) THREADS=$(THREADS)
+
+views-compare:
+	@status=0; \
+	for corner in slow fast; do \
+	    $(VIEWS_COMPARE_ENV) python3 scripts/check_timing_model.py --corner $$corner \
+	        --model $(VIEWS)/$(DESIGN)_$$corner.lib --lef $(VIEWS)/$(DESIGN).lef --work $(VIEWS)/compare \
+	        || status=1; \
+	done; \
+	exit $$status
+
+views-compare-bad:
+	$(VIEWS_COMPARE_ENV) tests/cases/views_compare_bad.py $(VIEWS) $(VIEWS)/compare_bad
+
 # The views as an integrator reads them: a small top level around the block is linked and timed
 # at each corner, and the block is placed in a floorplan of its own.
 VIEWS_TOP ?= tests/cases/views_top.v
@@ -181,5 +199,5 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) --no-print-directory lane-table || status=1; \
 	$(MAKE) --no-print-directory scan-sim xcheck || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory views-check views-load || status=1; \
+	$(MAKE) --no-print-directory views-check views-compare views-load || status=1; \
 	exit $$status

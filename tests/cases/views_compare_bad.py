@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+import os
+import re
+import subprocess
+import sys
+
+views, work = sys.argv[1], sys.argv[2]
+os.makedirs(work, exist_ok=True)
+model = os.path.join(views, "hailsham_ibc_slow.lib")
+text = open(model).read()
+
+
+def pin_group(text, name):
+    start = text.index(f'\n    pin("{name}") {{')
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        if text[end] == "{":
+            depth += 1
+        elif text[end] == "}":
+            depth -= 1
+            if depth == 0:
+                return start, end + 1
+    raise ValueError(f"pin {name} has no end")
+
+
+# SPOILED MODELS
+# reg_req's setup tables 3 ps higher, just over the limit of 2 ps.
+start, end = pin_group(text, "reg_req")
+shifted = []
+changed = 0
+in_setup = False
+for line in text[start:end].split("\n"):
+    if "timing() {" in line:
+        in_setup = False
+    elif "timing_type : setup_rising;" in line:
+        in_setup = True
+    elif in_setup and re.match(r'^ (values\()?"', line):
+        numbers = re.search(r'"([^"]*)"', line)
+        raised = ",".join(f"{float(value) + 3.0:g}" for value in numbers.group(1).split(","))
+        line = line[:numbers.start(1)] + raised + line[numbers.end(1):]
+        changed += 1
+    shifted.append(line)
+if changed != 16:
+    print(f"setup_shift: {changed} table lines raised, not the 16 of two 8 x 8 tables")
+    sys.exit(1)
+spoiled = {"setup_shift": text[:start] + "\n".join(shifted) + text[end:]}
+
+# pred_valid taken out.
+start, end = pin_group(text, "pred_valid")
+spoiled["removed_pin"] = text[:start] + text[end:]
+
+# RUNS
+# The release model runs first, so that a miss on a spoiled port is shown to come from the spoil.
+# The netlist session of that run serves all three.
+expected = {
+    "release": [],
+    "setup_shift": ["reg_req setup rise:", "reg_req setup fall:"],
+    "removed_pin": [f"pred_valid {check}: " for check in ("late rise", "late fall", "early rise",
+                                                          "early fall")],
+}
+spoiled_lines = [line for lines in expected.values() for line in lines]
+netlist_log = None
+status = 0
+for name in ("release", "setup_shift", "removed_pin"):
+    path = model
+    if name in spoiled:
+        path = os.path.join(work, f"{name}.lib")
+        with open(path, "w") as file:
+            file.write(spoiled[name])
+    command = [sys.executable, "scripts/check_timing_model.py", "--corner", "slow", "--model", path,
+               "--lef", os.path.join(views, "hailsham_ibc.lef"), "--work", os.path.join(work, name)]
+    if netlist_log:
+        command += ["--netlist-log", netlist_log]
+    result = subprocess.run(command, capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    misses_path = os.path.join(work, name, "misses.slow.txt")
+    if not os.path.isfile(misses_path):
+        print(f"{name}: the check ended without a comparison")
+        print(output.rstrip())
+        status = 1
+        continue
+    netlist_log = netlist_log or os.path.join(work, name, "netlist.slow.log")
+    misses = open(misses_path).read().splitlines()
+    found = [miss for miss in misses if any(miss.startswith(line) for line in spoiled_lines)]
+    wanted = [line for line in expected[name] if not any(miss.startswith(line) for miss in misses)]
+    if name == "release":
+        if found:
+            print(f"release: the unspoiled model already misses on {found[0]}")
+            status = 1
+        else:
+            print(f"release: {len(misses)} misses, none on reg_req setup or pred_valid")
+    elif result.returncode == 0:
+        print(f"{name}: the check passed a spoiled model")
+        status = 1
+    elif wanted:
+        print(f"{name}: refused, but without {wanted[0]}")
+        status = 1
+    else:
+        print(f"{name}: refused")
+        for miss in found:
+            print(f"    {miss}")
+sys.exit(status)
