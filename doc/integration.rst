@@ -536,6 +536,29 @@ driving cells, which would otherwise be counted into every arc from an
 input, and with scan_en free. ``make views-load`` reads them as an
 integrator would (``runs/views.rst``).
 
+The models hold their port checks derated by the block's 0.95 and 1.05, but
+their clock-to-output arcs at nominal delay. The SoC must derate the model's
+arcs as it derates its own cells, or at SS the outputs' late delays come out
+14 to 26 ps short and their early delays 14 to 25 ps long.
+
+``make views-compare`` times each model against the final netlist and its
+SPEF at the model's corner, port by port, from the same external
+constraints, and fails on any slack that differs by more than 2 ps. In a run
+on the release layout it failed at both corners (``runs/views.rst``):
+
+- Clock-to-output delays agree within 0.64 ps, the arc from core_clk to
+  tx_fclk within 0.39 ps, and the inputs that reach several clock domains
+  within 0.21 ps for each clock.
+- The model leaves out the carry-to-sum arc inside the full adder, and then
+  asks up to 23.4 ps too little setup at SS on inputs whose worst path
+  passes it (rcn_valid, cmd_data). These inputs keep at least 680 ps of
+  setup slack at zero external delay, far above their budgets.
+- Hold on cmd_data, cmd_valid, reg_write and pred_ready is up to 14.5 ps
+  larger in the model. There the layout tool's timer, which wrote the model,
+  and the project's timer differ, and the model follows the former.
+
+In all, 62 of 7,297 slacks at SS and 30 at FF differ by more than 2 ps.
+
 The hand-off SDC and constraints/
 ---------------------------------
 
@@ -602,6 +625,6 @@ Not signed off
   of the release run that failed, so the block is not signed off.
 - The SRAM views are typical only (see `SRAM views`_), so every path and
   power figure that touches an SRAM is an estimate.
-- The hand-off SDC check and the loading of the views are the project's
-  own. The timing models have not been compared with the flat timing of the
-  final netlist.
+- The hand-off SDC check, the loading of the views and the comparison of
+  the timing models are the project's own. The models fail that comparison
+  on 62 input slacks at SS and 30 at FF (see `Hand-off views`_).

@@ -209,3 +209,143 @@ SPEF read ahead of the constraints in every session::
     views floorplan: die 352.08 x 300.24 um, u_ibc at (21.60, 21.60) to (330.48, 278.64), 4 cells placed beside it
 
 The bad inputs (``views-check-bad``, ``views-load-bad``) were not run again on this layout.
+
+Timing models against flat timing
+---------------------------------
+
+``make views-compare`` times each corner's Liberty model against the final netlist. One new
+OpenROAD session reads the netlist as its own top with the final SPEF, and another reads the model
+under ``tests/cases/views_compare_top.v``, a top level that holds the block and nothing else. Both
+read the same external constraints, ``tests/cases/views_compare.sdc``, and
+``scripts/port_slack.tcl`` prints a slack table in each, which ``scripts/check_timing_model.py``
+compares row by row:
+
+- one row for each port that is not a clock, with its worst setup and hold slack for a rising and a
+  falling edge at the pin (for an output, its late and early clock-to-output delay);
+- one row for each of scan_en, core_rst_n and rx_rst_n0-3 against each capturing clock, because these
+  reach several domains and the port's own slack shows only the worst.
+
+The external constraints put every port at zero delay from its clock, so that a slack is the period
+less the model's requirement or delay:
+
+- core_clk and rx_lclk0-3 at 888.8 ps, propagated, with no uncertainty;
+- 20 ps of transition at every input, which is an index of every slew axis of the model, and 10 fF
+  on every output, as in the hand-off SDC;
+- the block's derates of 0.95 early and 1.05 late in both sessions, because the model holds its
+  checks derated and its clock-to-output arcs at nominal delay;
+- the reset bounds of the constraints, but none of the crossing bounds, which name their capturing
+  clock with ``-to`` and which the layout tool leaves out of the model, so scan_en into the lane
+  domains is compared as an ordinary path.
+
+The limit is 2 ps. ``make views-check`` holds the same timer on the same netlist and SPEF to 1 ps,
+and the model adds its interpolation in load, which is at most 0.64 ps on the outputs here. A row in
+one table only, a slack on one side only, an unparsed line or a failed session fails the check.
+
+The netlist is timed as its own top, not under the wrapper. Linked with ``-hier`` under the
+wrapper, ``read_spef -path`` left the port nets without parasitics, and the clock-to-output delay
+of thru_out[279] came out 40 ps short of the model's.
+
+Run
+~~~
+
+We copied ``final/``, ``views/`` and ``eco.odb`` of the release build (``make signoff`` on a clean
+checkout of ``c16ae82``) into a build folder of this branch and ran, with the scripts of commit
+``ddd84d4``::
+
+    make views-compare THREADS=4        # 4 min 23 s, both corners
+    make views-compare-bad THREADS=4    # 1 min 52 s
+
+The check fails at both corners. A difference is the netlist's slack less the model's, so a
+positive one is a model that asks more of the SoC than the block needs::
+
+    model slow: input hold: largest difference +14.49 ps (cmd_data[20] hold rise)
+    model slow: input setup: largest difference -23.44 ps (rcn_valid setup fall)
+    model slow: output early: largest difference +0.58 ps (scan_out[17] early rise)
+    model slow: output late: largest difference +0.64 ps (pred_data[14] late rise)
+        rcn_valid setup fall: 680.25 against 703.69 ps
+        cmd_data[20] hold rise: -98.93 against -113.42 ps
+    model slow: 62 of 7297 slacks differ by more than 2 ps (netlist against model, all in
+    build/hailsham_ibc/views/compare/misses.slow.txt) MISS
+    model fast: 30 of 7297 slacks differ by more than 2 ps (...) MISS
+
+=============================  ===================================  ========  ===================================  ========
+Rows                           SS, largest difference (ps)          SS over   FF, largest difference (ps)          FF over
+                                                                    2 ps                                           2 ps
+=============================  ===================================  ========  ===================================  ========
+Input setup (1,974 slacks)     -23.44 (rcn_valid fall)              35        -5.83 (cmd_data[56] fall)            19
+Input hold (1,964)             +14.49 (cmd_data[20] rise)           27        +7.51 (cmd_data[20] rise)            11
+Output late (1,670)            +0.64 (pred_data[14] rise)           0         +0.56 (thru_out[234] fall)           0
+Output early (1,670)           +0.58 (scan_out[17] rise)            0         +0.32 (pred_data[89] rise)           0
+Domains, setup (14)            -0.21 (scan_en to rx_lclk3)          0         +0.09 (core_rst_n to core_clk)       0
+Domains, hold (5)              +0.18 (scan_en to rx_lclk2)          0         -0.06 (scan_en to rx_lclk1)          0
+=============================  ===================================  ========  ===================================  ========
+
+The outputs include tx_fclk, whose only arc is the combinational one from core_clk: within 0.39 ps
+at SS. 1,930 of the 1,964 input hold slacks and 1,939 of the 1,974 input setup slacks at SS agree
+within 1 ps. Every miss is on an input of the command, recon or register port (cmd_data, cmd_valid,
+rcn_valid, reg_addr, reg_wdata, reg_write, pred_ready). The whole tables are in
+``views/compare/compare.slow.tsv`` and ``compare.fast.tsv``.
+
+Where the model differs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We found two causes, by sessions run by hand on the same netlist, SPEF and constraints:
+
+- The model leaves out the arc from CON to SN inside the full adder FAx1, which both timers use
+  in flat timing. It then asks too little setup wherever the worst path passes it: 34 of the 35
+  setup misses at SS, up to 23.44 ps on rcn_valid. With that arc disabled in the open timer's netlist
+  session (``set_disable_timing -from CON -to SN`` on every FAx1), 5 setup misses were left at SS,
+  between 4.1 and 7.7 ps and all pessimistic. The ports concerned have at least 680 ps of setup slack
+  at zero external delay at SS, against budgets of at most 445 ps, so the model does not hide a
+  violation at the present budgets.
+- The hold misses come from the two timers, not from the model. ``scripts/port_slack.tcl`` run in
+  the layout tool's own timer on the netlist gives cmd_data[20] a hold slack of -113.42 ps, the
+  model's figure to the digit, where the open timer gives -98.93 ps. Against the layout tool's flat
+  timing the model misses 37 slacks at SS (34 setup, and 3 hold of at most 4.09 ps) and 19 at FF.
+  The model is pessimistic on all hold misses but one (cmd_data[35] rise, 3.56 ps), and on
+  reg_wdata[1] setup (7.70 ps).
+
+The derates matter to an integrator. With them taken off the model's side only, the outputs' late
+delays came out 14 to 26 ps short of the netlist's at SS and their early delays 14 to 25 ps long, both
+optimistic, while the inputs did not move. The SoC must therefore derate the model's arcs as it
+derates its own cells.
+
+We also wrote a slow model with the open timer's own ``write_timing_model`` from the same netlist,
+SPEF and model SDC. Under the same check it missed 7,256 of 7,297 slacks and had no arc to tx_fclk.
+We did not look further, and it does not stand in for the layout tool's model.
+
+Bad models
+~~~~~~~~~~
+
+``tests/cases/views_compare_bad.py`` runs the check at SS on the release model and on two spoiled
+copies, with the netlist session of the first run read by the other two. A spoiled port must show
+among the misses of its copy and not among those of the release model::
+
+    release: 62 misses, none on reg_req setup or pred_valid
+    setup_shift: refused
+        reg_req setup rise: 649.74 against 646.41 ps
+        reg_req setup fall: 646.77 against 643.77 ps
+    removed_pin: refused
+        pred_valid late rise: 370.94 ps against none
+        pred_valid late fall: 386.62 ps against none
+        pred_valid early rise: 448.27 ps against none
+        pred_valid early fall: 433.77 ps against none
+
+The first copy has the 16 lines of reg_req's two setup tables raised by 3 ps, just over the limit.
+The second has the pin group of pred_valid taken out, which links with a warning and leaves the
+output untimed in the model.
+
+What was not compared
+~~~~~~~~~~~~~~~~~~~~~
+
+- Only a port's worst path is compared, except for the six inputs that have a row for each clock.
+  An arc to a register that does not set the port's worst slack is not seen.
+- Only one point of each table: 20 ps of input slew and 10 fF of load. The model's slopes in slew
+  and load, its pin capacitances, its transition and capacitance limits, and the arcs of the clock
+  pins themselves (minimum period, pulse width and the insertion arcs) are not compared.
+- The crossing bounds are not in either session, and the shift mode is not compared. The model is
+  written from the ``func`` constraints with scan_en free.
+- The model was read by OpenROAD alone, and the spoiled models were run at SS only.
+- Because the release model fails the check, ``make signoff`` now fails at views-compare too, until
+  the layout tool writes the adder's arc into the model. The hold misses stay as long as the two
+  timers differ on those paths.
