@@ -49,6 +49,16 @@ spoiled = {"setup_shift": text[:start] + "\n".join(shifted) + text[end:]}
 start, end = pin_group(text, "pred_valid")
 spoiled["removed_pin"] = text[:start] + text[end:]
 
+# pred_ready left out of the external constraints, which the netlist session must refuse.
+constraints = open("tests/cases/views_compare.sdc").read()
+unconstrained = constraints.replace(" pred_ready reg_req ", " reg_req ", 1)
+if unconstrained == constraints:
+    print("unconstrained_port: pred_ready not found in the constraints")
+    sys.exit(1)
+unconstrained_path = os.path.join(work, "unconstrained_port.sdc")
+with open(unconstrained_path, "w") as file:
+    file.write(unconstrained)
+
 # RUNS
 # The release model runs first, so that a miss on a spoiled port is shown to come from the spoil.
 # The netlist session of that run serves all three.
@@ -99,4 +109,24 @@ for name in ("release", "setup_shift", "removed_pin"):
         print(f"{name}: refused")
         for miss in found:
             print(f"    {miss}")
+
+# The release model with the spoiled constraints, in a netlist session of its own.
+command = [sys.executable, "scripts/check_timing_model.py", "--corner", "slow", "--model", model,
+           "--lef", os.path.join(views, "hailsham_ibc.lef"), "--constraints", unconstrained_path,
+           "--work", os.path.join(work, "unconstrained_port")]
+result = subprocess.run(command, capture_output=True, text=True)
+log_path = os.path.join(work, "unconstrained_port", "netlist.slow.log")
+reason = "pred_ready reaches"
+log = open(log_path).read() if os.path.isfile(log_path) else ""
+if result.returncode == 0:
+    print("unconstrained_port: the check passed with a port left out of the constraints")
+    status = 1
+elif reason not in log:
+    print(f"unconstrained_port: refused, but not for '{reason}'")
+    print(result.stdout.rstrip())
+    status = 1
+else:
+    print("unconstrained_port: refused")
+    print(f"    {result.stdout.strip()}")
+    print(f"    {next(line for line in log.splitlines() if reason in line)}")
 sys.exit(status)
