@@ -253,7 +253,7 @@ checkout of ``c16ae82``) into a build folder of this branch and ran, with the sc
 ``ddd84d4``::
 
     make views-compare THREADS=4        # 4 min 23 s, both corners
-    make views-compare-bad THREADS=4    # 1 min 52 s
+    make views-compare-bad THREADS=4    # 2 min 50 s
 
 The check fails at both corners. A difference is the netlist's slack less the model's, so a
 positive one is a model that asks more of the SoC than the block needs::
@@ -319,7 +319,9 @@ Bad models
 
 ``tests/cases/views_compare_bad.py`` runs the check at SS on the release model and on two spoiled
 copies, with the netlist session of the first run read by the other two. A spoiled port must show
-among the misses of its copy and not among those of the release model::
+among the misses of its copy and not among those of the release model. A last run has pred_ready
+left out of the external constraints, which the netlist session must refuse rather than pass as a
+port with no slack on either side::
 
     release: 62 misses, none on reg_req setup or pred_valid
     setup_shift: refused
@@ -330,6 +332,9 @@ among the misses of its copy and not among those of the release model::
         pred_valid late fall: 386.62 ps against none
         pred_valid early rise: 448.27 ps against none
         pred_valid early fall: 433.77 ps against none
+    unconstrained_port: refused
+        model slow: the netlist session failed with status 1 (.../unconstrained_port/netlist.slow.log)
+        Error: port_slack.tcl, 80 pred_ready reaches 1 pins but has no slack
 
 The first copy has the 16 lines of reg_req's two setup tables raised by 3 ps, just over the limit.
 The second has the pin group of pred_valid taken out, which links with a warning and leaves the
