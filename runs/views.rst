@@ -250,9 +250,9 @@ Run
 
 We copied ``final/``, ``views/`` and ``eco.odb`` of the release build (``make signoff`` on a clean
 checkout of ``c16ae82``) into a build folder of this branch and ran, with the scripts of commit
-``ddd84d4``::
+``29db773``::
 
-    make views-compare THREADS=4        # 4 min 23 s, both corners
+    make views-compare THREADS=4        # 3 min 7 s, both corners
     make views-compare-bad THREADS=4    # 2 min 50 s
 
 The check fails at both corners. A difference is the netlist's slack less the model's, so a
