@@ -280,10 +280,10 @@ Domains, setup (14)            -0.21 (scan_en to rx_lclk3)          0         +0
 Domains, hold (5)              +0.18 (scan_en to rx_lclk2)          0         -0.06 (scan_en to rx_lclk1)          0
 =============================  ===================================  ========  ===================================  ========
 
-The outputs include tx_fclk, whose only arc is the combinational one from core_clk: within 0.39 ps
-at SS. 1,930 of the 1,964 input hold slacks and 1,939 of the 1,974 input setup slacks at SS agree
-within 1 ps. Every miss is on an input of the command, recon or register port (cmd_data, cmd_valid,
-rcn_valid, reg_addr, reg_wdata, reg_write, pred_ready). The whole tables are in
+tx_fclk, whose only arc is the combinational one from core_clk, is among the outputs and agrees
+within 0.39 ps at SS. 1,930 of the 1,964 input hold slacks and 1,939 of the 1,974 input setup slacks
+at SS agree within 1 ps. Every miss is on an input of the command, recon, prediction or register
+port (cmd_data, cmd_valid, rcn_valid, pred_ready, reg_addr, reg_wdata, reg_write). The whole tables are in
 ``views/compare/compare.slow.tsv`` and ``compare.fast.tsv``.
 
 Where the model differs
