@@ -199,7 +199,7 @@ checks-bad: $(BUILD)/final/$(DESIGN).gds
 
 # SIGN-OFF
 signoff: $(BUILD)/final/$(DESIGN).gds
-	signoff run $(SIGNOFF_CFG) -j 4 --record --out build/signoff-full; status=$$?; \
+	signoff run $(SIGNOFF_CFG) -j 4 --record --release --out build/signoff-full; status=$$?; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory lane-table || status=1; \
