@@ -174,3 +174,6 @@ that each such strap is present (written for that change and seen to fail) stopp
 floorplan rather than the grid: with rows between bank 3's outer column and the east edge (and the
 same on the west edge for thru_in), the pin buffers would sit along the pins instead of in one
 corner of a channel. That needs a floorplan change within the fixed outline and was not tried.
+
+The cause lay in the grid after all: every hot spot sat at a rail end that the 10.8 um mesh left
+up to one pitch from its last stack. The mesh at half the pitch closes it (``ir_drop.rst``).
