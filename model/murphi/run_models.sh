@@ -22,18 +22,21 @@ variants=(
   "sc_fixed_decoder_waits|sc_pipeline|pass|on|DECODER_WAITS: true"
   "sc_fixed_four_stores|sc_pipeline|pass|on|STORES: 4,GATHERS: 1"
   "sc_fixed_three_gathers|sc_pipeline|pass|on|GATHERS: 3"
+  "sc_fixed_held_mark|sc_pipeline|pass|on|ENTRIES: 4"
+  "sc_fixed_held_mark_waits|sc_pipeline|pass|on|ENTRIES: 4,DECODER_WAITS: true"
   "sc_plan|sc_pipeline|fail|off|RESERVE_FOR_STORES: false,SAME_SET_REPLAY: false,STORE_ENTRY_REFILL: false,STORES_PASS_REPLAY: false"
   "sc_r1_no_forwarding|sc_pipeline|fail|off|FORWARD_TC: false"
   "sc_r2_hold_in_sc|sc_pipeline|fail|off|REPLAY_TO_TR: false"
   "sc_case1_no_write_around|sc_pipeline|fail|on|RESERVE_FOR_STORES: false,DECODER_WAITS: true,ENTRIES: 1,STORES: 4,QUEUE_DEPTH: 1"
   "sc_case3_no_replay|sc_pipeline|fail|off|SAME_SET_REPLAY: false"
-  "sc_case5_no_refill|sc_pipeline|fail|off|STORE_ENTRY_REFILL: false,STORES: 4"
+  "sc_case5_no_refill|sc_pipeline|fail|on|STORE_ENTRY_REFILL: false,STORES: 4,GATHERS: 1"
   "sc_stores_behind_gathers|sc_pipeline|fail|on|STORES_PASS_REPLAY: false,DECODER_WAITS: true,STORES: 4,GATHERS: 3,QUEUE_DEPTH: 1"
+  "sc_hold_no_quiet|sc_pipeline|fail|off|QUIET_MARK: false,ENTRIES: 4"
 )
 
 # BUILD
 # Symmetry reduction renames tiles and blocks along a trace, so most runs that must fail go without
-# it. The two that keep it find their deadlock within the time limit only with it.
+# it. The three that keep it reach their fault within the time limit only with it.
 build_variant() {
   local name=$1 model=$2 symmetry=$3 overrides=$4
   local source=$build/$name.m

@@ -17,6 +17,9 @@ const
   STORE_ENTRY_REFILL: true; -- case 5: a gather turns a store-only entry into refill and store
   STORES_PASS_REPLAY: true; -- store ops enter TR ahead of replayed gathers
   DECODER_WAITS: false;  -- decoder holds pred_ready low while a recon block is not accepted
+  HOLD_MARK: true;       -- a store-only entry marks once its blocks are stored, it is quiet or entries run short
+  QUIET_MARK: true;      -- a held mark goes after MARK_WAIT cycles without a store of its tile
+  MARK_WAIT: 8;
   PATIENCE: 12;          -- cycles without progress that count as a deadlock
 
 -- TYPES
@@ -74,6 +77,7 @@ type
     written: boolean;
     mark_owed: boolean;
     marked: boolean;
+    quiet: 0..MARK_WAIT;  -- cycles since a store of the tile was at SC
     sent: boolean;
     landing: array [Block] of Sample;
   end;
@@ -253,6 +257,7 @@ begin
   entries[e].written := false;
   entries[e].mark_owed := false;
   entries[e].marked := false;
+  entries[e].quiet := 0;
   entries[e].sent := false;
 end;
 
@@ -265,6 +270,30 @@ function Complete(e: Entry): boolean;
 begin
   return !entries[e].refill
        | forall b: Block do entries[e].returned[b] | entries[e].stored[b] | entries[e].keep[b] endforall;
+end;
+
+function AllStored(e: Entry): boolean;
+begin
+  return forall b: Block do entries[e].stored[b] endforall;
+end;
+
+-- low_free of the RTL, which no entry count below four ever clears
+function EntriesShort(): boolean;
+begin
+  return FreeEntries() <= 2;
+end;
+
+function MarkReady(e: Entry): boolean;
+begin
+  return !HOLD_MARK | entries[e].refill | AllStored(e)
+       | (QUIET_MARK & entries[e].quiet = MARK_WAIT) | EntriesShort();
+end;
+
+-- The quiet count is kept at 0 where it can no longer hold a mark, so that it adds no states there.
+function QuietCounts(e: Entry): boolean;
+begin
+  return HOLD_MARK & QUIET_MARK & ENTRIES > 3 & entries[e].valid & !entries[e].refill
+       & !entries[e].marked & !AllStored(e);
 end;
 
 procedure FreeIfDone(e: Entry);
@@ -673,9 +702,15 @@ ruleset gather: boolean; t: Tile; b: Block; ready: boolean do
     op: Op;
     entered: boolean;
     in_use: boolean;
+    store_at_sc: boolean;
+    store_tile: Tile;
   begin
     wrote_last := tag_write.full;
     forwarded := Latest();
+    store_at_sc := sc.full & sc.op.kind = OP_STORE;
+    if store_at_sc then
+      store_tile := sc.op.tile;
+    end;
 
     -- prediction output
     if ready & pred.count > 0 then
@@ -816,7 +851,7 @@ ruleset gather: boolean; t: Tile; b: Block; ready: boolean do
     entered := false;
     if tr_moves then
       for e: Entry do
-        if !entered & entries[e].valid & entries[e].mark_owed then
+        if !entered & entries[e].valid & entries[e].mark_owed & MarkReady(e) then
           entered := true;
           tr.full := true;
           undefine tr.op;
@@ -863,6 +898,24 @@ ruleset gather: boolean; t: Tile; b: Block; ready: boolean do
         tr.op.block := b;
         tr.op.seq := next_seq;
         next_seq := next_seq + 1;
+      end;
+    end;
+
+    -- quiet counts
+    -- A store of the tile at SC restarts the count even when it replays, as the RTL timer does.
+    -- A held mark that goes at the end of its count is progress for the watchdog.
+    for e: Entry do
+      if QuietCounts(e) then
+        if store_at_sc & entries[e].tile = store_tile then
+          entries[e].quiet := 0;
+        elsif entries[e].quiet < MARK_WAIT then
+          entries[e].quiet := entries[e].quiet + 1;
+          if entries[e].quiet = MARK_WAIT & entries[e].mark_owed then
+            progressed := true;
+          end;
+        end;
+      elsif entries[e].valid then
+        entries[e].quiet := 0;
       end;
     end;
 
