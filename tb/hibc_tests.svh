@@ -1161,6 +1161,8 @@
 
   task automatic test_store_order();
     int tile_x;
+    int lone_latency;
+    int tile_latency;
 
     power_up();
     u_frame_store.set_latency(20, 80, 20, 80);
@@ -1250,6 +1252,28 @@
       if (u_frame_store.reads_per_key.exists(tile_key(0, 17 + 2 * t, 6))) begin
         hibc_model::fail($sformatf("tile (%0d,6) was read although its stored blocks are cached", 17 + 2 * t));
       end
+    end
+
+    // A lone block of a tile with no entry, read at once and followed by no store, against a whole tile read
+    // at its fourth block. The lone block's entry holds its mark until MARK_WAIT cycles pass without a store,
+    // while the fourth block marks at once, so the lone block must come later, but by MARK_WAIT at most.
+    wait_idle();
+    u_checker.arm();
+    stim::recon_rect(3'b001, 216, 8, 4, 4);
+    stim::reference(216, 8, 4, 4, 3'b001);
+    wait_predictions(400);
+    lone_latency = int'(u_checker.first_valid - u_decoder.last_recon_cycle);
+    wait_idle();
+    u_checker.arm();
+    stim::recon_rect(3'b001, 232, 8, 8, 8);
+    stim::reference(236, 12, 4, 4, 3'b001);
+    wait_predictions(400);
+    tile_latency = int'(u_checker.first_valid - u_decoder.last_recon_cycle);
+    $display("INFO read %0d cycles after a lone recon block and %0d after a tile's fourth", lone_latency,
+             tile_latency);
+    if (lone_latency <= tile_latency || lone_latency > tile_latency + hibc_pkg::MARK_WAIT) begin
+      hibc_model::fail($sformatf("a lone block was read %0d cycles after its store, a tile's fourth %0d",
+                                 lone_latency, tile_latency));
     end
 
     // Twelve tiles stored with acknowledgments taking 600 cycles, evicted by two tiles of each set, then
