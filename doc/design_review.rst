@@ -201,9 +201,12 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
      - none
      - No fault: each block position is stored once in a picture, so an
        entry takes at most four joins, and the fourth makes it mark at once.
-       The timer restarts only on a join and counts to 31.
-     - * ``+test=store_order`` and ``+test=workload``
-       * Not in ``sc_pipeline.m``, which marks a complete entry at once
+       The timer restarts on each store of the tile at SC, also one that
+       replays there until the entry's send is done, and counts to 31.
+     - * ``+test=store_order`` (a lone block read with no store after it)
+         and ``+test=workload``
+       * ``sc_pipeline.m`` (``sc_fixed_held_mark`` passes, and
+         ``sc_hold_no_quiet``, without the timer, deadlocks)
    * - C2
      - With entries short, a store entry that holds back its mark holds its
        entry longer, so a gather finds no free entry and the store after it

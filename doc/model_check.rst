@@ -14,7 +14,8 @@ Each model carries a switch for every rule that a fault of the plan check
 (:doc:`design_review`) or the model itself added. The variant with every
 switch on must pass. The plan's rules without those additions, and each
 addition turned off alone, must fail, and their traces are the
-counterexamples listed below. Every
+counterexamples listed below. ``HOLD_MARK`` switches a change made for the
+rate, not a fix, so no variant that must fail turns it off. Every
 counterexample is also a directed test in the bench (see `Directed tests`_).
 
 Link message model
@@ -101,7 +102,8 @@ write, a return may land and an entry may be handed to the transmit queue,
 in any order. The decoder offers recon blocks of its choice, each block at
 most once, sends a gather only for a block whose recon block has been
 accepted, and drives pred_ready freely, or, in the variant
-``DECODER_WAITS``, holds pred_ready low while rcn_ready is low.
+``DECODER_WAITS``, holds pred_ready low while rcn_ready is low. A store-only
+entry holds its mark as the RTL does (see `Held store mark`_).
 
 .. list-table:: Size of the SC pipeline model
    :header-rows: 1
@@ -119,8 +121,14 @@ accepted, and drives pred_ready freely, or, in the variant
      - 2
      - 4
    * - Entries
-     - 2
+     - 2 (4 in the held-mark variants)
      - SB_ENTRIES (16)
+   * - Cycles without a store before a held mark goes
+     - 8
+     - MARK_WAIT (8)
+   * - Free entries at which a held mark goes at once
+     - 2 or fewer
+     - 2 or fewer
    * - Gather queue
      - 2
      - 32
@@ -144,20 +152,23 @@ and gathers keep the state space finite and the run under five minutes.
 
 Three variants that must fail are sized for their own fault:
 
-* ``sc_case5_no_refill`` (S5) takes four recon blocks.
+* ``sc_case5_no_refill`` (S5) takes four recon blocks and one gather, the
+  size of ``sc_fixed_four_stores``.
 * ``sc_case1_no_write_around`` (S1) takes one entry, four recon blocks and a
   gather queue of one.
 * ``sc_stores_behind_gathers`` takes four recon blocks, three gathers and a
   gather queue of one.
 
-The last two also run with symmetry reduction, as the variants that must pass
+These three also run with symmetry reduction, as the variants that must pass
 do. The other variants that must fail run without it, because it renames
 tiles and blocks from one step of a trace to the next. Symmetry reduction
 leaves out no behavior of the model. Without it, and with two entries and
-five recon blocks for S1, both variants stopped at the five-minute limit at
-about 29 million states in an earlier run of ``make model``. The S1 variant
-found nothing in 15 minutes either (about 77 million states), and the other
-one failed in time in only some runs.
+five recon blocks for S1, the S1 and stores-behind variants stopped at the
+five-minute limit at about 29 million states in an earlier run of
+``make model``. The S1 variant found nothing in 15 minutes either (about 77
+million states), and the other one failed in time in only some runs. S5
+without symmetry reduction found nothing on one thread in ten minutes at one
+gather (9.2 million states), nor in five minutes at two gathers.
 
 At one entry the S1 variant leaves out a deadlock in which two entries are
 held at once (two stores, or a refill and a store). It still shows the fault
@@ -186,41 +197,107 @@ legality, link resets and resynchronization (the message model covers
 them), the timing of bank write arbitration (a write waits only for the DA
 read of the same cycle) and the 16-cycle forced write.
 
-It also marks a complete entry in the first cycle that TR can take the mark.
-The RTL holds the mark of a store-only entry until its four blocks are
-stored, 8 cycles pass without a store, or entries run short (plan, Entry
-life). That hold came after these runs and is not in the model. It delays a
-mark only, which rule 1 already makes gathers wait for, and the plan check
-(C1 to C3) and the bench cover it.
+Held store mark
+~~~~~~~~~~~~~~~
+
+A complete entry owes its mark once it has written its blocks, and TR takes
+the owed mark of a refill entry at once. With ``HOLD_MARK`` TR takes the mark
+of a store-only entry only when one of three bounds holds, as in the RTL
+(plan, Entry life):
+
+* every block of the tile is stored (two in the model, standing for four),
+* the entry's quiet count has reached MARK_WAIT, 8 cycles as in the RTL,
+* no more than 2 entries are free (low_free, ``used > SB_ENTRIES - 3``).
+
+The quiet count restarts in every cycle in which a store of the tile is at
+SC, also one that replays there, as the RTL timer does. It counts model
+cycles and stops at 8. A held mark that goes when its count ends is progress
+for the watchdog, so that the 8 quiet cycles and the three stages of the mark
+fit inside its 12. ``QUIET_MARK`` switches the count off.
+
+At two or three entries no more than 2 entries are ever free, so low_free
+holds whenever a store-only entry exists and no mark is held. The variants at
+the default two entries therefore run with the hold switched in but never
+taking effect, and we kept the count at 0 there so that their state counts
+are unchanged. The held-mark variants run at four entries. One set of two
+ways holds at most two entries, so at four entries low_free is set exactly
+when both ways are held by entries, and a gather never meets the reserve.
+
+``sc_fixed_held_mark`` and ``sc_fixed_held_mark_waits`` (the decoder waits
+on rcn_ready) pass. ``sc_hold_no_quiet``, the hold without its quiet count,
+deadlocks. The model needs only the quiet count to keep the hold live, and
+the other two bounds shorten it. We checked this on two copies of the model,
+each with one bound taken out of the mark condition, at the size of
+``sc_fixed_held_mark`` on one thread. Both passed, without the stored bound at
+2,423,754 states (334 s) and without low_free at 3,726,002 states (553 s).
+The copies are not kept.
+
+The held mark leaves out:
+
+* Entries held by tiles of other sets. In the design they count towards
+  low_free, and in the model only the entries of its one set do.
+* The registered mark request. TR takes a mark in the cycle in which its
+  bound holds, one cycle earlier than the RTL can.
+* The 32-cycle send timer, since the model may send an entry at any time.
 
 Results
 -------
 
-The figures come from two runs of ``make model``, one after the other on the
-models and ``run_models.sh`` as they stand here, each on four threads, with
-rumur 2025.02.02 and the generated C built with ``-O2 -mcx16``. A time of
-``<1`` is a run that the script timed at 0 s. Every variant gave its expected
-result in both runs. The two runs of ``make model`` took 5.5 and 6.4 minutes,
-builds included.
+The figures come from two runs of ``make model``, one after the other on
+commit eeb00bf (the models and ``run_models.sh`` as they stand here), each on
+four threads, with rumur 2025.02.02 and the generated C built with
+``-O2 -mcx16``. A time of ``<1`` is a run that the script timed at 0 s. Every
+variant gave its expected result in both runs. The two runs of
+``make model`` took 10.5 and 9.5 minutes, builds included.
 
 A variant that must pass explores its whole state space, so it gives the same
-count in every run. A variant that must fail stops at its first error. On four
-threads the order in which states are explored changes from run to run, and so
-do the count, the time and, where a variant has more than one fault, the error
-found first. ``link_plan`` ended on an overflow of an elastic buffer in the
-first run and on the stale echo in the second.
+count in every run. The variants at two entries give the counts they gave
+before the held mark was added to the model. A variant that must fail stops
+at its first error. On four threads the order in which states are explored
+changes from run to run, and so do the count, the time and, where a variant
+has more than one fault, the error found first. ``link_plan`` ended on stale
+refill data in both runs here, and in earlier runs on an overflow of an
+elastic buffer or on the stale echo.
 
 On one thread the search is breadth-first and gives the same count in every
-run. We built the two cut-down variants as ``run_models.sh`` does, but with
-``--threads 1``, and ran each twice.
-``sc_case1_no_write_around`` found its deadlock after 1,292,092 states in
-61 s, and ``sc_stores_behind_gathers`` after 3,767,271 states in 166 s, both
-times. Neither therefore depends on the order of the four-thread search to
-fail within five minutes.
+run. We built the cut-down variants as ``run_models.sh`` does, but with
+``--threads 1``, and ran each twice, three of them side by side. Each found
+its fault with the same count both times:
 
-``sc_case5_no_refill`` does. On one thread it found no error within five
-minutes, and on four threads it failed after 12 s and 50 s here and after
-151 s in an earlier run. It has the smallest margin of all variants.
+.. list-table:: Variants that must fail, on one thread
+   :header-rows: 1
+
+   * - Variant
+     - States
+     - Time (s)
+     - Error found
+   * - sc_case1_no_write_around
+     - 1,292,092
+     - 72, 74
+     - no gather delivered and no store accepted
+   * - sc_case5_no_refill
+     - 880,320
+     - 63, 65
+     - gather read a slot that was never written
+   * - sc_stores_behind_gathers
+     - 3,767,271
+     - 191, 198
+     - no gather delivered and no store accepted
+   * - sc_hold_no_quiet
+     - 901,473
+     - 84, 85
+     - no gather delivered and no store accepted
+
+None of them therefore depends on the order of the four-thread search to fail
+within five minutes. ``sc_case5_no_refill`` did before it was cut to one
+gather. At two gathers and without symmetry reduction it found no error on
+one thread within five minutes, and on four threads it failed after 12 s to
+151 s in earlier runs. At its present size it failed in five further runs on
+four threads, built as ``run_models.sh`` builds it, after 369,323 to 444,675
+states in 6 to 8 s, each time on the eviction form of the fault (see
+`Counterexamples`_). ``sc_fixed_four_stores``, the same size with the switch
+on, passes at 1,324,897 states, so every error at this size comes from the
+switch that is off.
 
 .. list-table:: Variants and results
    :header-rows: 1
@@ -237,154 +314,178 @@ minutes, and on four threads it failed after 12 s and 50 s here and after
      - all on
      - pass
      - 2,853,132
-     - 18
+     - 22
      - 2,853,132
-     - 18
+     - 19
      -
    * - link_plan
      - plan rules only
      - fail
-     - 2,086
+     - 6,328
      - <1
-     - 4,379
+     - 4,283
      - <1
-     - elastic buffer overflows while the core is not reading it (run 1),
-       echo on a link that is up (run 2)
+     - refill returned samples older than a store before its read (run 1),
+       elastic buffer overflows while the core is not reading it (run 2)
    * - link_lane_resumes
      - lane resumes alone after reset
      - fail
-     - 1,474
+     - 2,819
      - <1
-     - 6,541
+     - 4,626
      - <1
      - lanes merged out of step
    * - link_unnumbered_sync
      - SYNC without number
      - fail
-     - 2,676
+     - 8,132
      - <1
-     - 4,296
+     - 7,104
      - <1
      - echo on a link that is up
    * - link_ack_at_header
      - acknowledgment entry taken at the header
      - fail
-     - 6,718
+     - 8,261
      - <1
-     - 2,884
+     - 13,106
      - <1
      - refill returned samples older than a store before its read
    * - link_echo_clears_all
      - echo clears the whole table
      - fail
-     - 7,144
+     - 8,539
      - <1
-     - 6,319
+     - 9,557
      - <1
      - refill returned samples older than a store before its read
    * - link_drain_held_only
      - only the held lane is drained while down
      - fail
-     - 23,194
+     - 13,015
      - <1
-     - 7,619
+     - 12,119
      - <1
      - elastic buffer overflows while the core is not reading it
    * - link_sync_after_reset
      - SYNC 1 as soon as the lanes are ready
      - fail
-     - 11,839
+     - 6,107
      - <1
-     - 12,370
+     - 4,242
      - <1
      - echo on a link that is up
    * - sc_fixed
      - all on
      - pass
      - 588,069
-     - 11
+     - 14
      - 588,069
-     - 11
+     - 14
      -
    * - sc_fixed_decoder_waits
      - all on, decoder waits on rcn_ready
      - pass
      - 583,943
-     - 11
-     - 583,943
      - 12
+     - 583,943
+     - 11
      -
    * - sc_fixed_four_stores
      - all on, four recon blocks, one gather
      - pass
      - 1,324,897
-     - 24
+     - 28
      - 1,324,897
-     - 24
+     - 27
      -
    * - sc_fixed_three_gathers
      - all on, three gathers
      - pass
      - 2,289,821
-     - 50
+     - 56
      - 2,289,821
-     - 47
+     - 55
+     -
+   * - sc_fixed_held_mark
+     - all on, four entries
+     - pass
+     - 2,109,884
+     - 72
+     - 2,109,884
+     - 78
+     -
+   * - sc_fixed_held_mark_waits
+     - all on, four entries, decoder waits on rcn_ready
+     - pass
+     - 2,083,206
+     - 68
+     - 2,083,206
+     - 74
      -
    * - sc_plan
      - plan rules only
      - fail
-     - 130,626
-     - 2
-     - 630,167
-     - 7
+     - 301,686
+     - 4
+     - 292,455
+     - 4
      - an entry's slot holds its tile in the tag (invariant)
    * - sc_r1_no_forwarding
      - no forwarding into TC
      - fail
-     - 125,506
-     - 1
-     - 309,361
-     - 3
+     - 402,037
+     - 5
+     - 851,806
+     - 11
      - an entry's slot holds its tile in the tag (invariant)
    * - sc_r2_hold_in_sc
      - hold in SC instead of replay
      - fail
-     - 196,110
-     - 2
-     - 905,780
-     - 12
+     - 998,463
+     - 15
+     - 190,177
+     - 3
      - no gather delivered and no store accepted
    * - sc_case1_no_write_around
      - no reservation or write-around, one entry
      - fail
-     - 720,010
-     - 8
-     - 277,915
-     - 3
+     - 1,063,267
+     - 14
+     - 726,303
+     - 10
      - no gather delivered and no store accepted
    * - sc_case3_no_replay
      - no replay after a same-set write
      - fail
-     - 284,676
-     - 3
-     - 124,987
+     - 127,331
+     - 2
+     - 122,048
      - 1
      - an entry's slot holds its tile in the tag (invariant)
    * - sc_case5_no_refill
-     - store-only entry never turned into a refill
+     - store-only entry never turned into a refill, four recon blocks, one gather
      - fail
-     - 1,054,728
-     - 12
-     - 3,932,426
-     - 50
-     - gather read a slot that was never written
+     - 389,558
+     - 7
+     - 523,609
+     - 10
+     - gather delivered samples that are not the newest of its block
    * - sc_stores_behind_gathers
      - stores wait behind replayed gathers, decoder waits
      - fail
-     - 507,985
-     - 5
-     - 617,943
-     - 7
+     - 504,993
+     - 6
+     - 954,095
+     - 12
+     - no gather delivered and no store accepted
+   * - sc_hold_no_quiet
+     - held mark without its quiet count, four entries
+     - fail
+     - 479,956
+     - 10
+     - 471,524
+     - 12
      - no gather delivered and no store accepted
 
 Counterexamples
@@ -445,8 +546,9 @@ eight tile reads and acknowledges stores sent before the reset. No elastic
 buffer may overflow, and the link must come up with correct data.
 
 **Stale echo after a core reset** (``link_sync_after_reset``, found by the
-model, and ``link_plan``, whose runs end on this fault or on the overflow
-of ``link_drain_held_only`` before they reach S4). SYNC 1 is sent and the
+model, and ``link_plan``, whose runs end on this fault, on the overflow of
+``link_drain_held_only`` or on the stale refill of ``link_ack_at_header``
+before they reach S4). SYNC 1 is sent and the
 frame store holds its echo. A core reset follows, the core sends SYNC 1
 again, and the echo of the old SYNC 1 brings the link up early. The echo of
 the new SYNC 1 then arrives on a link that is up. With traffic in between,
@@ -500,18 +602,20 @@ block. The prediction must be delivered and equal the marked block's recon
 samples.
 
 **S5, a store entry that does not supply the gather's block**
-(``sc_case5_no_refill``). T0.b1 and T1.b1 are stored into ways 0 and 1 and
-marked, and both entries wait to be sent. The recon block T2.b0 finds no free
-entry and is written around. Once T0's entry is sent and freed, the recon
-block T2.b1 allocates way 0 for T2 as a store-only entry with only b1. A
-gather of T2.b0 depends on that entry, issues after its mark and reads block
-b0 of way 0, which nothing has written since the slot was given to T2. Test:
-hold every entry, store one block of a new tile (written around), free an
-entry, store another block of the same tile, then reference the first block.
-The prediction must be the first block's recon samples, fetched by a refill
-that waits for the write-around's acknowledgment. (An earlier run found the
-same fault with two evictions instead of a write-around: a gather of T2.b1
-read block b1 of way 0 while it still held T0.b1.)
+(``sc_case5_no_refill``, the trace of the one-thread runs). T1.b1 and T0.b0
+are stored into ways 0 and 1 and marked, and both entries wait to be sent.
+The recon block T2.b0 finds no free entry and is written around. Once T1's
+entry is sent and freed, the recon block T2.b1 allocates way 0 for T2 as a
+store-only entry with only b1. A gather of T2.b0 depends on that entry,
+issues after its mark and reads block b0 of way 0, which nothing has written
+since the slot was given to T2. Test: hold every entry, store one block of a
+new tile (written around), free an entry, store another block of the same
+tile, then reference the first block. The prediction must be the first
+block's recon samples, fetched by a refill that waits for the write-around's
+acknowledgment. The four-thread runs end on the same fault with two
+evictions instead of a write-around: T1.b1 is evicted from way 0 by T0, T1.b0
+then evicts T2 from way 1 as a store-only entry with only b0, and a gather of
+T1.b1 reads block b1 of way 1, which still holds T2.b1.
 
 **S1, refills or stores hold every entry while the decoder waits**
 (``sc_case1_no_write_around``, at one entry). T1.b1 is stored into way 0,
@@ -539,6 +643,16 @@ puts it one stage behind G3. Each time G3 replays, the store goes back into
 the replay buffer behind it, so it never reaches SC. The recon FIFO stays
 full, rcn_ready stays low and the decoder keeps pred_ready low. This trace has
 no directed case of its own.
+
+**Held mark without its quiet count** (``sc_hold_no_quiet``, at four
+entries). The recon block T0.b1 allocates way 0 as a store-only entry and
+writes its block. Its mark is held, because b0 is not stored and three
+entries are free. The entry is sent and acknowledged, and a gather of T0.b1
+depends on it and waits at the head of the queue. The decoder sends no other
+recon block, so nothing ends the hold, and nothing moves for the watchdog's
+12 cycles. Test: a lone block of a tile with no entry, read at once with no
+store after it. The prediction must come, later than that of a whole tile
+read at its fourth block, but by at most 8 cycles.
 
 Decisions
 ---------
@@ -680,6 +794,16 @@ that shows the sweep reached the situation.
      - The top blocks of a tile are stored, the tile is evicted by two
        allocations in its set, its bottom blocks are stored, and a top block
        is read. It must come from a refill.
+   * - Held mark without its quiet count
+     - ``+test=store_order``
+     - A lone block of a tile with no entry is stored and read at once, with
+       no store after it, and then a whole tile is stored and read at its
+       fourth block. Counted from the last recon block, the lone block must
+       come later than the tile's, by MARK_WAIT cycles at most. The sign-off
+       bench run and ``make bench-sim TEST=store_order`` both gave 20 and 16
+       cycles. With MARK_WAIT set to 0 in a copy of the RTL the case fails,
+       and with the timer taken out of the mark condition an earlier case of
+       the run stops on the bench watchdog.
    * - S1, every entry held while the decoder waits
      - ``+test=backpressure``
      - A unit that misses on 18 tiles takes every refill entry behind a
