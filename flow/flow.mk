@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
 
 .PHONY: synth floorplan pdn scan place cts route eco finish picture check-floorplan check-floorplan-bad \
-	check-floorplan-final \
+	check-floorplan-final record \
 	checks checks-bad lane-table views views-check views-check-bad views-compare views-compare-bad \
 	views-load views-load-bad signoff placement-picture FORCE
 
@@ -194,12 +194,20 @@ lane-table: $(BUILD)/final/$(DESIGN).gds
 	    grep -A4 "^lane " $(BUILD)/checks/lane_table.$$corner.log || exit 1; \
 	done
 
+# The figures of the checks that a layout or bench change moves, written to runs/signoff.csv.
+RECORD_CHECKS = placement,routing,parasitics,slack,corners,power,bench,size,goals
+
+record: $(BUILD)/final/$(DESIGN).gds
+	signoff run $(SIGNOFF_CFG) -j 4 --only $(RECORD_CHECKS) --record --out build/signoff-record
+
 checks-bad: $(BUILD)/final/$(DESIGN).gds
 	$(FINAL_ENV) tests/cases/own_checks_bad.sh
 
 # SIGN-OFF
+# A release run compares its figures with runs/signoff.csv, so the record is written beforehand in
+# a run of its own (make record) and committed.
 signoff: $(BUILD)/final/$(DESIGN).gds
-	signoff run $(SIGNOFF_CFG) -j 4 --record --release --out build/signoff-full; status=$$?; \
+	signoff run $(SIGNOFF_CFG) -j 4 --release --out build/signoff-full; status=$$?; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory lane-table || status=1; \
