@@ -9,11 +9,12 @@ its south edge, talks to the frame store over the link on its north edge, and
 passes the SoC's through bus from west to east. The ports and registers are
 specified in :doc:`interface` and the design in :doc:`plan`.
 
-**The block is not signed off.** The open items are listed at the end.
+Release 1.1 of the block is signed off. The open items are listed at the
+end.
 
-Figures in these notes come from the release run (run 5 of ``runs/runs.rst``,
-``make signoff`` on a clean checkout of commit ``c16ae82``), unless they name
-another run.
+Figures in these notes come from the release run of 1.1 (run 6 of
+``runs/runs.rst``, ``make signoff`` on a clean checkout of commit
+``e6676d9``), unless they name another run.
 
 Outline
 =======
@@ -103,18 +104,16 @@ the block, so the bus crosses them on M6.
 Supplies and IR drop
 ====================
 
-VDD and VSS are M9 straps of 1.6 um, vertical and running the height of the
-core. Each net has a strap every 10.8 um and the two alternate every 5.4 um,
-starting with VSS 5.4 um from the core's west edge. The release abstract
-has 28 of each. The
-SoC grid must connect to them on M9 or from above it.
+VDD and VSS are M9 straps of 1.2 um, vertical and running the height of the
+core. Each net has a strap every 5.4 um and the two alternate every 2.7 um,
+starting with VSS 2.7 um from the core's west edge. The release abstract
+has 56 of each. The SoC grid must connect to them on M9 or from above it.
 
 Static drop adds across the levels of the grid, so the block's own drop and
 the drop of the SoC grid to the M9 straps together must stay within the
 chip's limit. Our sign-off holds the block's own drop, with ideal sources at
-its M9 straps, to 3% of 0.7 V (21 mV) on each rail. VSS misses that in the
-release run, and against a chip limit of 3% the block's grid takes all of
-VSS's share and most of VDD's:
+its M9 straps, to 3% of 0.7 V (21 mV) on each rail. Against a chip limit of
+3%, the block's grid takes this share:
 
 .. list-table::
    :header-rows: 1
@@ -125,23 +124,23 @@ VSS's share and most of VDD's:
      - Share of 3%
      - Left for the grid above
    * - VDD
-     - 2.00% (14.0 mV)
-     - 67%
-     - 1.00% (7.0 mV)
+     - 1.22% (8.6 mV)
+     - 41%
+     - 1.78% (12.5 mV)
    * - VSS
-     - 3.64% (25.5 mV)
-     - 121%
-     - none
+     - 1.84% (12.9 mV)
+     - 61%
+     - 1.16% (8.1 mV)
 
-The drops are those of the release run. The VSS figure is at the pin
-buffers of thru_out in bank 3's channel, and it is open
-(``runs/closure.rst``). The drops are estimates,
+The drops are those of the release run. On both rails the worst node is a
+supply pin of a tag SRAM in the centre column, fed through the SRAM grid.
+The worst standard cells drop 8.4 mV on VSS and 8.2 mV on VDD, at the core
+edges (``runs/ir_drop.rst``). The drops are estimates,
 because the analysis takes assumed macro power (1.4 mW for each
 ``fakeram_256x128`` and 0.6 mW for each ``fakeram7_128x64``, 24.8 mW in
-all) and the cell power of the bench workload, 122.9 mW over the cells in
-the release run. If the SoC cannot keep its own drop to our pins within what is left, the
-block's limit must be lowered to the share it is given and the block signed
-off again.
+all) and the cell power of the bench workload. If the SoC cannot keep its
+own drop to our pins within what is left, the block's limit must be lowered
+to the share it is given and the block signed off again.
 
 Clocks
 ======
@@ -265,48 +264,47 @@ nominal delays. No path here passes an SRAM.
      - Skew SS (ps)
      - Skew FF (ps)
    * - 0
-     - 289.1
-     - 252.4
-     - 312.1
-     - 279.5
-     - 86.7
-     - 54.2
-     - 7.1
-     - 3.9
+     - 292.8
+     - 253.9
+     - 313.9
+     - 280.0
+     - 85.1
+     - 53.4
+     - 7.5
+     - 4.6
    * - 1
-     - 297.8
-     - 247.4
-     - 314.5
-     - 279.4
-     - 89.2
-     - 54.5
-     - 5.0
-     - 3.9
-   * - 2
-     - 298.6
-     - 248.3
-     - 314.1
-     - 279.8
-     - 87.1
-     - 53.0
-     - 4.9
-     - 2.9
-   * - 3
-     - 292.4
-     - 260.3
+     - 287.6
+     - 248.2
      - 311.8
-     - 283.4
-     - 86.3
-     - 53.1
-     - 6.2
-     - 3.7
+     - 278.4
+     - 85.1
+     - 53.4
+     - 6.5
+     - 3.2
+   * - 2
+     - 300.3
+     - 253.6
+     - 313.9
+     - 283.1
+     - 84.8
+     - 53.3
+     - 7.9
+     - 5.9
+   * - 3
+     - 296.4
+     - 254.1
+     - 315.2
+     - 279.4
+     - 90.7
+     - 56.1
+     - 6.7
+     - 4.9
 
 The figures are from ``make lane-table`` in the release run. Insertion is
 limited to 120 ps and skew within a lane to 25 ps. The worst path that a
-lane clock captures is not from the data pins but the lane's scan input in
-``func``, with 155.1, 131.6, 155.6 and 137.0 ps of setup at SS for lanes 0
-to 3. The worst hold a lane clock captures is inside the lane, at least
-41.8 ps at SS and 17.6 ps at FF.
+lane clock captures is not from the data pins, with 153.4, 169.8, 117.9 and
+139.7 ps of setup at SS for lanes 0 to 3. The worst hold a lane clock
+captures is at least 42.7 ps at SS and 17.6 ps at FF.
 
 Transmit lane
 -------------
@@ -326,10 +324,10 @@ and the uncertainty 27 ps late and 8 ps early, which leaves the window below.
      - Spread d - c (ps)
      - Window (ps)
    * - SS
-     - -36.9 to +15.5
+     - -38.1 to +16.9
      - -62.0 to +43.0
    * - FF
-     - -14.7 to +16.7
+     - -17.3 to +14.5
      - -62.0 to +43.0
 
 These are the figures of ``make checks`` in the release run.
@@ -354,14 +352,14 @@ derates and uncertainty. The SRAM row is an estimate.
      - Setup (ps)
      - Hold (ps)
    * - sign-off, release run, every corner, both modes
-     - +15.6 (tx_data[5], SS)
-     - +6.0 (thru_in[559], FF)
+     - +20.4 (tx_data[57], SS)
+     - +13.6 (thru_in[510], FF)
    * - ``make views-check``, ``func``, SS and FF
-     - +17.09 and +19.52
-     - +11.55 and +8.34
+     - +19.15 and +25.20
+     - +16.91 and +13.03
    * - ``make views-check``, ``shift``, SS and FF
-     - +276.66 and +599.69
-     - +34.81 and +8.34
+     - +310.61 and +615.46
+     - +37.85 and +13.03
 
 The views-check figures are the project's own timer on the same netlist and
 SPEF. Paths through the SRAMs rest on their typical-only views and are
@@ -543,21 +541,21 @@ arcs as it derates its own cells, or at SS the outputs' late delays come out
 
 ``make views-compare`` times each model against the final netlist and its
 SPEF at the model's corner, port by port, from the same external
-constraints, and fails on any slack that differs by more than 2 ps. In a run
-on the release layout it failed at both corners (``runs/views.rst``):
+constraints, and fails on any slack that differs by more than 2 ps. In the
+release run it failed at both corners (``runs/views.rst``):
 
-- Clock-to-output delays agree within 0.64 ps, the arc from core_clk to
-  tx_fclk within 0.39 ps, and the inputs that reach several clock domains
-  within 0.21 ps for each clock.
+- Clock-to-output delays agree within 0.76 ps, and the inputs that reach
+  several clock domains within 0.24 ps for each clock.
 - The model leaves out the carry-to-sum arc inside the full adder, and then
-  asks up to 23.4 ps too little setup at SS on inputs whose worst path
+  asks up to 13.0 ps too little setup at SS on inputs whose worst path
   passes it (rcn_valid, cmd_data). These inputs keep at least 680 ps of
   setup slack at zero external delay, far above their budgets.
-- Hold on cmd_data, cmd_valid, reg_write and pred_ready is up to 14.5 ps
+- Hold on cmd_data and other inputs is up to 14.4 ps
   larger in the model. There the layout tool's timer, which wrote the model,
   and the project's timer differ, and the model follows the former.
 
-In all, 62 of 7,297 slacks at SS and 30 at FF differ by more than 2 ps.
+In all, 48 of 7,297 slacks at SS and 22 at FF differ by more than 2 ps
+(62 and 30 on the layout of release 1.0).
 
 The hand-off SDC and constraints/
 ---------------------------------
@@ -594,37 +592,41 @@ clock and of each port must agree within 1 ps at both corners.
      - Worst hold (ps), constraints and hand-off
      - Largest difference (ps)
    * - ``func``, SS
-     - +17.09 and +17.09
-     - +11.55 and +11.55
-     - 0.66
+     - +19.15 and +19.15
+     - +16.91 and +16.91
+     - 1.90 (miss)
    * - ``func``, FF
-     - +19.52 and +19.52
-     - +8.34 and +8.50
-     - 0.25
+     - +25.20 and +25.20
+     - +13.03 and +13.10
+     - 0.20
    * - ``shift``, SS
-     - +276.66 and +276.66
-     - +34.81 and +35.47
-     - 0.66
+     - +310.61 and +310.61
+     - +37.85 and +37.85
+     - 0.76
    * - ``shift``, FF
-     - +599.69 and +599.69
-     - +8.34 and +8.50
-     - 0.26
+     - +615.46 and +615.46
+     - +13.03 and +13.10
+     - 0.20
 
-The differences are the distance of the named register from the mean
-arrival at one corner, which a session of that corner alone picks instead
-(``runs/views.rst``).
+One slack misses the 1 ps: the hold of scan_in[19] in ``func`` at SS, 137.24
+ps with the hand-off SDC against 135.34 ps with the constraints. The other
+differences are the distance of the named register from the mean arrival
+at one corner, which a session of that corner alone picks instead
+(``runs/views.rst``). Hand-off SDCs written with one corner loaded gave the
+same 1.89 ps on scan_in[19], so its cause is another and was not found.
+An integrator who times the scan inputs in ``func`` should allow 2 ps there.
 
 A hand-off SDC with one input delay moved by 10 ps, or with scan enable left
 free in shift, is refused (``make views-check-bad``).
 
-Not signed off
-==============
+Open items
+==========
 
-- Static drop on VSS is 3.64% in the release run against at most 3% (see
-  `Supplies and IR drop`_ and ``runs/closure.rst``). It is the only check
-  of the release run that failed, so the block is not signed off.
+- The timing models differ from flat timing (see `Hand-off views`_). The
+  comparison is the project's own check, and it fails.
+- The hand-off SDC of ``func`` misses the views check on one slack at SS by
+  0.9 ps (see `The hand-off SDC and constraints/`_).
 - The SRAM views are typical only (see `SRAM views`_), so every path and
   power figure that touches an SRAM is an estimate.
-- The hand-off SDC check, the loading of the views and the comparison of
-  the timing models are the project's own. The models fail that comparison
-  on 62 input slacks at SS and 30 at FF (see `Hand-off views`_).
+- The hand-off SDC check and the loading of the views are the project's
+  own checks, not sign-off's.

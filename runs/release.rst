@@ -1,5 +1,122 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+Run 6 is ``make signoff`` on a clean checkout of commit ``e6676d9`` in a new folder, with an empty
+build folder: synthesis to GDS with the ECO stage, the whole ``signoff run`` with four cores and
+``--release``, and then the project's own checks. The figures it compares with ``runs/signoff.csv``
+were written beforehand by ``make record`` on the same layout (``e6676d9``), since a release run
+cannot write its record. The layout is the I3 build of ``ir_drop.rst``: the placed and final DEF
+and the voltage files of ``ir`` are the same byte for byte.
+
+Sign-off (1.1)
+~~~~~~~~~~~~~~
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 71 s
+    PASS  placement    4 of 4 items passed, 95 s
+    PASS  design       14 of 14 items passed, 104 s
+    PASS  grid         7 of 7 items passed, 196 s
+    PASS  crossings    6 of 6 items passed, 202 s
+    PASS  lvs          7 of 7 items passed, 618 s
+    PASS  equiv        6 of 6 items passed, 661 s
+    PASS  rtl          7 of 7 items passed, 812 s
+    PASS  parasitics   3 of 3 items passed, 1207 s
+    PASS  electrical   13 of 13 items passed, 1208 s
+    PASS  coverage     3 of 3 items passed, 1208 s
+    PASS  slack        36 of 36 items passed, 1212 s
+    PASS  corners      11 of 11 items passed, 1212 s
+    PASS  macros       11 of 11 items passed, 1383 s
+    PASS  bench        19 of 19 items passed, 1461 s
+    PASS  power        7 of 7 items passed, 1694 s
+    PASS  ir           2 of 2 items passed, 2005 s
+    PASS  routing      6 of 6 items passed, 2242 s
+    PASS  gatesim      24 of 24 items passed, 2447 s
+    PASS  drc          3 of 3 items passed, 3975 s
+    PASS  mutants      2 of 2 items passed, 4115 s
+    PASS  exceptions   3 of 3 items passed, 4956 s
+    PASS  clocks       34 of 34 items passed, 4957 s
+    PASS  constrained  19 of 19 items passed, 4957 s
+    PASS  sdc          26 of 26 items passed, 4958 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hailsham_ibc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst setup is at a transmit pin (tx_data[57], +20.4 ps at SS) and the worst hold at a
+through-bus input (thru_in[510], +13.6 ps at FF). Power is 147.5 mW (24.8 mW of it assumed SRAM
+power), and the static drop 1.22% on VDD and 1.84% on VSS, both at tag SRAM pins. The notes of the
+run that matter here:
+
+- ``equiv`` passed, but 1 of 63,572 compare points rests on 20,000 random cycles rather than a
+  proof (u_core.u_scoreboard.entries_used[1]).
+- ``drc`` ran on the deck's 162 sampled windows of 806. ``signoff run --only drc --seed 2`` on the
+  same layout (the build of ``e6676d9`` in the working folder) drew 162 others and passed as well.
+- Two mutants survive (24 and 108), each with its argument in ``doc/plan.rst``.
+- The SRAM views are typical only, so the SRAM paths, power and drop are estimates.
+
+``signoff run`` took 83 minutes and ``make signoff`` 110, which ended with exit status 2 at the
+hand-off SDC check.
+
+Own checks (1.1)
+~~~~~~~~~~~~~~~~
+
+Each against the limit its script prints::
+
+    rail end to stack (um)             5.56 at (20.90, 41.04)   at most 5.9                    ok
+    stack to stack on a rail (um)      5.40 at (4.86, 2.16)     at most 10.1                   ok
+    floorplan check: all figures on target
+    utilization (%)                    52.2         about 52, at most 56 ok
+    SLVT cells (%)                     12.1 (12304 of 102077) at most 35.0     ok
+    core_clk insertion (ps)            247.5        at most 350      ok
+    core_clk skew (ps)                 25.5         at most 80       ok
+    rx_lclk3 insertion (ps)            90.7         at most 120      ok
+    rx_lclk2 skew (ps)                 7.9          at most 25       ok
+    clock check: all figures within limits
+    tx_data spread d - c (ps, slow)    -38.1 to 16.9        -62.0 to 43.0          ok
+    tx_data spread d - c (ps, fast)    -17.3 to 14.5        -62.0 to 43.0          ok
+    SCAN SHIFT PASS: 20 chains
+    XCHECK PASS: 7 outputs known for 600 cycles
+    func slow: 1 of 3718 slacks differ by more than 1 ps, largest difference 1.90 ps (port:scan_in[19] hold) MISS
+    func fast: 0 of 3718 slacks differ by more than 1 ps, largest difference 0.20 ps (clock:rx_lclk2 setup) ok
+    shift slow: 0 of 3718 slacks differ by more than 1 ps, largest difference 0.76 ps (port:rx_data3[10] hold) ok
+    shift fast: 0 of 3718 slacks differ by more than 1 ps, largest difference 0.20 ps (port:rx_data2[12] setup) ok
+
+The hand-off SDC check missed on one slack, so make stopped before ``views-compare`` and
+``views-load``. Both were run afterwards on the same build with ``make -k views-compare
+views-load``::
+
+    model slow: 48 of 7297 slacks differ by more than 2 ps (netlist against model, ...) MISS
+    model fast: 22 of 7297 slacks differ by more than 2 ps (netlist against model, ...) MISS
+    views timing (slow): worst setup +294.2 ps at u_ibc/rx_data0[0], worst hold +201.9 ps at u_ibc/cmd_valid
+    views timing (fast): worst setup +376.2 ps at u_ibc/rx_data0[0], worst hold +101.1 ps at u_ibc/cmd_valid
+
+The views loaded, linked, timed and placed at both corners. The model comparison fails as it did on
+release 1.0's layout (``views.rst``). On the hand-off SDC miss, scan_in[19] reads 137.24 ps of hold
+against the constraints' 135.34 ps. Hand-off SDCs written with only one corner loaded, tried on the
+same layout, gave 1.89 ps, so the reference register chosen with both corners loaded is not the
+cause, and that change was not kept.
+
+What was not run (1.1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The bad-input targets (``make checks-bad``, ``scan-sim-bad``, ``xcheck-bad``,
+  ``views-check-bad``, ``views-compare-bad``, ``views-load-bad``) were not run on this layout;
+  ``check-floorplan-bad`` ran in CI on ``0a22af9``, with the stack rule's bad case.
+- ``make model`` is outside ``make signoff``; its results are in ``doc/model_check.rst``.
+
+
+Release 1.0
+-----------
 
 Run 5 is ``make signoff`` on a clean checkout of commit ``c16ae82`` in a new folder, with an empty
 build folder: synthesis to GDS with the ECO stage, the whole ``signoff run`` with four cores and
@@ -7,8 +124,8 @@ build folder: synthesis to GDS with the ECO stage, the whole ``signoff run`` wit
 netlist, the four-state reset simulation, the hand-off views, the hand-off SDC check and the loading
 of the views. The layout is the M2 build of ``closure.rst``, figure for figure.
 
-Sign-off
---------
+Sign-off (1.0)
+~~~~~~~~~~~~~~
 
 ::
 
@@ -63,8 +180,8 @@ deck's 162 sampled windows of 806; a separate ``signoff run --only drc --seed 2`
 layout drew 162 others and passed as well. The SRAM views are typical only, so the SRAM paths,
 power and drop are estimates.
 
-Own checks
-----------
+Own checks (1.0)
+~~~~~~~~~~~~~~~~
 
 All passed, each against the limit its script prints::
 
@@ -88,8 +205,8 @@ The lane table is in the README and in ``doc/integration.rst``. The floorplan ch
 (``make check-floorplan``) is not part of ``make signoff``; it passed on the same layout in the
 build of ``c16ae82`` in the working folder, whose DEF is identical.
 
-What was not run
-----------------
+What was not run (1.0)
+~~~~~~~~~~~~~~~~~~~~~~
 
 - ``make checks-bad``, ``make scan-sim-bad``, ``make xcheck-bad``, ``make views-check-bad`` and
   ``make views-load-bad`` were not run again on this layout; each was seen to fail on its bad

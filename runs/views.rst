@@ -354,3 +354,18 @@ What was not compared
 - Because the release model fails the check, ``make signoff`` now fails at views-compare too, until
   the layout tool writes the adder's arc into the model. The hold misses stay as long as the two
   timers differ on those paths.
+
+Release 1.1 layout
+------------------
+
+On the layout of release 1.1 (run 6, ``e6676d9``) the hand-off SDC check missed on one slack of
+3,718 in ``func`` at SS, the hold of scan_in[19] (137.24 ps against 135.34 ps, 1.90 ps apart). The
+other three mode and corner pairs agree within 0.76 ps. We wrote hand-off SDCs with only one
+corner loaded, each naming the register that a session of that corner picks, and they gave
+1.89 ps on the same slack, so the pick of the reference register with both corners loaded is not
+the cause. That change was not kept, and the cause was not found.
+
+The model comparison gave 48 of 7,297 slacks over 2 ps at SS and 22 at FF, up to 13.0 ps too
+little setup (cmd_data[56]) and 14.4 ps more hold (cmd_data[19]) in the slow model. A slow and a
+fast model written by the open timer's own ``write_timing_model`` from the final DEF and SPEF, tried
+on the same layout and not kept, missed 7,262 and 7,091 of the 7,297 slacks.
