@@ -120,3 +120,6 @@ bench-sim:
 	awk '/^ERROR:/ { errors++ } /^ +Time: / && $$2 >= 20000 { late++ } /^BENCH PASS/ { pass = 1 } \
 	     END { printf "bench-sim: %d assertion messages, %d from 2 ns on\n", errors, late; exit !(pass && !late) }' \
 	    $(BENCH_SIM)/$(TEST).$(SEED).log
+
+# Timer settings of the sessions that write the timing models (tools/README.rst, Timing models).
+VIEW_TIMER_SETTINGS = tools/view_timer.tcl
