@@ -104,7 +104,8 @@ VIEW_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 views: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	    $(LAYOUT_ENV) THREADS=$(THREADS) CORNER=$$corner $(LAYOUT) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
+	    $(LAYOUT_ENV) THREADS=$(THREADS) CORNER=$$corner TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) \
+	        $(LAYOUT) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
 	        || { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
 	for run in $(VIEW_MODES); do \
@@ -205,13 +206,27 @@ checks-bad: $(BUILD)/final/$(DESIGN).gds
 
 # SIGN-OFF
 # A release run compares its figures with runs/signoff.csv, so the record is written beforehand in
-# a run of its own (make record) and committed.
+# a run of its own (make record) and committed. Every own check and every spoiled-input test runs
+# even after a miss, each in a make call of its own, and the table of results is printed at the end
+# and kept in build/signoff-summary.txt.
+SIGNOFF_CHECKS = check-floorplan-final checks lane-table scan-sim xcheck views views-check views-compare \
+	views-load
+SIGNOFF_BAD = check-floorplan-bad checks-bad scan-sim-bad xcheck-bad views-check-bad views-compare-bad \
+	views-load-bad
+SIGNOFF_SUMMARY = build/signoff-summary.txt
+
 signoff: $(BUILD)/final/$(DESIGN).gds
-	signoff run $(SIGNOFF_CFG) -j 4 --release --out build/signoff-full; status=$$?; \
-	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory lane-table || status=1; \
-	$(MAKE) --no-print-directory scan-sim xcheck || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory views-check views-compare views-load || status=1; \
+	@status=0; \
+	signoff run $(SIGNOFF_CFG) -j 4 --release --out build/signoff-full; rc=$$?; \
+	[ $$rc -eq 0 ] || status=1; \
+	printf '%-24s %s\n' "signoff run" "$$rc" > $(SIGNOFF_SUMMARY); \
+	for target in $(SIGNOFF_CHECKS) $(SIGNOFF_BAD); do \
+	    echo "== make $$target"; \
+	    $(MAKE) --no-print-directory $$target; rc=$$?; \
+	    [ $$rc -eq 0 ] || status=1; \
+	    printf '%-24s %s\n' "$$target" "$$rc" >> $(SIGNOFF_SUMMARY); \
+	done; \
+	echo "== results (exit status of each step)"; \
+	cat $(SIGNOFF_SUMMARY); \
+	[ $$status -eq 0 ] && echo "make signoff: every step passed" || echo "make signoff: a step missed"; \
 	exit $$status

@@ -23,6 +23,11 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $copy
 
+# Settings of the layout tool's own timer, so that the model is timed as sign-off times the netlist.
+if {[info exists ::env(TIMER_SETTINGS)] && $::env(TIMER_SETTINGS) ne ""} {
+    source $::env(TIMER_SETTINGS)
+}
+
 set ::clock_tree_built 1
 read_sdc $views/model.sdc
 read_spef $build/final/hailsham_ibc.spef

@@ -45,10 +45,10 @@ def set_pin(pin, net):
 first, second, cut, held, turned = middle[:5]
 cases = {
     "swapped_si": (edit([(first, set_pin("SI", second["pins"]["SI"])),
-                         (second, set_pin("SI", first["pins"]["SI"]))]), "scan trace: chain"),
-    "cut_chain": (edit([(cut, set_pin("SI", "1'b0"))]), "scan trace: chain"),
-    "scan_enable_low": (edit([(held, set_pin("SE", "1'b0"))]), "MISS"),
-    "falling_edge": (edit([(turned, lambda statement: statement.replace("SDFHx", "SDFLx", 1))]), "MISS"),
+                         (second, set_pin("SI", first["pins"]["SI"]))]), ("scan trace: chain", "on no chain")),
+    "cut_chain": (edit([(cut, set_pin("SI", "1'b0"))]), ("scan trace: chain",)),
+    "scan_enable_low": (edit([(held, set_pin("SE", "1'b0"))]), ("MISS",)),
+    "falling_edge": (edit([(turned, lambda statement: statement.replace("SDFHx", "SDFLx", 1))]), ("MISS",)),
 }
 print(f"swapped_si: SI of {first['name']} and {second['name']} exchanged")
 print(f"cut_chain: SI of {cut['name']} tied low")
@@ -56,6 +56,8 @@ print(f"scan_enable_low: SE of {held['name']} tied low")
 print(f"falling_edge: {turned['name']} made a falling-edge flop")
 
 # RUNS
+# Two flops of one chain with their inputs exchanged cut the flops between them off into a loop, which
+# the tracer reports as flops on no chain; flops of two chains give two chains that end wrongly.
 status = 0
 for case, (netlist_text, expected) in cases.items():
     path = os.path.join(work, f"{case}.v")
@@ -65,12 +67,13 @@ for case, (netlist_text, expected) in cases.items():
                           f"NETLIST={path}", f"SCAN_SIM={os.path.join(work, case)}"],
                          capture_output=True, text=True)
     output = run.stdout + run.stderr
-    lines = [line for line in output.splitlines() if expected in line or "FAIL" in line]
+    lines = [line for line in output.splitlines()
+             if any(text in line for text in expected) or "FAIL" in line]
     if run.returncode == 0:
         print(f"{case}: scan-sim passed a broken netlist")
         status = 1
-    elif not any(expected in line for line in lines):
-        print(f"{case}: scan-sim failed without '{expected}'")
+    elif not any(text in line for line in lines for text in expected):
+        print(f"{case}: scan-sim failed without '{' or '.join(expected)}'")
         print("\n".join("    " + line for line in output.splitlines()[-10:]))
         status = 1
     else:
