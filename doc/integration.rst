@@ -481,7 +481,7 @@ where a shift through all 20 chains passed.
 
 scan_en is high in ``shift``, with 2,000 ps of input delay like every other
 port, and must be held low in ``func``. Sign-off times each mode with
-scan_en held at that value, and the hand-off SDC of each mode does the same
+scan_en held at that value, and the hand-off SDCs of each mode do the same
 with ``set_case_analysis``. In ``func`` the scan ports are idle but still
 timed, with half a period at the pins and scan_en at the clock edge, so
 that the layout repairs their hold. scan_out is not defined in ``func``.
@@ -524,10 +524,11 @@ tree built. They stand in ``build/hailsham_ibc/views`` beside the files of
      - the final gate-level netlist, with scan chains and clock trees
    * - ``final/hailsham_ibc.spef``
      - parasitics extracted from the routed block
-   * - ``views/hailsham_ibc_func.sdc``, ``views/hailsham_ibc_shift.sdc``
-     - the constraints of each mode as the block was signed off, in plain
-       SDC, for timing the final netlist stand-alone or in the SoC's flat
-       timing
+   * - ``views/hailsham_ibc_func_slow.sdc``, ``_func_fast.sdc``,
+       ``_shift_slow.sdc``, ``_shift_fast.sdc``
+     - the constraints of each mode and corner as the block was signed off,
+       in plain SDC, for timing the final netlist stand-alone or in the SoC's
+       flat timing
 
 The timing models are written from the ``func`` constraints without their
 driving cells, which would otherwise be counted into every arc from an
@@ -563,17 +564,20 @@ The hand-off SDC and constraints/
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` are the source. They
 set variables, loop over the lanes and source a script of the sign-off
 tools, which finds the register nearest the mean clock arrival for the port
-budgets. The hand-off SDC of a mode is what the layout tool holds after
-reading them on the routed database, with the libraries of both corners and
-the SPEF loaded, written back with every value resolved:
+budgets. Sign-off reads them in one timer session for each mode and
+corner, and that script picks the register at the corner loaded. The
+hand-off SDC of a mode and corner is what the open timer holds after reading
+them in such a session on the final netlist and SPEF, written back with
+every value resolved:
 
 - The budgets name their reference register, the one nearest the mean
-  arrival at SS and FF together, as a ``-reference_pin`` on each delay. The
-  file therefore belongs to one layout and is written anew with each build.
+  arrival at that corner, as a ``-reference_pin`` on each delay. The file
+  therefore belongs to one layout and one corner, and is written anew with
+  each build. The SoC's timing must read the file of the corner it times.
 - scan_en is held by ``set_case_analysis``, low in ``func`` and high in
   ``shift``, as sign-off holds it.
-- The driving cell is named without its library, so the file serves both
-  corners.
+- The driving cell is named without its library, whose name differs from
+  that of its file.
 - Clocks are propagated, and the driving cell and 10 fF load of every port
   stand for the block's surroundings when it is timed alone. In the SoC the
   real drivers and loads replace them.
@@ -581,7 +585,7 @@ the SPEF loaded, written back with every value resolved:
 ``make views-check`` reads each hand-off SDC in a new timer session on the
 final netlist and its SPEF, and compares it with the constraints read in
 another. Every slack of the block, of the SRAM paths, of each capturing
-clock and of each port must agree within 1 ps at both corners.
+clock and of each port must agree within 1 ps at the file's corner.
 
 .. list-table::
    :header-rows: 1
@@ -594,27 +598,29 @@ clock and of each port must agree within 1 ps at both corners.
    * - ``func``, SS
      - +19.15 and +19.15
      - +16.91 and +16.91
-     - 1.90 (miss)
+     - 0.00
    * - ``func``, FF
      - +25.20 and +25.20
-     - +13.03 and +13.10
-     - 0.20
+     - +13.03 and +13.03
+     - 0.00
    * - ``shift``, SS
      - +310.61 and +310.61
      - +37.85 and +37.85
-     - 0.76
+     - 0.00
    * - ``shift``, FF
      - +615.46 and +615.46
-     - +13.03 and +13.10
-     - 0.20
+     - +13.03 and +13.03
+     - 0.00
 
-One slack misses the 1 ps: the hold of scan_in[19] in ``func`` at SS, 137.24
-ps with the hand-off SDC against 135.34 ps with the constraints. The other
-differences are the distance of the named register from the mean arrival
-at one corner, which a session of that corner alone picks instead
-(``runs/views.rst``). Hand-off SDCs written with one corner loaded gave the
-same 1.89 ps on scan_in[19], so its cause is another and was not found.
-An integrator who times the scan inputs in ``func`` should allow 2 ps there.
+The release run had one SDC for each mode, written by the layout tool with
+both corners loaded. It missed on the hold of scan_in[19] in ``func`` at SS,
+137.24 ps against the constraints' 135.34 ps, and the other slacks differed
+by up to 0.76 ps. The file named other reference registers, because the
+layout tool takes the rising-edge registers alone into the mean and because
+one register served both corners. Registers equally near the mean can lie
+2 ps apart on the falling edge from which the lane chains count
+(``runs/views.rst``). The figures above are from the files of each corner,
+written after the release on the same layout.
 
 A hand-off SDC with one input delay moved by 10 ps, or with scan enable left
 free in shift, is refused (``make views-check-bad``).
@@ -624,8 +630,6 @@ Open items
 
 - The timing models differ from flat timing (see `Hand-off views`_). The
   comparison is the project's own check, and it fails.
-- The hand-off SDC of ``func`` misses the views check on one slack at SS by
-  0.9 ps (see `The hand-off SDC and constraints/`_).
 - The SRAM views are typical only (see `SRAM views`_), so every path and
   power figure that touches an SRAM is an estimate.
 - The hand-off SDC check and the loading of the views are the project's

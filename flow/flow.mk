@@ -95,9 +95,9 @@ check-floorplan-bad: $(BUILD)/placed.def
 	$(LAYOUT_ENV) tests/cases/check_floorplan_bad.sh $(BUILD)/placed.def
 
 # HAND-OFF VIEWS
-# LEF and a timing model for each corner, and an SDC for each mode that needs no script of ours,
-# beside the GDS, netlist, SPEF and SDC in final/. Each hand-off SDC holds scan enable as sign-off
-# does in its mode.
+# LEF, a timing model for each corner, and an SDC for each mode and corner that needs no script of
+# ours, beside the GDS, netlist, SPEF and SDC in final/. Each hand-off SDC holds scan enable as
+# sign-off does in its mode.
 VIEWS = $(BUILD)/views
 VIEW_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 
@@ -109,14 +109,17 @@ views: $(BUILD)/final/$(DESIGN).gds
 	done
 	for run in $(VIEW_MODES); do \
 	    mode=$${run%%:*}; \
-	    $(LAYOUT_ENV) THREADS=$(THREADS) MODE=$$mode SDC=$${run#*:} SIGNOFF_MODE=1 $(LAYOUT) flow/views_sdc.tcl \
-	        > $(VIEWS)/sdc_$$mode.log 2>&1 || { tail -n 20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
-	    tclsh scripts/check_plain_sdc.tcl $(VIEWS)/$(DESIGN)_$$mode.sdc || exit 1; \
+	    for corner in slow fast; do \
+	        log=$(VIEWS)/sdc_$${mode}_$$corner.log; \
+	        $(LAYOUT_ENV) THREADS=$(THREADS) MODE=$$mode CORNER=$$corner SDC=$${run#*:} SIGNOFF_MODE=1 \
+	            $(OPENROAD) -exit -no_init flow/views_sdc.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	        tclsh scripts/check_plain_sdc.tcl $(VIEWS)/$(DESIGN)_$${mode}_$$corner.sdc || exit 1; \
+	    done; \
 	done
 	@ls $(VIEWS)/$(DESIGN)*
 
 # Each hand-off SDC is read in a new timer session on the final netlist and must give every slack of
-# the constraints within 1 ps at both corners.
+# the constraints within 1 ps at its corner.
 VIEWS_CHECK_ENV = $(LAYOUT_ENV) NETLIST=$(BUILD)/final/$(DESIGN).v SPEF=$(BUILD)/final/$(DESIGN).spef \
 	OPENROAD=$(OPENROAD)
 
@@ -125,7 +128,7 @@ views-check: $(BUILD)/final/$(DESIGN).gds
 	for run in $(VIEW_MODES); do \
 	    for corner in slow fast; do \
 	        $(VIEWS_CHECK_ENV) python3 scripts/check_handoff_sdc.py --mode $${run%%:*} --corner $$corner \
-	            --constraints $${run#*:} --handoff $(VIEWS)/$(DESIGN)_$${run%%:*}.sdc --work $(VIEWS)/check \
+	            --constraints $${run#*:} --handoff $(VIEWS)/$(DESIGN)_$${run%%:*}_$$corner.sdc --work $(VIEWS)/check \
 	            || status=1; \
 	    done; \
 	done; \

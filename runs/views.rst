@@ -369,3 +369,126 @@ The model comparison gave 48 of 7,297 slacks over 2 ps at SS and 22 at FF, up to
 little setup (cmd_data[56]) and 14.4 ps more hold (cmd_data[19]) in the slow model. A slow and a
 fast model written by the open timer's own ``write_timing_model`` from the final DEF and SPEF, tried
 on the same layout and not kept, missed 7,262 and 7,091 of the 7,297 slacks.
+
+Hand-off SDC for each corner
+----------------------------
+
+We looked for the cause of the scan_in[19] miss on the layout of release 1.1. The build folder held
+that layout's ``final/``, ``eco.odb`` and ``views/``, and every stage checksum matched, so only the
+views were written again. The scripts are those of this section's commit.
+
+Cause
+~~~~~
+
+We timed scan_in[19] at SS in two new sessions of the open timer on the final netlist and SPEF, one
+with the constraints and one with the release's hand-off SDC, with ``report_checks -path_delay min
+-through [get_ports scan_in[19]] -format full_clock_expanded -digits 3``, the worst paths from the
+port (``-group_path_count 5 -endpoint_path_count 3``) and the setup path. In both sessions the
+worst path runs into the same falling-edge scan flop, ``u_link.g_lane[3].u_lane.capture[16]``, and
+every term but one agrees to the last digit:
+
+- the input delay as written, 0 ps from ``-clock rx_lclk3 -clock_fall -min -add_delay`` with a
+  reference pin;
+- the driving cell's delay (11.712 ps) and slew (29.618 ps) at the port, and the 11 cells and nets
+  of the data path with their loads;
+- the capture clock path (534.231 ps at the flop), the 8 ps of hold uncertainty, the derates, and
+  the library hold time of 16.743 ps under the same case analysis of scan_en.
+
+The term that differs is the reference pin, and with it the arrival of the falling clock edge from
+which the budget counts::
+
+    constraints   24.695  0.763  521.002 v u_link.g_lane[3].u_lane.stage[3][4]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
+                                 521.002 ^ input external delay
+                                 135.344   slack (MET)
+    hand-off      21.370  0.501  522.902 v u_link.g_lane[3].u_lane.buffer[3][18]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                 522.902 ^ input external delay
+                                 137.244   slack (MET)
+
+The two arrivals are 1.900 ps apart, which is the whole miss. The setup path differs in the same
+way on the late arrival (537.035 against 537.931 ps, 174.92 against 174.03 ps of slack).
+
+Two things put another register into the hand-off SDC:
+
+- The layout tool, which wrote the file, lacks inner commands of the open timer, and the sign-off
+  script behind ``at_mean_arrival`` then takes a simpler path that averages the rising-edge
+  registers of the clock alone. Sign-off's timer also counts the falling-edge registers at their
+  own edge. In lane 3 these are the 34 capture flops, which are clocked earlier than the rest, so
+  the mean at SS is 85.00 ps over 465 registers, against 85.09 ps over the 431 rising-edge ones
+  (both in the open timer). This explains why
+  the files written with one corner loaded missed by 1.89 ps too.
+- The script picks the register nearest the mean at every corner loaded, by the midpoint of its
+  early and late rising-edge arrival. Sign-off and the check read the constraints with one corner,
+  so the register nearest at both corners is another one. Registers with nearly the same midpoint
+  still differ in their early and late arrivals and on the falling edge. The one picked with both
+  corners in the open timer, ``u_link.g_lane[3].u_lane.write_pointer[3]``, lies 0.04 ps from
+  stage[3][4] on the midpoint at SS but 1.84 ps later on the early falling edge. The lane chain
+  inputs count from the falling edge and show this the most.
+
+The core ports are affected in the same way, by less. At SS the register that the open timer picks
+for core_clk with both corners has its early and late rising edge 0.38 ps from those of the
+one-corner pick.
+
+Fix
+~~~
+
+We tried two fixes in ``flow/views_sdc.tcl``:
+
+1. The SDC is written in the open timer with both corners loaded, from the final netlist and SPEF.
+   The open timer cannot read the layout tool's database. The falling-edge registers are then
+   counted, but the file names write_pointer[3], and the func check at SS still missed::
+
+       port:scan_in[19] hold: 135.34 ps against 137.18 ps
+       func slow: 1 of 3718 slacks differ by more than 1 ps, largest difference 1.84 ps (port:scan_in[19] hold) MISS
+
+   Only func at SS was run with this file.
+
+2. One hand-off SDC is written for each mode and corner (``hailsham_ibc_func_slow.sdc`` and so on),
+   each in a session of the open timer with that corner's libraries alone, as sign-off reads the
+   constraints. Each file names the registers that a session of its corner picks, for example
+   stage[3][4] for lane 3 at SS and ``u_link.g_lane[3].u_lane.buffer[6][10]`` at FF. This fix is
+   kept. ``make views-check`` reads each corner's file at its corner, and
+   ``tests/cases/handoff_sdc_bad.sh`` spoils the SS files.
+
+The files no longer carry the layout tool's header, and the SRAM derates, which the two-corner
+file held twice, appear once. Otherwise they match the release's file line for line apart from
+the reference pins. The constraints were not changed, so the layout did not have to be built again.
+
+Result
+~~~~~~
+
+::
+
+    make views THREADS=4              # 4 min 48 s, models and abstract included
+    make views-check THREADS=4        # 11 min 28 s
+    make views-check-bad THREADS=4    # 4 min 36 s
+
+==========  ======================================  ======================================
+Mode        Largest difference before (ps)          Largest difference after (ps)
+==========  ======================================  ======================================
+func SS     1.90 (port:scan_in[19] hold), MISS      0.00, ok
+func FF     0.20                                    0.00, ok
+shift SS    0.76                                    0.00, ok
+shift FF    0.20                                    0.00, ok
+==========  ======================================  ======================================
+
+The check lines for func at SS, with the release's file and with the new one::
+
+    func slow: 1 of 3718 slacks differ by more than 1 ps, largest difference 1.90 ps (port:scan_in[19] hold) MISS
+    func slow: 0 of 3718 slacks differ by more than 1 ps, largest difference 0.00 ps (none) ok
+
+``make views-check-bad`` still refuses all four of its bad inputs, now spoiled from the SS files::
+
+    input_delay: refused
+        port:cmd_valid setup: 109.01 ps against 99.01 ps
+        func slow: 1 of 3718 slacks differ by more than 1 ps, largest difference 10.00 ps (port:cmd_valid setup) MISS
+    scan_enable_free: refused
+        shift slow: 7 of 3718 slacks differ by more than 1 ps, largest difference 2151.61 ps (clock:rx_lclk0 setup) MISS
+
+Not run or checked
+~~~~~~~~~~~~~~~~~~
+
+- The first fix was checked with func at SS only.
+- ``views-load``, ``views-compare`` and sign-off were not run again. The models and the abstract
+  that ``make views`` wrote again are byte for byte those of the release.
+- A layout where the constraints pick their registers before the tree is built, or a third corner,
+  was not tried.

@@ -6,10 +6,10 @@ mkdir -p "$work"
 
 # The maximum input delay of cmd_valid raised from 400 to 410 ps.
 sed '/-max .*\[get_ports {cmd_valid}\]$/ s/^set_input_delay 400\.0000 /set_input_delay 410.0000 /' \
-    "$views/hailsham_ibc_func.sdc" > "$work/input_delay.sdc"
+    "$views/hailsham_ibc_func_slow.sdc" > "$work/input_delay.sdc"
 
 # Scan enable no longer held high in shift.
-grep -v '^set_case_analysis 1 \[get_ports {scan_en}\]$' "$views/hailsham_ibc_shift.sdc" \
+grep -v '^set_case_analysis 1 \[get_ports {scan_en}\]$' "$views/hailsham_ibc_shift_slow.sdc" \
     > "$work/scan_enable_free.sdc" || true
 
 status=0
@@ -30,7 +30,7 @@ for case in input_delay:func:${FUNC_SDC:-constraints/func.sdc} scan_enable_free:
     rest=${case#*:}
     mode=${rest%%:*}
     constraints=${rest#*:}
-    if cmp -s "$work/$name.sdc" "$views/hailsham_ibc_$mode.sdc"; then
+    if cmp -s "$work/$name.sdc" "$views/hailsham_ibc_${mode}_slow.sdc"; then
         echo "$name: nothing was changed in the hand-off SDC"
         status=1
         continue
