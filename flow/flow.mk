@@ -12,7 +12,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NE
 
 .PHONY: synth floorplan pdn scan place cts route eco finish picture check-floorplan check-floorplan-bad \
 	check-floorplan-final record \
-	checks checks-bad lane-table views views-check views-check-bad views-compare views-compare-bad \
+	checks checks-bad lane-table views views-open views-check views-check-bad views-compare views-compare-bad \
 	views-load views-load-bad signoff placement-picture FORCE
 
 synth: $(BUILD)/synth.v
@@ -101,12 +101,26 @@ check-floorplan-bad: $(BUILD)/placed.def
 VIEWS = $(BUILD)/views
 VIEW_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 
+# The timing models are written by the layout tool (layout) or by the open timer (open), whose
+# models views-open also writes beside the others as $(DESIGN)_<corner>_open.lib. The LEF comes from
+# the layout tool in both cases.
+VIEW_WRITER ?= layout
+VIEWS_OPEN_ENV = $(LAYOUT_ENV) THREADS=$(THREADS)
+
 views: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	    $(LAYOUT_ENV) THREADS=$(THREADS) CORNER=$$corner $(LAYOUT) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
 	        || { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
+	if [ "$(VIEW_WRITER)" = open ]; then \
+	    for corner in slow fast; do \
+	        $(VIEWS_OPEN_ENV) CORNER=$$corner MODEL=$(VIEWS)/$(DESIGN)_$$corner.lib $(OPENROAD) -exit -no_init \
+	            flow/views_open.tcl > $(VIEWS)/open_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/open_$$corner.log; exit 1; }; \
+	    done; \
+	elif [ "$(VIEW_WRITER)" != layout ]; then \
+	    echo "VIEW_WRITER is '$(VIEW_WRITER)', not layout or open"; exit 1; \
+	fi
 	for run in $(VIEW_MODES); do \
 	    mode=$${run%%:*}; \
 	    $(LAYOUT_ENV) THREADS=$(THREADS) MODE=$$mode SDC=$${run#*:} SIGNOFF_MODE=1 $(LAYOUT) flow/views_sdc.tcl \
@@ -140,17 +154,29 @@ views-check-bad: $(BUILD)/final/$(DESIGN).gds
 # falling edge, must agree within 2 ps.
 VIEWS_COMPARE_ENV = $(VIEWS_CHECK_ENV) THREADS=$(THREADS)
 
+# MODEL_SUFFIX=_open compares the open timer's models of views-open instead of the shipped ones.
+MODEL_SUFFIX ?=
+
 views-compare:
 	@status=0; \
 	for corner in slow fast; do \
 	    $(VIEWS_COMPARE_ENV) python3 scripts/check_timing_model.py --corner $$corner \
-	        --model $(VIEWS)/$(DESIGN)_$$corner.lib --lef $(VIEWS)/$(DESIGN).lef --work $(VIEWS)/compare \
-	        || status=1; \
+	        --model $(VIEWS)/$(DESIGN)_$$corner$(MODEL_SUFFIX).lib --lef $(VIEWS)/$(DESIGN).lef \
+	        --work $(VIEWS)/compare$(MODEL_SUFFIX) || status=1; \
 	done; \
 	exit $$status
 
 views-compare-bad:
-	$(VIEWS_COMPARE_ENV) tests/cases/views_compare_bad.py $(VIEWS) $(VIEWS)/compare_bad
+	$(VIEWS_COMPARE_ENV) tests/cases/views_compare_bad.py $(VIEWS) $(VIEWS)/compare_bad$(MODEL_SUFFIX) \
+	    $(VIEWS)/$(DESIGN)_slow$(MODEL_SUFFIX).lib
+
+views-open: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	    $(VIEWS_OPEN_ENV) CORNER=$$corner MODEL=$(VIEWS)/$(DESIGN)_$${corner}_open.lib $(OPENROAD) -exit -no_init \
+	        flow/views_open.tcl > $(VIEWS)/open_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/open_$$corner.log; exit 1; }; \
+	    grep "^model " $(VIEWS)/open_$$corner.log; \
+	done
 
 # The views as an integrator reads them: a small top level around the block is linked and timed
 # at each corner, and the block is placed in a floorplan of its own.

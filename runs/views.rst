@@ -369,3 +369,94 @@ The model comparison gave 48 of 7,297 slacks over 2 ps at SS and 22 at FF, up to
 little setup (cmd_data[56]) and 14.4 ps more hold (cmd_data[19]) in the slow model. A slow and a
 fast model written by the open timer's own ``write_timing_model`` from the final DEF and SPEF, tried
 on the same layout and not kept, missed 7,262 and 7,091 of the 7,297 slacks.
+
+Timing model from the open timer
+--------------------------------
+
+We wrote the slow and fast models again with OpenROAD's ``write_timing_model``, now from
+``flow/views_open.tcl`` (``make views-open``, or ``make views VIEW_WRITER=open`` to ship them), and
+read one row of each kind term by term against flat timing under ``tests/cases/views_compare.sdc``.
+The session reads the final netlist and SPEF, the pair that the flat session reads, and not the DEF.
+The model has ``time_unit`` 1 ps and ``capacitive_load_unit`` 1 fF. Its checks are scalars, with no
+slew index, and its clock-to-output tables have one axis, the total output capacitance (1.44 to
+92.16 fF). ``help write_timing_model`` offers only ``-scene``, ``-library_name`` and ``-cell_name``.
+
+Three conventions of the writer shift nearly every row:
+
+- The writer sets the derates of the constraints aside and measures every arc at nominal delay.
+  The SoC derates the clock-to-output arcs as its own cells, but a check margin folds in the data
+  delay and the clock insertion, and no derate at the top reaches it. Per-cell and per-net derates
+  are set aside as well (tried, same values to the digit).
+- With ``set_load`` standing at the outputs, the writer measures the delay at the pin with the load
+  and then adds the load again along the driving cell's load axis, about 22 ps too late at SS.
+- The generated clock on tx_fclk gives that pin arcs related to itself and none from core_clk.
+
+The clock insertion is counted once. The arcs hold the propagated latency, and the model's
+``max_clock_tree_path`` (232.8 ps at core_clk, SS) is not added by the timer at the top, since the
+setup rows agree to 0.01 ps once the checks are derated.
+
+One row read term by term
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+cmd_data[56] at SS, the FAx1 CON to SN path of the layout tool's largest setup miss (times in ps):
+
+=====================  ============================  ===========================  ==========
+Term                   Flat, derated, 20 ps slew     Writer, nominal, 0 ps slew   Difference
+=====================  ============================  ===========================  ==========
+Data to the D pin      330.63 (late)                 310.52                       20.11
+Capture insertion      197.62 (early)                203.57                       -5.95
+Library setup          19.45                         19.45                        0
+Setup requirement      152.46 (slack 736.34)         126.40 (slack 762.40)        26.06
+Hold requirement       127.91 (slack -127.91)        111.65 (slack -111.65)       16.26
+=====================  ============================  ===========================  ==========
+
+The setup and hold differences are 5 % of the data delay plus 5 % of the insertion, with a few
+tenths from the slew. pred_data[14] late rise at SS has 449.99 ps in flat timing. The writer's table
+gives 450.54 ps at 12.14 fF (the 10 fF load and the pin's 2.14 fF), which the top derates to
+473.06 ps, while the nominal arrival with the load is 424.1 ps.
+
+Changes in the writing session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/views_open.tcl`` reads the constraints without drivers, loads, port delays and the
+generated clock, sets 20 ps on every input, and writes the model. It then measures each check
+margin again with the derates, from an ideal launch clock that no exception names, and puts it in
+place of the writer's. Last, it shifts every clock-to-output table to the nominal arrival at the
+10 fF load and adds an early copy with an ``sdf_cond``, as the layout tool's model does.
+
+Results
+~~~~~~~
+
+================================  ============  =================================================
+Model                             SS over 2 ps  Notes
+================================  ============  =================================================
+write_timing_model as it is       7,262         outputs late +23 ps, early -34 ps, inputs -20 ps
+Checks derated (first pass)       2,588         setup and domain rows within 0.01 ps
+Outputs set in a second session   290           all 145 hold rows of rx_data and scan_in[16..19],
+                                                each exactly one period (888.8 ps)
+flow/views_open.tcl in one        3,002         outputs late -9.8 ps median, up to -36.9 ps
+session, as committed
+The same at FF                    2,874         outputs late -5.3 ps median, up to -21.6 ps,
+                                                the same 290 hold rows one period off
+================================  ============  =================================================
+
+In the third line the checks came from the first pass and the outputs from a separate session
+that had not run the writer. Every setup, late and early row then agreed within 0.01 ps, tx_fclk
+and the FAx1 rows on cmd_data[56], cmd_data[22] and rcn_valid included, and so did the hold rows of
+cmd_data[19..21], [54] and [55]. The committed script does both passes in the writer's session. The
+output rows then miss by up to 36.9 ps, so the load the writer leaves at the outputs after it
+restores the constraints is the likely cause. The hold rows of the lane inputs, which a falling edge
+captures, come out one period high in both forms, and the launch correction of the committed script
+does not remove it. The slow session took 26 min and the fast one 46 min on two threads each, most of
+it in the 3,978 margins measured again.
+
+What was not done
+~~~~~~~~~~~~~~~~~
+
+- The open models fail the comparison, so ``VIEW_WRITER`` stays ``layout``.
+- The fast model was compared only in the committed form, not in the two-session form.
+- ``views-compare-bad`` was not run against the open model. ``tests/cases/views_compare_bad.py``
+  now takes the model as a third argument and accepts the open model's scalar tables. That change
+  was not run either.
+- Both models hold a single point for the input slew (20 ps) and are exact at one load (10 fF).
+  Away from it, the load axis of a clock-to-output table is the driving cell's alone.

@@ -6,7 +6,7 @@ import sys
 
 views, work = sys.argv[1], sys.argv[2]
 os.makedirs(work, exist_ok=True)
-model = os.path.join(views, "hailsham_ibc_slow.lib")
+model = sys.argv[3] if len(sys.argv) > 3 else os.path.join(views, "hailsham_ibc_slow.lib")
 text = open(model).read()
 
 
@@ -24,24 +24,28 @@ def pin_group(text, name):
 
 
 # SPOILED MODELS
-# reg_req's setup tables 3 ps higher, just over the limit of 2 ps.
+# reg_req's setup tables 3 ps higher, just over the limit of 2 ps. The layout tool's model has two 8 x 8
+# tables, one value line to a row, and the open timer's two scalars.
 start, end = pin_group(text, "reg_req")
 shifted = []
 changed = 0
+tables = 0
 in_setup = False
 for line in text[start:end].split("\n"):
     if "timing() {" in line:
         in_setup = False
     elif "timing_type : setup_rising;" in line:
         in_setup = True
-    elif in_setup and re.match(r'^ (values\()?"', line):
+    elif in_setup and "_constraint(" in line:
+        tables += 1
+    elif in_setup and re.match(r'^\s*(values\()?"', line):
         numbers = re.search(r'"([^"]*)"', line)
         raised = ",".join(f"{float(value) + 3.0:g}" for value in numbers.group(1).split(","))
         line = line[:numbers.start(1)] + raised + line[numbers.end(1):]
         changed += 1
     shifted.append(line)
-if changed != 16:
-    print(f"setup_shift: {changed} table lines raised, not the 16 of two 8 x 8 tables")
+if tables != 2 or changed not in (2, 16):
+    print(f"setup_shift: {changed} value lines in {tables} tables raised, not two 8 x 8 tables or two scalars")
     sys.exit(1)
 spoiled = {"setup_shift": text[:start] + "\n".join(shifted) + text[end:]}
 
