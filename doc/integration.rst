@@ -9,11 +9,12 @@ its south edge, talks to the frame store over the link on its north edge, and
 passes the SoC's through bus from west to east. The ports and registers are
 specified in :doc:`interface` and the design in :doc:`plan`.
 
-Release 1.1 of the block is signed off. The open items are listed at the
+Release 1.2 of the block is signed off. The open items are listed at the
 end.
 
-Figures in these notes come from the release run of 1.1 (run 6 of
+Figures in these notes come from the release run of 1.2 (run 7 of
 ``runs/runs.rst``, ``make signoff`` on a clean checkout of commit
+``d8201fd``), whose layout and sign-off figures are those of 1.1 (run 6,
 ``e6676d9``), unless they name another run.
 
 Outline
@@ -542,21 +543,27 @@ arcs as it derates its own cells, or at SS the outputs' late delays come out
 
 ``make views-compare`` times each model against the final netlist and its
 SPEF at the model's corner, port by port, from the same external
-constraints, and fails on any slack that differs by more than 2 ps. In the
-release run it failed at both corners (``runs/views.rst``):
+constraints, and fails on any slack that differs by more than 2 ps. The
+models are written with the layout tool's timer set to time each input of a
+gate on its own, as sign-off's timer does (``tools/README.rst``). On the
+release layout (``runs/views.rst``):
 
-- Clock-to-output delays agree within 0.76 ps, and the inputs that reach
-  several clock domains within 0.24 ps for each clock.
+- Clock-to-output delays agree within 0.76 ps, input hold within 1.13 ps,
+  and the inputs that reach several clock domains within 0.24 ps for each
+  clock.
 - The model leaves out the carry-to-sum arc inside the full adder, and then
-  asks up to 13.0 ps too little setup at SS on inputs whose worst path
-  passes it (rcn_valid, cmd_data). These inputs keep at least 680 ps of
-  setup slack at zero external delay, far above their budgets.
-- Hold on cmd_data and other inputs is up to 14.4 ps
-  larger in the model. There the layout tool's timer, which wrote the model,
-  and the project's timer differ, and the model follows the former.
+  asks too little setup on the inputs whose worst path passes it:
+  cmd_data[18..22], [36], [54], [56], [60] and rcn_valid, by up to 13.2 ps
+  at SS and 8.3 ps at FF. 24 of 7,297 slacks at SS and 8 at FF differ by
+  more than 2 ps, all of them these setup rows.
 
-In all, 48 of 7,297 slacks at SS and 22 at FF differ by more than 2 ps
-(62 and 30 on the layout of release 1.0).
+An integrator who times the block from the models must add 14 ps to the
+setup requirement of cmd_data and rcn_valid at SS and 9 ps at FF, or time
+those ports from the final netlist and SPEF. These inputs keep over 700 ps
+of setup slack at zero external delay at SS, against budgets of at most
+445 ps, so the margin does not bind at the present budgets. The models hold
+their port checks derated and their clock-to-output arcs at nominal delay,
+so the SoC's own derates must still be applied to the arcs (above).
 
 The hand-off SDC and constraints/
 ---------------------------------
@@ -612,15 +619,14 @@ clock and of each port must agree within 1 ps at the file's corner.
      - +13.03 and +13.03
      - 0.00
 
-The release run had one SDC for each mode, written by the layout tool with
+Release 1.1 had one SDC for each mode, written by the layout tool with
 both corners loaded. It missed on the hold of scan_in[19] in ``func`` at SS,
 137.24 ps against the constraints' 135.34 ps, and the other slacks differed
 by up to 0.76 ps. The file named other reference registers, because the
 layout tool takes the rising-edge registers alone into the mean and because
 one register served both corners. Registers equally near the mean can lie
 2 ps apart on the falling edge from which the lane chains count
-(``runs/views.rst``). The figures above are from the files of each corner,
-written after the release on the same layout.
+(``runs/views.rst``). The figures above are from the files of each corner.
 
 A hand-off SDC with one input delay moved by 10 ps, or with scan enable left
 free in shift, is refused (``make views-check-bad``).
@@ -628,8 +634,9 @@ free in shift, is refused (``make views-check-bad``).
 Open items
 ==========
 
-- The timing models differ from flat timing (see `Hand-off views`_). The
-  comparison is the project's own check, and it fails.
+- The timing models ask up to 13.2 ps too little setup on the inputs whose
+  worst path passes a full adder's carry-to-sum arc (see `Hand-off views`_).
+  The comparison is the project's own check, and it fails on these rows.
 - The SRAM views are typical only (see `SRAM views`_), so every path and
   power figure that touches an SRAM is an estimate.
 - The hand-off SDC check and the loading of the views are the project's

@@ -1,6 +1,80 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Run 7 is ``make signoff`` on a clean checkout of commit ``d8201fd`` in a new folder, with an empty
+build folder. ``make signoff`` now runs every own check and every spoiled-input test even after a
+miss, each in a make call of its own, and prints their exit statuses at the end. The record it
+compares with was written by ``make record`` on ``294e8cc`` in the main build. That commit has the
+RTL, bench, constraints and layout scripts of ``d8201fd``, whose later commits change only the
+views scripts and notes, and the record it wrote equals the committed ``runs/signoff.csv`` byte for
+byte. The final DEF of run 7 equals that of run 6 byte for byte, so the layout is that of 1.1.
+
+Sign-off (1.2)
+~~~~~~~~~~~~~~
+
+::
+
+    PASS  slack        36 of 36 items passed, 897 s
+    PASS  ir           2 of 2 items passed, 2060 s
+    PASS  drc          3 of 3 items passed, 4711 s
+    PASS  sdc          26 of 26 items passed, 5348 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hailsham_ibc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals run 6's: setup +20.4 ps (tx_data[57], SS), hold +13.6 ps (thru_in[510], FF),
+147.5 mW, static drop VDD 1.22% and VSS 1.84%, mutants 29 of 30 and 19 of 20, and ``equiv`` with 1
+of 63,572 compare points on random cycles. The whole run took 89 min.
+
+Own checks (1.2)
+~~~~~~~~~~~~~~~~
+
+The hand-off SDCs are now written for each mode and corner, and the models with the layout tool's
+joint timing of inputs on one net turned off (``runs/views.rst``)::
+
+    func slow: 0 of 3718 slacks differ by more than 1 ps, largest difference 0.00 ps (none) ok
+    shift fast: 0 of 3718 slacks differ by more than 1 ps, largest difference 0.00 ps (none) ok
+    model slow: input hold: largest difference -0.46 ps (cmd_data[59] hold rise)
+    model slow: input setup: largest difference -13.21 ps (cmd_data[56] setup rise)
+    model slow: 24 of 7297 slacks differ by more than 2 ps ... MISS
+    model fast: 8 of 7297 slacks differ by more than 2 ps ... MISS
+
+=======================  ================================  ================================
+Step                     Run 6 (1.1)                       Run 7 (1.2)
+=======================  ================================  ================================
+views-check              1 miss (scan_in[19], 1.90 ps)     pass, 0.00 ps in both modes
+views-compare            48 and 22 of 7,297 over 2 ps      24 and 8, all FAx1 setup rows
+views-load               not run by make signoff           pass
+spoiled-input tests      not run                           all 7 refuse their inputs
+=======================  ================================  ================================
+
+The exit status of each step, as ``make signoff`` printed it::
+
+    signoff run              0
+    check-floorplan-final    0
+    checks                   0
+    lane-table               0
+    scan-sim                 0
+    xcheck                   0
+    views                    0
+    views-check              0
+    views-compare            2
+    views-load               0
+    check-floorplan-bad      0
+    checks-bad               0
+    scan-sim-bad             0
+    xcheck-bad               0
+    views-check-bad          0
+    views-compare-bad        0
+    views-load-bad           0
+
+``make signoff`` therefore ended with exit status 2 after 136 min. The remaining rows are the setup of the
+inputs whose worst path passes FAx1's carry-to-sum arc, which the layout tool's model writer leaves
+out (``tools/README.rst``). The floorplan check, ``make checks``, the lane table, the scan shift
+and the four-state reset simulation gave run 6's figures to the digit.
+
 Release 1.1
 -----------
 

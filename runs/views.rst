@@ -579,7 +579,83 @@ What was not done
 - The open models fail the comparison, so ``VIEW_WRITER`` stays ``layout``.
 - The fast model was compared only in the committed form, not in the two-session form.
 - ``views-compare-bad`` was not run against the open model. ``tests/cases/views_compare_bad.py``
-  now takes the model as a third argument and accepts the open model's scalar tables. That change
-  was not run either.
+  now takes the model as a third argument and accepts the open model's scalar tables. With that
+  change it was run on the layout tool's models (next section) and still refused all three bad
+  inputs.
 - Both models hold a single point for the input slew (20 ps) and are exact at one load (10 fF).
   Away from it, the load axis of a clock-to-output table is the driving cell's alone.
+
+Timing models from the layout tool, both causes
+-----------------------------------------------
+
+We read the two differences of the 1.1 models in the session that writes them, on the 1.1 layout
+(the build's stage checksums all matched, so only the views were written again).
+
+Settings of the writing session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``report_disabled_edges`` in that session, after the model SDC and the SPEF, lists only the 40
+edges behind the constant outputs of the tie cell ``_146480_``, and ``check_setup -loops`` reports
+no loop. No arc of the 104 FAx1 cells is disabled, and the layout tool's own ``report_checks`` runs
+the worst setup path of cmd_data[56] through ``_102908_/CON`` and on to ``SN`` (20.96 ps). The arc
+is therefore left out by the writer. ``tools/README.rst`` has the smallest case, a single full
+adder, where the open timer's writer keeps the arc (110.11 ps of setup on ci) and the layout tool's
+gives 87.23 ps.
+
+Hold, term by term
+~~~~~~~~~~~~~~~~~~
+
+cmd_data[20] at SS under ``tests/cases/views_compare.sdc``, worst hold path in each timer. The
+layout tool's path is the one its model holds. The open timer's worst path ends at another flop,
+and the same path through ``_102900_/SN`` reads::
+
+    layout tool  3.895  22.358  38.582   79.543 v _102902_/Y (XOR2x2_ASAP7_75t_L)
+                        22.539   1.071   80.613 v _102903_/A2 (AO32x1_ASAP7_75t_R)
+                 0.714  12.548  22.700  103.313 v _102903_/Y (AO32x1_ASAP7_75t_R)
+                                        -130.842   slack (VIOLATED)
+    open timer   3.895  22.358  38.584   79.549 v _102902_/Y (XOR2x2_ASAP7_75t_L)
+                        22.545   1.071   80.620 v _102903_/A2 (AO32x1_ASAP7_75t_R)
+                 0.714  14.410  37.048  117.668 v _102903_/Y (AO32x1_ASAP7_75t_R)
+                                        -116.492   slack (VIOLATED)
+
+The input slew, every other cell and wire delay, the clock path to within 0.2 ps, the derates and
+the reconvergence credit (0) agree. The one term that differs is the A2 to Y arc of ``_102903_``,
+14.35 ps, whose A2 and A3 are on one net. The layout tool times inputs on one net as switching
+together, the open timer, which is sign-off's, times each arc on its own. With that turned off in
+the writing session (``tools/view_timer.tcl``), the layout tool's worst hold of cmd_data[20] reads
+-124.63 ps, against -124.77 ps in the open timer, on the same path.
+
+Result
+~~~~~~
+
+``make views`` and ``make views-compare THREADS=4`` on the 1.1 layout, before and after
+(commit ``294e8cc``)::
+
+    model slow: input hold: largest difference -0.46 ps (cmd_data[59] hold rise)
+    model slow: input setup: largest difference -13.21 ps (cmd_data[56] setup rise)
+    model slow: 24 of 7297 slacks differ by more than 2 ps ... MISS
+    model fast: input hold: largest difference -1.13 ps (cmd_data[59] hold rise)
+    model fast: input setup: largest difference -8.28 ps (cmd_data[56] setup rise)
+    model fast: 8 of 7297 slacks differ by more than 2 ps ... MISS
+
+==============================  =====================  =====================
+Rows over 2 ps                  SS, before and after   FF, before and after
+==============================  =====================  =====================
+Input hold                      27, 0                  11, 0
+Input setup                     21, 24                 11, 8
+Outputs, domains                0, 0                   0, 0
+All of 7,297                    48, 24                 22, 8
+==============================  =====================  =====================
+
+Every remaining miss is an input setup slack whose worst path passes an FAx1 carry-to-sum arc
+(cmd_data[18..22], [36], [54], [56], [60] and rcn_valid), and the model is optimistic on each, by
+up to 13.21 ps at SS and 8.28 ps at FF. These inputs keep over 700 ps of setup slack at zero
+external delay at SS. The setup pessimism of reg_wdata and reg_addr in the 1.1 model (up to 9.35 ps)
+came from the same joint timing and is gone. ``make views-compare-bad`` still refuses its three bad
+inputs (24 misses on the release model, none on reg_req setup or pred_valid).
+
+Two attempts were made at the setup rows: the settings of the writing session (nothing disabled, no
+loop, and the joint timing, which closed the hold rows only) and the open timer's writer (previous
+section, 3,002 misses as committed, although its checks derated again matched every setup row
+within 0.01 ps). A third was not made in this release. The layout tool's models ship with the 24
+and 8 rows, and the integration notes give the margin that an integrator adds.
