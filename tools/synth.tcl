@@ -27,8 +27,10 @@ flow_source $platform/setRC.tcl
 # Every flop must have a scan twin for the swap after the floorplan: DFFHQx4 and DFFLQx4 have a
 # true output that SDFH and SDFL lack, and the set-reset flop has none. Scan flops and clock gates
 # come only from the RTL and the scan swap. The fractional sizes are barred as in the platform,
-# because they crowd the pins of a row.
-set_dont_use {*DFFHQx4_* *DFFLQx4_* *DFFASRHQN* *SDFH* *SDFL* *ICG* *DHLx* *DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+# because they crowd the pins of a row. FAx1 is the one cell left with an arc from one output to
+# another (CON to SN), which write_timing_model leaves out of the block's model (README.rst, Timing
+# models); the adders map to gates instead.
+set_dont_use {*DFFHQx4_* *DFFLQx4_* *DFFASRHQN* *SDFH* *SDFL* *ICG* *DHLx* *DLLx* *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # Low-threshold cells cost leakage, so they are counted as somewhat larger than their twins. The
