@@ -33,7 +33,9 @@ foreach vt {R L SL} {
 }
 lappend lef_files $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_128x64.lef
 
-set dont_use_cells {*DFFHQx4_* *DFFLQx4_* *DFFASRHQN* *ICG* *DHLx* *DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+# FAx1 is barred as in synthesis: its carry-to-sum arc runs from one output to another, and the
+# timing model writer leaves such arcs out (tools/README.rst, Timing models).
+set dont_use_cells {*DFFHQx4_* *DFFLQx4_* *DFFASRHQN* *ICG* *DHLx* *DLLx* *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*}
 
 # FLOORPLAN
 # All sizes in um. The core is 5,640 sites by 936 rows, and the die margin is 8 rows, so that the
