@@ -9,13 +9,12 @@ its south edge, talks to the frame store over the link on its north edge, and
 passes the SoC's through bus from west to east. The ports and registers are
 specified in :doc:`interface` and the design in :doc:`plan`.
 
-Release 1.2 of the block is signed off. The open items are listed at the
-end.
+Release 1.3 of the block is signed off, and ``make signoff`` ends with
+every own check passing. The open items are listed at the end.
 
-Figures in these notes come from the release run of 1.2 (run 7 of
+Figures in these notes come from the release run of 1.3 (run 8 of
 ``runs/runs.rst``, ``make signoff`` on a clean checkout of commit
-``d8201fd``), whose layout and sign-off figures are those of 1.1 (run 6,
-``e6676d9``), unless they name another run.
+``8593871``), unless they name another run.
 
 Outline
 =======
@@ -125,7 +124,7 @@ its M9 straps, to 3% of 0.7 V (21 mV) on each rail. Against a chip limit of
      - Share of 3%
      - Left for the grid above
    * - VDD
-     - 1.22% (8.6 mV)
+     - 1.22% (8.5 mV)
      - 41%
      - 1.78% (12.5 mV)
    * - VSS
@@ -135,8 +134,9 @@ its M9 straps, to 3% of 0.7 V (21 mV) on each rail. Against a chip limit of
 
 The drops are those of the release run. On both rails the worst node is a
 supply pin of a tag SRAM in the centre column, fed through the SRAM grid.
-The worst standard cells drop 8.4 mV on VSS and 8.2 mV on VDD, at the core
-edges (``runs/ir_drop.rst``). The drops are estimates,
+The worst standard cells drop 9.4 mV on VSS (a core_clk tree buffer at
+270.9, 144.2 um) and 8.4 mV on VDD (an output buffer at the east edge,
+287.7, 94.8 um), read from sign-off's node voltages in the release run. The drops are estimates,
 because the analysis takes assumed macro power (1.4 mW for each
 ``fakeram_256x128`` and 0.6 mW for each ``fakeram7_128x64``, 24.8 mW in
 all) and the cell power of the bench workload. If the SoC cannot keep its
@@ -155,8 +155,8 @@ Clocks
      - Assumptions
    * - core_clk
      - SoC PLL, south pin
-     - 888.8 ps. Duty cycle 45 to 55% at the pin. Insertion 236.1 ps and
-       skew 26.3 ps at SS (``make checks``), against limits of 350 and
+     - 888.8 ps. Duty cycle 45 to 55% at the pin. Insertion 240.6 ps and
+       skew 25.9 ps at SS (``make checks``), against limits of 350 and
        80 ps.
    * - rx_lclk0-3
      - frame store, one with each lane, north pins
@@ -265,47 +265,47 @@ nominal delays. No path here passes an SRAM.
      - Skew SS (ps)
      - Skew FF (ps)
    * - 0
-     - 292.8
-     - 253.9
-     - 313.9
-     - 280.0
-     - 85.1
-     - 53.4
-     - 7.5
-     - 4.6
-   * - 1
-     - 287.6
-     - 248.2
-     - 311.8
-     - 278.4
-     - 85.1
-     - 53.4
-     - 6.5
-     - 3.2
-   * - 2
-     - 300.3
-     - 253.6
-     - 313.9
-     - 283.1
-     - 84.8
-     - 53.3
-     - 7.9
-     - 5.9
-   * - 3
-     - 296.4
-     - 254.1
-     - 315.2
+     - 289.0
+     - 253.0
+     - 312.5
      - 279.4
-     - 90.7
-     - 56.1
-     - 6.7
+     - 83.9
+     - 53.1
+     - 4.6
+     - 3.0
+   * - 1
+     - 288.4
+     - 259.9
+     - 312.3
+     - 282.9
+     - 84.3
+     - 54.2
+     - 6.0
      - 4.9
+   * - 2
+     - 301.8
+     - 242.6
+     - 317.1
+     - 276.8
+     - 98.0
+     - 59.9
+     - 5.9
+     - 4.4
+   * - 3
+     - 284.4
+     - 254.4
+     - 309.5
+     - 281.3
+     - 82.9
+     - 52.5
+     - 5.8
+     - 4.0
 
 The figures are from ``make lane-table`` in the release run. Insertion is
 limited to 120 ps and skew within a lane to 25 ps. The worst path that a
-lane clock captures is not from the data pins, with 153.4, 169.8, 117.9 and
-139.7 ps of setup at SS for lanes 0 to 3. The worst hold a lane clock
-captures is at least 42.7 ps at SS and 17.6 ps at FF.
+lane clock captures is not from the data pins, with 142.4, 135.4, 149.9 and
+162.9 ps of setup at SS for lanes 0 to 3. The worst hold a lane clock
+captures is at least 35.8 ps at SS and 16.6 ps at FF.
 
 Transmit lane
 -------------
@@ -325,10 +325,10 @@ and the uncertainty 27 ps late and 8 ps early, which leaves the window below.
      - Spread d - c (ps)
      - Window (ps)
    * - SS
-     - -38.1 to +16.9
+     - -41.4 to +14.9
      - -62.0 to +43.0
    * - FF
-     - -17.3 to +14.5
+     - -16.7 to +11.8
      - -62.0 to +43.0
 
 These are the figures of ``make checks`` in the release run.
@@ -353,14 +353,14 @@ derates and uncertainty. The SRAM row is an estimate.
      - Setup (ps)
      - Hold (ps)
    * - sign-off, release run, every corner, both modes
-     - +20.4 (tx_data[57], SS)
-     - +13.6 (thru_in[510], FF)
+     - +17.8 (tx_data[17], SS)
+     - +10.2 (tx_data[6], SS)
    * - ``make views-check``, ``func``, SS and FF
-     - +19.15 and +25.20
-     - +16.91 and +13.03
+     - +17.43 and +23.76
+     - +11.29 and +14.41
    * - ``make views-check``, ``shift``, SS and FF
-     - +310.61 and +615.46
-     - +37.85 and +13.03
+     - +415.97 and +668.71
+     - +34.95 and +14.41
 
 The views-check figures are the project's own timer on the same netlist and
 SPEF. Paths through the SRAMs rest on their typical-only views and are
@@ -464,21 +464,23 @@ clock runs in shift.
      - Clock
      - Length (flops)
      - Note
-   * - 0
+   * - 0, 3, 6, 9, 12
      - core_clk
-     - 1,132
+     - 1,134 each
      -
-   * - 1 to 15
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13 to 15
      - core_clk
-     - 1,133 each
+     - 1,135 each
      -
    * - 16 to 19
      - rx_lclk0 to 3
      - 491, 491, 478, 465
      - first 36, 36, 35 and 34 flops on the falling edge
 
-The lengths are those of the placed netlist of ``runs/scan_and_reset_sim.rst``,
-where a shift through all 20 chains passed.
+The lengths, 20,080 flops in all, are those of the final netlist in the
+release run, where ``make scan-sim`` shifted through all 20 chains and
+passed. The placed netlist of ``runs/scan_and_reset_sim.rst`` is an earlier
+one, with 1,132 and 1,133 flops on the core_clk chains.
 
 scan_en is high in ``shift``, with 2,000 ps of input delay like every other
 port, and must be held low in ``func``. Sign-off times each mode with
@@ -539,7 +541,8 @@ integrator would (``runs/views.rst``).
 The models hold their port checks derated by the block's 0.95 and 1.05, but
 their clock-to-output arcs at nominal delay. The SoC must derate the model's
 arcs as it derates its own cells, or at SS the outputs' late delays come out
-14 to 26 ps short and their early delays 14 to 25 ps long.
+14 to 26 ps short and their early delays 14 to 25 ps long (measured on the
+1.1 layout, ``runs/views.rst``).
 
 ``make views-compare`` times each model against the final netlist and its
 SPEF at the model's corner, port by port, from the same external
@@ -548,22 +551,28 @@ models are written with the layout tool's timer set to time each input of a
 gate on its own, as sign-off's timer does (``tools/README.rst``). On the
 release layout (``runs/views.rst``):
 
-- Clock-to-output delays agree within 0.76 ps, input hold within 1.13 ps,
-  and the inputs that reach several clock domains within 0.24 ps for each
-  clock.
-- The model leaves out the carry-to-sum arc inside the full adder, and then
-  asks too little setup on the inputs whose worst path passes it:
-  cmd_data[18..22], [36], [54], [56], [60] and rcn_valid, by up to 13.2 ps
-  at SS and 8.3 ps at FF. 24 of 7,297 slacks at SS and 8 at FF differ by
-  more than 2 ps, all of them these setup rows.
+- Clock-to-output delays agree within 0.68 ps, input setup within
+  1.12 ps, input hold within 0.21 ps, and the inputs that
+  reach several clock domains within 0.24 ps for each clock. No slack of
+  the 7,297 at either corner differs by more than 2 ps.
+- The block holds no full adder cell (FAx1). Its carry-to-sum arc runs from
+  one output of the cell to another, and the layout tool's model writer
+  leaves such arcs out, which in release 1.2 made the models ask up to
+  13.2 ps too little setup on cmd_data and rcn_valid. No other cell in use
+  has such an arc, so no margin for it is needed.
 
-An integrator who times the block from the models must add 14 ps to the
-setup requirement of cmd_data and rcn_valid at SS and 9 ps at FF, or time
-those ports from the final netlist and SPEF. These inputs keep over 700 ps
-of setup slack at zero external delay at SS, against budgets of at most
-445 ps, so the margin does not bind at the present budgets. The models hold
-their port checks derated and their clock-to-output arcs at nominal delay,
-so the SoC's own derates must still be applied to the arcs (above).
+What an integrator must still add:
+
+- The SoC's own derates on the models' clock-to-output arcs, which are at
+  nominal delay (above), and its own uncertainty on every clock.
+- The comparison holds the models at one input slew (20 ps) and one load
+  (10 fF) and at each port's worst path only; their slopes in slew and
+  load, pin capacitances and limits were not compared. Where the SoC's
+  slews and loads are far from these, or to time the paths through the
+  SRAMs, time the block from the final netlist, SPEF and the hand-off SDC
+  of the corner.
+- The SRAM paths rest on typical-only views (see `SRAM views`_); any margin
+  the SoC keeps for the SRAMs' own variation applies to them.
 
 The hand-off SDC and constraints/
 ---------------------------------
@@ -603,20 +612,20 @@ clock and of each port must agree within 1 ps at the file's corner.
      - Worst hold (ps), constraints and hand-off
      - Largest difference (ps)
    * - ``func``, SS
-     - +19.15 and +19.15
-     - +16.91 and +16.91
+     - +17.43 and +17.43
+     - +11.29 and +11.29
      - 0.00
    * - ``func``, FF
-     - +25.20 and +25.20
-     - +13.03 and +13.03
+     - +23.76 and +23.76
+     - +14.41 and +14.41
      - 0.00
    * - ``shift``, SS
-     - +310.61 and +310.61
-     - +37.85 and +37.85
+     - +415.97 and +415.97
+     - +34.95 and +34.95
      - 0.00
    * - ``shift``, FF
-     - +615.46 and +615.46
-     - +13.03 and +13.03
+     - +668.71 and +668.71
+     - +14.41 and +14.41
      - 0.00
 
 Release 1.1 had one SDC for each mode, written by the layout tool with
@@ -634,10 +643,9 @@ free in shift, is refused (``make views-check-bad``).
 Open items
 ==========
 
-- The timing models ask up to 13.2 ps too little setup on the inputs whose
-  worst path passes a full adder's carry-to-sum arc (see `Hand-off views`_).
-  The comparison is the project's own check, and it fails on these rows.
 - The SRAM views are typical only (see `SRAM views`_), so every path and
   power figure that touches an SRAM is an estimate.
-- The hand-off SDC check and the loading of the views are the project's
-  own checks, not sign-off's.
+- The hand-off SDC check, the comparison of the timing models with flat
+  timing and the loading of the views are the project's own checks, not
+  sign-off's. The comparison holds one slew and one load (see
+  `Hand-off views`_).

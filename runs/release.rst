@@ -1,6 +1,121 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Run 8 is ``make signoff`` on a clean checkout of commit ``8593871`` in a new folder, with an empty
+build folder, from 18:24 to 20:54 UTC (150 min). Release 1.3 completes what release 1.2 (run 7)
+left open: there ``make views-compare`` failed on 24 slacks at SS and 8 at FF, all of them input
+setup rows through FAx1's carry-to-sum arc, which the layout tool's model writer leaves out. 1.3
+bars FAx1 in synthesis and in the layout stages (``views.rst``, Third attempt) and builds the
+layout anew; the RTL, constraints, floorplan and grid are those of 1.1. The record it compares with
+was written by ``make record`` on the same commit in a separate build, and ``runs/signoff.csv`` is
+that record.
+
+Sign-off (1.3)
+~~~~~~~~~~~~~~
+
+::
+
+    PASS  lvs          7 of 7 items passed, 642 s
+    PASS  equiv        6 of 6 items passed, 739 s
+    PASS  power        7 of 7 items passed, 1282 s
+    PASS  slack        36 of 36 items passed, 1463 s
+    PASS  ir           2 of 2 items passed, 1713 s
+    PASS  routing      6 of 6 items passed, 2239 s
+    PASS  gatesim      24 of 24 items passed, 2819 s
+    PASS  drc          3 of 3 items passed, 4597 s
+    PASS  mutants      2 of 2 items passed, 4763 s
+    PASS  sdc          26 of 26 items passed, 6026 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hailsham_ibc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... synth_cells=83235 ... cell_area_um2=15810 wire_length_um=1.4702e+06
+    power_mw=146.94 period_ns=0.8888 setup_slack_ns=0.017846 hold_slack_ns=0.010223 ...
+
+Every one of the 29 applicable checks passed (the lines above are a selection), and every recorded
+figure equals ``runs/signoff.csv``. From the report:
+
+- slack: worst setup +17.8 ps (tx_data[17], SS, ``func``), the worst internal setup +26.3 ps
+  (``u_intake.u_divider``, SS), worst hold +10.2 ps (tx_data[6], SS). In 1.2 they were +20.4 ps
+  (tx_data[57]) and +13.6 ps (thru_in[510], FF).
+- ir: VDD 1.22% (8.53 mV at a tag SRAM of the centre column), VSS 1.84% (12.9 mV at another).
+- equiv: 815 of 815 outputs and 20,081 of 20,081 registers' next states proved equal, with
+  scan_en at 0 (in 1.1 one compare point rested on random cycles).
+- mutants: 29 of 30 and 19 of 20 caught; survivors 24 and 108, each with its argument in
+  ``doc/plan.rst``.
+- drc: the deck's 162 sampled windows of 806, no violation; ``signoff run --only drc --seed 2``
+  on the release build afterwards drew 162 others and passed as well (0 violations, 1,414 s).
+- power 146.9 mW on the bench workload at TT, of which 24.8 mW is the assumed SRAM power of the
+  limits; the SRAM views are typical only, so SRAM paths, power and drop are estimates.
+
+``signoff run`` took about 100 min (6,026 s at its last check).
+
+Own checks (1.3)
+~~~~~~~~~~~~~~~~
+
+All passed, each against the limit its script prints::
+
+    utilization (%)                    52.0         about 52, at most 56 ok
+    SLVT cells (%)                     9.5 (9653 of 101755) at most 35.0     ok
+    core_clk insertion (ps)            240.6        at most 350      ok
+    core_clk skew (ps)                 25.9         at most 80       ok
+    rx_lclk2 insertion (ps)            98.0         at most 120      ok
+    rx_lclk1 skew (ps)                 6.0          at most 25       ok
+    tx_data spread d - c (ps, slow)    -41.4 to 14.9        -62.0 to 43.0          ok
+    tx_data spread d - c (ps, fast)    -16.7 to 11.8        -62.0 to 43.0          ok
+    SCAN SHIFT PASS: 20 chains
+    XCHECK PASS: 7 outputs known for 600 cycles
+    func slow: 0 of 3718 slacks differ by more than 1 ps, largest difference 0.00 ps (none) ok
+    shift fast: 0 of 3718 slacks differ by more than 1 ps, largest difference 0.00 ps (none) ok
+    model slow: input setup: largest difference +1.12 ps (reg_addr[11] setup rise)
+    model slow: 0 of 7297 slacks differ by more than 2 ps (...) ok
+    model fast: input setup: largest difference +0.64 ps (reg_addr[9] setup fall)
+    model fast: 0 of 7297 slacks differ by more than 2 ps (...) ok
+    views timing (slow): worst setup +294.0 ps at u_ibc/rx_data0[0], worst hold +199.1 ps at u_ibc/cmd_valid
+
+The lines are a selection (the insertion and skew lines shown are the largest of the lanes). The
+lane table is in the README and in ``doc/integration.rst``.
+
+=======================  ================================  ================================
+Step                     Run 7 (1.2)                       Run 8 (1.3)
+=======================  ================================  ================================
+views-check              pass, 0.00 ps in both modes       pass, 0.00 ps in both modes
+views-compare            24 and 8, all FAx1 setup rows     pass, 0 and 0 of 7,297 over 2 ps
+views-load               pass                              pass
+spoiled-input tests      all 7 refuse their inputs         all 7 refuse their inputs
+=======================  ================================  ================================
+
+The exit status of each step, as ``make signoff`` printed it::
+
+    signoff run              0
+    check-floorplan-final    0
+    checks                   0
+    lane-table               0
+    scan-sim                 0
+    xcheck                   0
+    views                    0
+    views-check              0
+    views-compare            0
+    views-load               0
+    check-floorplan-bad      0
+    checks-bad               0
+    scan-sim-bad             0
+    xcheck-bad               0
+    views-check-bad          0
+    views-compare-bad        0
+    views-load-bad           0
+    make signoff: every step passed
+
+``make signoff`` therefore ended with exit status 0 after 150 min.
+
+What was not run (1.3)
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make model`` is outside ``make signoff`` and was not part of this run.
+- ``drc`` judges sampled windows only (above); the 15 rules that stock blocks break too are not
+  judged by the deck.
+
 Release 1.2
 -----------
 

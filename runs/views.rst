@@ -657,5 +657,73 @@ inputs (24 misses on the release model, none on reg_req setup or pred_valid).
 Two attempts were made at the setup rows: the settings of the writing session (nothing disabled, no
 loop, and the joint timing, which closed the hold rows only) and the open timer's writer (previous
 section, 3,002 misses as committed, although its checks derated again matched every setup row
-within 0.01 ps). A third was not made in this release. The layout tool's models ship with the 24
-and 8 rows, and the integration notes give the margin that an integrator adds.
+within 0.01 ps). A third was not made in release 1.2, which shipped the layout tool's models with
+the 24 and 8 rows and gave integrators a margin. Release 1.3 makes it (next section).
+
+Third attempt: FAx1 barred
+--------------------------
+
+The writer leaves out an arc from one output of a cell to another. A scan of every cell of the SS
+libraries in use (RVT, LVT and SLVT) for a timing arc whose related pin is an output finds two:
+FAx1's CON to SN and HAxp5's CON to SN. HAxp5 is already barred with the fractional sizes
+(``*xp*``). Barring FAx1 as well, in synthesis (``tools/synth.tcl``) and in the layout stages'
+cell list (``flow/settings.tcl``, ``dont_use_cells``), leaves the block with no cell whose arc the
+writer can drop, so the fix is at the cause and not in the comparison. Synthesis then maps the
+full adders to other gates: sign-off counts 83,235 cells after synthesis against 82,503 in 1.2
+(``synth_cells`` in ``runs/signoff.csv``). The RTL, constraints, floorplan, grid and every other
+setting stay as in 1.1, and the layout is built anew from that netlist.
+
+``make views-compare`` on the 1.1 layout (run 7) and on the layout with FAx1 barred (run 8, the
+release run of 1.3 on commit ``8593871``)::
+
+    before (run 7)
+    model slow: input hold: largest difference -0.46 ps (cmd_data[59] hold rise)
+    model slow: input setup: largest difference -13.21 ps (cmd_data[56] setup rise)
+    model slow: 24 of 7297 slacks differ by more than 2 ps ... MISS
+    model fast: input hold: largest difference -1.13 ps (cmd_data[59] hold rise)
+    model fast: input setup: largest difference -8.28 ps (cmd_data[56] setup rise)
+    model fast: 8 of 7297 slacks differ by more than 2 ps ... MISS
+
+    after (run 8)
+    model slow: domain hold: largest difference +0.13 ps (scan_en>rx_lclk3 hold)
+    model slow: domain setup: largest difference -0.24 ps (scan_en>rx_lclk1 setup)
+    model slow: input hold: largest difference -0.21 ps (rcn_data[82] hold fall)
+    model slow: input setup: largest difference +1.12 ps (reg_addr[11] setup rise)
+    model slow: output early: largest difference +0.68 ps (scan_out[19] early rise)
+    model slow: output late: largest difference -0.42 ps (thru_out[295] late fall)
+    model slow: 0 of 7297 slacks differ by more than 2 ps (...) ok
+    model fast: domain hold: largest difference -0.10 ps (scan_en>rx_lclk0 hold)
+    model fast: domain setup: largest difference -0.17 ps (scan_en>core_clk setup)
+    model fast: input hold: largest difference -0.13 ps (scan_in[13] hold rise)
+    model fast: input setup: largest difference +0.64 ps (reg_addr[9] setup fall)
+    model fast: output early: largest difference +0.29 ps (thru_out[491] early fall)
+    model fast: output late: largest difference +0.46 ps (cmd_ready late fall)
+    model fast: 0 of 7297 slacks differ by more than 2 ps (...) ok
+
+==============================  =====================  =====================
+Rows over 2 ps                  SS, run 7 and run 8    FF, run 7 and run 8
+==============================  =====================  =====================
+Input hold                      0, 0                   0, 0
+Input setup                     24, 0                  8, 0
+Outputs, domains                0, 0                   0, 0
+All of 7,297                    24, 0                  8, 0
+==============================  =====================  =====================
+
+The largest difference of input setup fell from 13.21 to 1.12 ps at SS and from 8.28 to 0.64 ps
+at FF, and it is now on the pessimistic side (the model asks a little more than the netlist
+needs). The rows that missed before, cmd_data[18..22], [36], [54], [56], [60] and rcn_valid, are
+all within 2 ps.
+
+The limit stays 2 ps and the external constraints of the comparison are those of 1.2.
+``make views-compare-bad`` still refuses its three spoiled models on the new layout
+(``setup_shift``, ``removed_pin`` and ``unconstrained_port`` refused, and the release model had 0
+misses, none on reg_req setup or pred_valid). The lines marked ``(...)`` are shortened to the
+verdict. On the new layout the layout tool's worst slack at the end of the flow is +12.86 ps of
+setup and +6.53 ps of hold (+12.2 and +10.0 ps on the 1.1 layout), and sign-off's worst slacks are
++17.8 and +10.2 ps (+20.4 and +13.6 ps in 1.1, ``release.rst``).
+
+A trial that made the layout stages time the inputs of a gate on one net each on its own, as
+sign-off does (in every stage, not only in the sessions that write the models), was run on the
+netlist without FAx1 and not taken: it needed 2,926 hold buffers against 1,998 and left 10.55 ps of
+setup slack in the layout tool against 12.86 ps (``tools/README.rst``). Sign-off was not run on
+it.
