@@ -408,12 +408,45 @@ still acknowledged. Bits not listed read 0 and ignore writes.
      - RO
      - 0
      - return beats dropped because their entry was not refilling
+   * - 0x044
+     - ILLEGAL_PU
+     - RO
+     - 0
+     - from release 1.4: [0] captured, [6:4] component mask, [14:8] width
+       and [22:16] height in samples (4 to 64)
+   * - 0x048
+     - ILLEGAL_POS
+     - RO
+     - 0
+     - from release 1.4: [12:0] px and [28:16] py, the top-left sample of
+       the captured PU, each modulo 8192
+   * - 0x04C
+     - ILLEGAL_BV
+     - RO
+     - 0
+     - from release 1.4: [15:0] bv x and [31:16] bv y in samples, two's
+       complement, the command's 14 bits sign-extended
 
 Counters are 32 bits and wrap. They clear on a core reset and on a write of 1
 to CTRL[0]. A clear wins over an event in the same cycle. STATUS idle means
 no entry in use, an empty gather queue, no store operation waiting and an
 empty transmit queue. STATUS[1] reads 0 in practice, because requests are
 ignored while the tags are cleared.
+
+From release 1.4 the first illegal PU since the last clear is kept in
+ILLEGAL_PU, ILLEGAL_POS and ILLEGAL_BV. The capture takes an illegal PU in the
+cycle in which CNT_ILLEGAL counts it, two cycles after the cycle in which its
+command is accepted. ILLEGAL_PU[0] is then set, and the fields hold that PU
+until the next clear. A later illegal PU never replaces them, and a legal PU
+is never captured. The capture clears on a core reset and on a write of 1 to
+CTRL[0], like the counters, and a clear wins over a capture in the same
+cycle. While ILLEGAL_PU[0] is 0, all three registers read 0. A read therefore
+sees ILLEGAL_PU[0] set exactly when CNT_ILLEGAL, read in the same cycle, is
+not 0 (as long as CNT_ILLEGAL has not wrapped). The position is px = cu_x +
+4*off_x and py = cu_y + 4*off_y of :doc:`plan` (Legality), from the PU's own
+command and the coding unit in force when it was accepted. Width and height
+are those of the command, in samples.
+Releases before 1.4 read 0 at these addresses.
 
 Link beats
 ==========
@@ -609,6 +642,12 @@ Lane reset during resynchronization
 
 Counter event and counter clear in one cycle
   The clear wins, and the counter reads 0 in the next cycle.
+
+Illegal PU and counter clear in one cycle
+  From release 1.4. When the clear's request cycle is the cycle in which
+  CNT_ILLEGAL would count the PU, the clear wins for both: CNT_ILLEGAL reads
+  0 and ILLEGAL_PU[0] reads 0 in the next cycle, and the next illegal PU is
+  captured. An illegal PU counted in the cycle after the clear is captured.
 
 Order of tile reads
   Tile reads for different entries may leave in any order, and returns may
