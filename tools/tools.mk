@@ -123,3 +123,7 @@ bench-sim:
 
 # Timer settings of the sessions that write the timing models (tools/README.rst, Timing models).
 VIEW_TIMER_SETTINGS = tools/view_timer.tcl
+
+# ECO 1: the patched RTL synthesized as the base, and the patch logic alone (flow/eco1.mk).
+ECO_SYNTHESIS = gatesyn --run-record $(ECO_BUILD)/synth.run.json tools/synth.tcl
+ECO_LOGIC_SYNTHESIS = gatesyn --run-record $(ECO_BUILD)/logic.run.json tools/synth_eco.tcl
