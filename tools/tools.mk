@@ -69,7 +69,7 @@ early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/placed.def --out build/signoff-early
 
 # Each step is timed into build/ci_times.txt.
-CI_STEPS = test place eqcheck early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-sim-placed
+CI_STEPS = test test-eco1 place eqcheck early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-sim-placed
 
 ci:
 	@mkdir -p build
@@ -89,15 +89,15 @@ SIM_TIMEOUT_S = 1800
 
 scan-sim: scan-trace
 	timeout $(SIM_TIMEOUT_S) poppy sim -nospecify --seed 1 --top scan_shift_tb -f $(SCAN_SIM)/cells/cells.f \
-	    $(filter sim/fakeram%,$(SIM_MODELS)) $(NETLIST) tb/scan_shift_tb.sv +incdir+$(SCAN_SIM) \
+	    $(filter sim/fakeram%,$(SIM_MODELS)) $(NETLIST) $(SCAN_TB) +incdir+$(SCAN_SIM) \
 	    > $(SCAN_SIM)/sim.log 2>&1; status=$$?; \
 	grep -E "^(scan shift|chain |SCAN|ERROR)|error:" $(SCAN_SIM)/sim.log; \
 	grep -q "^SCAN SHIFT PASS" $(SCAN_SIM)/sim.log || status=1; exit $$status
 
 xcheck:
 	@mkdir -p $(XCHECK)
-	timeout $(SIM_TIMEOUT_S) poppy sim --top reset_x_tb $(patsubst rtl/%,$(XCHECK_RTL)/%,$(DESIGN_FILES)) \
-	    $(SIM_MODELS) tb/reset_x_tb.sv > $(XCHECK)/sim.log 2>&1; status=$$?; \
+	timeout $(SIM_TIMEOUT_S) poppy sim --top reset_x_tb $(patsubst $(XCHECK_FROM)/%,$(XCHECK_RTL)/%,$(DESIGN_FILES)) \
+	    $(SIM_MODELS) $(XCHECK_TB) > $(XCHECK)/sim.log 2>&1; status=$$?; \
 	grep -E "^(xcheck|    |[a-z_]+(\[[0-9:]+\])? +(known|UNKNOWN)|XCHECK|ERROR)|error:" $(XCHECK)/sim.log; \
 	grep -q "^XCHECK PASS" $(XCHECK)/sim.log || status=1; \
 	if grep -q "ProcAssertFail" $(XCHECK)/sim.log; then echo "xcheck: design assertion failed"; status=1; fi; \
