@@ -46,8 +46,13 @@ rate-probe:
 NETLIST ?= $(BUILD)/final/$(DESIGN).v
 SCAN_SIM ?= build/scan_sim
 XCHECK ?= build/xcheck
-XCHECK_RTL ?= rtl
-DESIGN_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+XCHECK_BAD ?= build/xcheck_bad
+XCHECK_RTL ?= $(XCHECK_FROM)
+DESIGN_JSON ?= design.json
+DESIGN_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
+XCHECK_FROM ?= rtl
+XCHECK_TB ?= tb/reset_x_tb.sv
+SCAN_TB ?= tb/scan_shift_tb.sv
 
 scan-trace: $(NETLIST)
 	@mkdir -p $(SCAN_SIM)
@@ -59,10 +64,11 @@ scan-sim-bad: $(NETLIST)
 	tests/cases/scan_sim_bad.py $(NETLIST) build/scan_sim_bad
 
 xcheck-bad:
-	tests/cases/xcheck_bad.sh build/xcheck_bad
+	XCHECK_FROM=$(XCHECK_FROM) tests/cases/xcheck_bad.sh $(XCHECK_BAD)
 
 # CI shifts through the chains of the placed netlist, which are those of the final one.
 scan-sim-placed: $(BUILD)/placed.def
 	$(MAKE) --no-print-directory scan-sim scan-sim-bad NETLIST=$(BUILD)/placed.v
 
 include flow/flow.mk
+include flow/eco1.mk

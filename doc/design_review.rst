@@ -7,7 +7,9 @@ requirements. Concrete cases were worked through its rules, its budgets were
 recomputed, and each fault is given below with the case that fails (R1 to
 R11). A second pass over the plan added six cases (S1 to S6). The change
 after RTL freeze that holds a store-only entry's mark (C1 to C3) was checked
-the same way against the plan's rules. Every fault below was fixed in the
+the same way against the plan's rules, and so was the plan of ECO 1 (E1 to
+E8), against :doc:`interface` and the plan alone, before its layout stage
+was written. Every fault below was fixed in the
 plan, and :doc:`plan` holds the rules as they now stand. Sign-off run 2 is the whole ``signoff run`` of
 ``runs/first_full_pass.rst``.
 
@@ -226,3 +228,82 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
        that depends on an unmarked store entry waited before the change as
        well. Hits on marked tiles are unchanged.
      - * ``+test=workload`` (hit latency of 7 cycles)
+   * - E1
+     - The pending flops take the command port in every cycle and the fields
+       load in the checking cycle. If a PU waits behind a long one (an 8x8
+       unit of four gathers ahead of it), its checking cycle would come
+       later than A+1, and the pending flops would hold a later command.
+     - none
+     - No fault: the unit waits in the command register, which is the skid
+       slot, and is judged in A+1 whatever the generator is doing
+       (``checking`` is the accept delayed by one cycle). The plan now says
+       so.
+     - * ``+test=illegal`` (the first illegal unit right behind a legal
+         8x8 unit and ahead of another)
+       * Equivalence of the ECO netlist with the patched RTL
+   * - E2
+     - A PU with an empty component mask was not defined. If it were
+       counted without a checking cycle, the flag would be set over fields
+       that were never loaded.
+     - medium
+     - Such a PU is taken and dropped: not judged, not counted and not
+       captured, as in the base. :doc:`interface` now says so.
+     - * ``+test=illegal`` (an illegal unit with mask 000 leaves the capture
+         and CNT_ILLEGAL at 0)
+   * - E3
+     - The clear and the read accept are decoded again instead of tapped, so
+       they could differ from the base's ``cnt_clear`` (a write taken by the
+       base but not by the patch would clear CNT_ILLEGAL and keep the flag).
+     - low
+     - The base has no net for either, since synthesis merged them into the
+       counters and the read data. The patch decodes them from the same
+       inputs as the RTL, and equivalence proves the ECO netlist equal to
+       the patched RTL.
+     - * Equivalence of the ECO netlist with the patched RTL (``equiv``)
+       * ``+test=illegal`` (clears one cycle before, at and after the
+         counting cycle)
+   * - E4
+     - The taps add load to base nets on late paths (the coding-unit flops
+       into the legality compare, the register port into the read data,
+       the reset flop), and eight flops more on a leaf clock move its
+       arrival. The plan gave no figure and repairs only the ECO's cells.
+     - medium
+     - Each tapped net gets a buffer of its own beside its driver (92 in
+       all), so a base path sees one short stub. The first layout without
+       them lost 24 ps on the register port's read path at global route.
+       Every path of the block, base and new, is signed off again.
+     - * Sign-off timing of the ECO layout in both modes at SS and FF
+       * ``make checks`` (core_clk skew and insertion)
+   * - E5
+     - The polarity of each tap was not stated. If ``reg_rdata`` were
+       stored inverted, the OR on its D net would have to be an AND.
+     - low
+     - Synthesis keeps every register's polarity, so each QN tap is the
+       complement of its register and each D net the next value. The plan
+       now says so.
+     - * Equivalence of the ECO netlist with the patched RTL
+   * - E6
+     - "The nearest flop of the same kind" did not exclude a gated leaf. A
+       field flop on a gated clock would miss its load cycle.
+     - low
+     - A new flop takes only a leaf net ``clknet_leaf_*_core_clk`` of a flop
+       of the intake or the registers, at most eight on one leaf.
+     - * Equivalence of the ECO netlist with the patched RTL (clocks)
+       * Sign-off ``clocks`` and ``make checks``
+   * - E7
+     - The allocation of new flops to the chains, their scan enable and the
+       change of each chain's length and inversion in shift were not given.
+     - low
+     - Each flop goes to the chain that is shortest at the time, which gives
+       13 chains of 1,141 and 3 of 1,142. A new flop takes the scan enable
+       of the base flop whose leaf it shares. The shift test traces the
+       chains from the ECO netlist.
+     - * ``make scan-sim`` on the ECO netlist
+   * - E8
+     - The plan did not say how much fill comes out, or whether new fill
+       counts among the added cells.
+     - low
+     - All fill comes out and goes back into the gaps that are left, so
+       fill is new only where the new cells now stand. Sign-off's
+       ``cells_added`` counts placed cells with a function.
+     - * Sign-off ``frozen`` and the goal ``cells_added``

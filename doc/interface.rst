@@ -300,7 +300,9 @@ components in order 0, 1, 2, and blocks in raster order inside a component.
 pred_data is the 4x4 block of that component at the reference position given
 in :doc:`plan` (Commands and gathers), as last taken at the rcn port. An
 illegal PU gives the same number of predictions, each with pred_error set
-and pred_data zero. pred_last is set on the last prediction of every PU.
+and pred_data zero. pred_last is set on the last prediction of every PU. A
+PU with an empty component mask is taken and dropped: it gives no
+prediction, is not judged and is not counted in CNT_ILLEGAL.
 
 The decoder must:
 

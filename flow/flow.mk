@@ -8,12 +8,17 @@ SHIFT_SDC ?= constraints/shift.sdc
 THREADS ?= 8
 OPENROAD ?= openroad
 
+# The own checks judge the final layout of BUILD. FINAL_GDS is their prerequisite, which the ECO's
+# calls leave empty, since the ECO's final layout has rules of its own (flow/eco1.mk).
+FINAL_GDS ?= $(BUILD)/final/$(DESIGN).gds
+FLOORPLAN_BAD_DEF ?= $(BUILD)/placed.def
+
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
 
 .PHONY: synth floorplan pdn scan place cts route eco finish picture check-floorplan check-floorplan-bad \
 	check-floorplan-final record \
 	checks checks-bad lane-table views views-open views-check views-check-bad views-compare views-compare-bad \
-	views-load views-load-bad signoff placement-picture FORCE
+	views-load views-load-bad signoff-base placement-picture FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -88,11 +93,11 @@ placement-picture: $(BUILD)/placed.def
 	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
 # The same check on the final layout, which the release run holds to the floorplan and scan targets.
-check-floorplan-final: $(BUILD)/final/$(DESIGN).gds
+check-floorplan-final: $(FINAL_GDS)
 	$(LAYOUT_ENV) DEF=$(BUILD)/final/$(DESIGN).def $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
-check-floorplan-bad: $(BUILD)/placed.def
-	$(LAYOUT_ENV) tests/cases/check_floorplan_bad.sh $(BUILD)/placed.def
+check-floorplan-bad: $(FLOORPLAN_BAD_DEF)
+	$(LAYOUT_ENV) tests/cases/check_floorplan_bad.sh $(FLOORPLAN_BAD_DEF)
 
 # HAND-OFF VIEWS
 # LEF, a timing model for each corner, and an SDC for each mode and corner that needs no script of
@@ -107,7 +112,7 @@ VIEW_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 VIEW_WRITER ?= layout
 VIEWS_OPEN_ENV = $(LAYOUT_ENV) THREADS=$(THREADS)
 
-views: $(BUILD)/final/$(DESIGN).gds
+views: $(FINAL_GDS)
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	    $(LAYOUT_ENV) THREADS=$(THREADS) CORNER=$$corner TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) \
@@ -138,7 +143,7 @@ views: $(BUILD)/final/$(DESIGN).gds
 VIEWS_CHECK_ENV = $(LAYOUT_ENV) NETLIST=$(BUILD)/final/$(DESIGN).v SPEF=$(BUILD)/final/$(DESIGN).spef \
 	OPENROAD=$(OPENROAD)
 
-views-check: $(BUILD)/final/$(DESIGN).gds
+views-check: $(FINAL_GDS)
 	@status=0; \
 	for run in $(VIEW_MODES); do \
 	    for corner in slow fast; do \
@@ -149,7 +154,7 @@ views-check: $(BUILD)/final/$(DESIGN).gds
 	done; \
 	exit $$status
 
-views-check-bad: $(BUILD)/final/$(DESIGN).gds
+views-check-bad: $(FINAL_GDS)
 	$(VIEWS_CHECK_ENV) tests/cases/handoff_sdc_bad.sh $(VIEWS) $(VIEWS)/check_bad
 
 # Each timing model against flat timing at its corner: the final netlist with its SPEF in one timer
@@ -174,7 +179,7 @@ views-compare-bad:
 	$(VIEWS_COMPARE_ENV) tests/cases/views_compare_bad.py $(VIEWS) $(VIEWS)/compare_bad$(MODEL_SUFFIX) \
 	    $(VIEWS)/$(DESIGN)_slow$(MODEL_SUFFIX).lib
 
-views-open: $(BUILD)/final/$(DESIGN).gds
+views-open: $(FINAL_GDS)
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	    $(VIEWS_OPEN_ENV) CORNER=$$corner MODEL=$(VIEWS)/$(DESIGN)_$${corner}_open.lib $(OPENROAD) -exit -no_init \
@@ -205,7 +210,7 @@ FINAL_ENV = $(LAYOUT_ENV) DEF=$(BUILD)/final/$(DESIGN).def SPEF=$(BUILD)/final/$
 # Each check runs with its corner and leaves its log in $(BUILD)/checks.
 CHECK_RUNS = check_utilization:slow check_slvt:slow check_clocks:slow check_tx_spread:slow check_tx_spread:fast
 
-checks: $(BUILD)/final/$(DESIGN).gds
+checks: $(FINAL_GDS)
 	@mkdir -p $(BUILD)/checks
 	@status=0; \
 	for run in $(CHECK_RUNS); do \
@@ -216,7 +221,7 @@ checks: $(BUILD)/final/$(DESIGN).gds
 	exit $$status
 
 # The per-lane table of the hand-off: slack at both corners, clock insertion and skew.
-lane-table: $(BUILD)/final/$(DESIGN).gds
+lane-table: $(FINAL_GDS)
 	@mkdir -p $(BUILD)/checks
 	@for corner in slow fast; do \
 	    $(FINAL_ENV) CORNER=$$corner $(OPENROAD) -exit -no_init scripts/lane_table.tcl \
@@ -227,10 +232,10 @@ lane-table: $(BUILD)/final/$(DESIGN).gds
 # The figures of the checks that a layout or bench change moves, written to runs/signoff.csv.
 RECORD_CHECKS = placement,routing,parasitics,slack,corners,power,bench,size,goals
 
-record: $(BUILD)/final/$(DESIGN).gds
+record: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CFG) -j 4 --only $(RECORD_CHECKS) --record --out build/signoff-record
 
-checks-bad: $(BUILD)/final/$(DESIGN).gds
+checks-bad: $(FINAL_GDS)
 	$(FINAL_ENV) tests/cases/own_checks_bad.sh
 
 # SIGN-OFF
@@ -244,7 +249,7 @@ SIGNOFF_BAD = check-floorplan-bad checks-bad scan-sim-bad xcheck-bad views-check
 	views-load-bad
 SIGNOFF_SUMMARY = build/signoff-summary.txt
 
-signoff: $(BUILD)/final/$(DESIGN).gds
+signoff-base: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) -j 4 --release --out build/signoff-full; rc=$$?; \
 	[ $$rc -eq 0 ] || status=1; \

@@ -1,17 +1,18 @@
 #!/bin/sh
 set -eu
 work=${1:-build/xcheck_bad}
+source=${XCHECK_FROM:-rtl}
 
 copy() {
     rm -rf "$work/$1"
     mkdir -p "$work/$1/rtl"
-    cp rtl/*.sv "$work/$1/rtl/"
+    cp "$source"/*.sv "$work/$1/rtl/"
 }
 
 # refuse NAME FILE PATTERN: the copy must differ in FILE, and xcheck must fail on it with a line
 # that matches PATTERN
 refuse() {
-    if cmp -s "rtl/$2" "$work/$1/rtl/$2"; then
+    if cmp -s "$source/$2" "$work/$1/rtl/$2"; then
         echo "$1: the line to spoil was not found in rtl/$2"
         exit 1
     fi
