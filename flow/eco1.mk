@@ -9,7 +9,7 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(ECO_JSON)"))["files"])')
 ECO_SOURCES = $(wildcard rtl/*.sv) $(wildcard tb/*) $(wildcard model/*.sv)
 
-.PHONY: eco-src eco-synth eco-logic eco-layout eco-finish test-eco1 record-eco1 signoff
+.PHONY: eco-src eco-synth eco-logic eco-layout eco-finish test-eco1 record-eco1 signoff eco-picture
 
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_BUILD)/synth.v
@@ -80,11 +80,20 @@ test-eco1: $(ECO_SRC)/applied
 	signoff run $(ECO_CFG) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1
 
 record-eco1: $(ECO_BUILD)/final/$(DESIGN).gds
-	$(MAKE) --no-print-directory record $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory record $(ECO_CHECK_VARS) RECORD_CHECKS=$(RECORD_CHECKS),frozen
 
+# The base's final DEF must be that of release 1.3 byte for byte, so its SHA-256 is printed first.
 signoff: $(ECO_BUILD)/final/$(DESIGN).gds
+	@sha256sum $(BASE_BUILD)/final/$(DESIGN).def | tee $(ECO_BUILD)/base_def.sha256
 	$(MAKE) --no-print-directory signoff-base $(ECO_CHECK_VARS)
 
 # One own check on the ECO layout, such as make eco-check-views.
 eco-check-%:
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+
+# The picture of runs/eco1.rst: the ECO's new cells in red over the base layout.
+eco-picture:
+	$(PYTHON_EXE) flow/eco_picture.py $(BASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def \
+	    $(ECO_BUILD)/eco1_layout.png $(ECO_BUILD)/eco1_zoom.png \
+	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
