@@ -9,12 +9,36 @@ its south edge, talks to the frame store over the link on its north edge, and
 passes the SoC's through bus from west to east. The ports and registers are
 specified in :doc:`interface` and the design in :doc:`plan`.
 
-Release 1.3 of the block is signed off, and ``make signoff`` ends with
-every own check passing. The open items are listed at the end.
+Release 1.4 is release 1.3 with ECO 1, made on 1.3's routed layout. The
+open items are listed at the end.
 
 Figures in these notes come from the release run of 1.3 (run 8 of
 ``runs/runs.rst``, ``make signoff`` on a clean checkout of commit
-``8593871``), unless they name another run.
+``8593871``), unless they name another run. What ECO 1 changes is given in
+the next section, with the figures of 1.4 where they differ.
+
+Changes in release 1.4
+======================
+
+ECO 1 adds three read-only registers, ILLEGAL_PU, ILLEGAL_POS and
+ILLEGAL_BV at 0x044 to 0x04C, which keep the first illegal prediction unit
+since the last clear (:doc:`interface`, Registers). These addresses read 0
+in 1.3. Firmware that reads CNT_ILLEGAL can now also read which unit was
+illegal. Nothing else at the ports or in the other registers changes.
+
+For the SoC:
+
+- The outline, the pins (shapes, layers and order), the macros and every
+  placed cell of 1.3 are unchanged; sign-off's ``frozen`` check holds the
+  ECO layout to them, so the LEF keeps the pins of 1.3.
+- The GDS, netlist, SPEF, timing models and hand-off SDCs are new files,
+  since 539 cells were added and 767 nets rerouted (``runs/eco1.rst``).
+  Rebuild the SoC's timing and power views from them.
+- The 16 core_clk scan chains are 6 to 8 flops longer (see Scan), so scan
+  patterns must be generated again. The lane chains are unchanged.
+- The block's worst slacks are the same paths as in 1.3 (the transmit
+  pins), and core_clk's tree keeps its buffers. The figures of 1.4 are in
+  the README and in ``runs/release.rst``.
 
 Outline
 =======
@@ -464,23 +488,26 @@ clock runs in shift.
      - Clock
      - Length (flops)
      - Note
-   * - 0, 3, 6, 9, 12
+   * - 0, 1, 2
      - core_clk
-     - 1,134 each
-     -
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13 to 15
+     - 1,142 each
+     - 1,134 (chain 0) or 1,135 in release 1.3
+   * - 3 to 15
      - core_clk
-     - 1,135 each
-     -
+     - 1,141 each
+     - 1,134 (chains 3, 6, 9, 12) or 1,135 in release 1.3
    * - 16 to 19
      - rx_lclk0 to 3
      - 491, 491, 478, 465
-     - first 36, 36, 35 and 34 flops on the falling edge
+     - first 36, 36, 35 and 34 flops on the falling edge, as in 1.3
 
-The lengths, 20,080 flops in all, are those of the final netlist in the
-release run, where ``make scan-sim`` shifted through all 20 chains and
-passed. The placed netlist of ``runs/scan_and_reset_sim.rst`` is an earlier
-one, with 1,132 and 1,133 flops on the core_clk chains.
+The lengths, 20,184 flops in all, are those of the ECO's final netlist, on
+which ``make scan-sim`` shifted through all 20 chains and passed. ECO 1 put
+its 104 flops at the ends of the core_clk chains, ahead of their scan-out
+port buffers, so each of those chains is 6 to 8 flops longer than in 1.3
+and its inversion parity changes with the length. Test patterns of 1.3 do
+not fit 1.4. The placed netlist of ``runs/scan_and_reset_sim.rst`` is an
+earlier one, with 1,132 and 1,133 flops on the core_clk chains.
 
 scan_en is high in ``shift``, with 2,000 ps of input delay like every other
 port, and must be held low in ``func``. Sign-off times each mode with

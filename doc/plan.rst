@@ -1077,9 +1077,9 @@ its scan enable from the same flop. At most eight new flops go on one leaf,
 so the tree keeps its buffers and its skew moves by a few picoseconds. The
 flops become scan flops (``SDFHx1``, as in the scan swap) and join the 16
 core_clk chains, which had 1,134 flops (5 chains) and 1,135 (11 chains).
-Each new flop goes to the chain that is shortest at that moment, so the 1,134
-chains take 7 and the 1,135 chains 6 or 7, which gives 13 chains of 1,141 and
-3 of 1,142. They stay within one flop of each other. The runs of new flops
+Each new flop goes to the chain that is shortest at that moment, the lowest
+number first among equals, which gives 13 chains of 1,141 and 3 of 1,142
+(chains 0 to 2). They stay within one flop of each other. The runs of new flops
 go from west to east to the chains in the order of their pins, and each
 chain takes its run ahead of the buffer of its scan_out pin, so no link
 between two base flops changes. Each chain's length and inversion in shift

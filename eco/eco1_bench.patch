@@ -268,7 +268,7 @@ diff -ruN a/tb/hibc_tb.sv b/tb/hibc_tb.sv
    task automatic read_counter(logic [11:0] address, output longint value);
 diff -ruN a/tb/hibc_tests.svh b/tb/hibc_tests.svh
 --- a/tb/hibc_tests.svh	2026-12-23 22:24:32.122369723 +0000
-+++ b/tb/hibc_tests.svh	2026-12-23 22:37:35.751018491 +0000
++++ b/tb/hibc_tests.svh	2026-12-24 00:20:25.481488843 +0000
 @@ -1,7 +1,8 @@
    // TEST STATE
    bit          mixed_running = 0;
@@ -464,7 +464,23 @@ diff -ruN a/tb/hibc_tests.svh b/tb/hibc_tests.svh
      u_frame_store.set_latency(10, 60, 10, 60);
      build_tenants(0);
      stim::random_predictions(areas, 10, 4, 16, 3'b001);
-@@ -548,26 +678,34 @@
+@@ -536,9 +666,13 @@
+     end
+     $display("INFO echo of the old SYNC 1 back at cycle %0d, release edge %0d", u_frame_store.stale_echo_cycle,
+              u_frame_store.release_edges);
++    // SYNC reads 0 until SYNC 1 leaves, 1,028 edges after the release, and a read posted near that edge may
++    // be taken after it. Reads expecting 0 stop 64 edges short of it.
+     while (u_frame_store.sync_messages == syncs) begin
+-      u_regs.expect_read(REG_STATUS, 32'h0, 32'h0000_0001);
+-      u_regs.expect_read(REG_SYNC, 32'h0);
++      if (u_frame_store.release_edges < 3 + 1024 + 1 - 64) begin
++        u_regs.expect_read(REG_STATUS, 32'h0, 32'h0000_0001);
++        u_regs.expect_read(REG_SYNC, 32'h0);
++      end
+       cycles(stim::pick(4, 40));
+     end
+     wait_link_up(4000);
+@@ -548,26 +682,34 @@
      u_frame_store.set_latency(10, 60, 10, 60);
      build_tenants();
      stim::random_predictions(areas, 10, 4, 16, 3'b001);
@@ -504,7 +520,7 @@ diff -ruN a/tb/hibc_tests.svh b/tb/hibc_tests.svh
      #0.2;
      core_rst_n = 1'b1;
      wait_link_up(4000);
-@@ -586,6 +724,7 @@
+@@ -586,6 +728,7 @@
      end
      u_regs.expect_read(REG_PIC_SIZE, 32'h10E0_1E00);
      u_regs.expect_read(REG_CTRL, 32'h2);
@@ -512,7 +528,7 @@ diff -ruN a/tb/hibc_tests.svh b/tb/hibc_tests.svh
    endtask
  
    // LANE RESETS
-@@ -938,6 +1077,10 @@
+@@ -938,6 +1081,10 @@
        stim::post(1, unmapped[a], 32'hffff_ffff, 32'h0, 32'h0);
        stim::post(0, unmapped[a], 32'h0, 32'h0, 32'hffff_ffff);
      end
@@ -523,7 +539,7 @@ diff -ruN a/tb/hibc_tests.svh b/tb/hibc_tests.svh
      u_regs.finish();
  
      // counters over a little traffic: hits, an illegal unit, a reserved command
-@@ -952,6 +1095,14 @@
+@@ -952,6 +1099,14 @@
      wait_idle();
      check_counters(hibc_model::legal_gathers, 0, -1);
  
@@ -538,7 +554,7 @@ diff -ruN a/tb/hibc_tests.svh b/tb/hibc_tests.svh
      // counter clear, and CTRL reads back with bit 0 clear
      clear_counters();
      u_regs.expect_read(REG_CTRL, 32'h2);
-@@ -1553,6 +1704,7 @@
+@@ -1553,6 +1708,7 @@
      areas.push_back(area_mid);
      areas.push_back(area_new);
      stim::accepted_only = 1;
@@ -546,7 +562,7 @@ diff -ruN a/tb/hibc_tests.svh b/tb/hibc_tests.svh
      next_chunk = 0;
      for (int step = 0; step < 160; step++) begin
        case ($urandom % 10)
-@@ -1587,6 +1739,10 @@
+@@ -1587,6 +1743,10 @@
            end
            stim::post(0, REG_ID, 32'h0, ID_VALUE, 32'hffff_ffff);
            stim::post(0, REG_PIC_SIZE, 32'h0, 32'h10E0_1E00, 32'hffff_ffff);

@@ -497,6 +497,14 @@ foreach inst [$block getInsts] {
 }
 check_placement
 global_route -end_incremental -congestion_report_file $build/congestion_eco_repair.rpt
+
+# Repair cells take the ECO's prefix, so that every new cell is found by its name.
+foreach inst [new_insts] {
+    set name [$inst getName]
+    if {![string match eco1_* $name] && ![string match u_intake.u_capture.* $name]} {
+        $inst rename "eco1_repair_$name"
+    }
+}
 puts "new cells after repair: [llength [new_insts]]"
 
 estimate_parasitics -global_routing

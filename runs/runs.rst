@@ -3,9 +3,11 @@ Runs
 
 One row per run that decided something. WNS, TNS and hold are the layout tool's own figures at the
 slow corner (hold at the fast corner from the clock tree on): placement estimates up to detailed
-placement, extracted parasitics after routing. Sign-off's figures are in the records. Overflow is
-counted against the router's adjusted capacity; no run had a gcell edge short of real tracks. The
-area is the standard cells, taps and macros over the core.
+placement, extracted parasitics after routing. Sign-off's figures are in the records. GR overflow
+is the number of gcell edges whose global routes exceed the router's adjusted capacity at the end of
+global routing, with the largest excess on one edge in brackets; no run had a gcell edge short of
+real tracks. An ECO row counts its incremental global route only. The area is the standard cells,
+taps and macros over the core.
 
 =====  =========  ===================  =========  ==========  =========  ====================  =====  ============
 Run    Commit     Stage reached        WNS (ps)   TNS (ps)    Hold (ps)  GR overflow (edges)   DRC    Utilization
@@ -33,7 +35,7 @@ I3     e9ef622    GDS, power and ir    +12.2      0           +10.0      110 (on
 I4     e9ef622 +  GDS, power and ir    +8.3       0           +9.9       111 (one track)       0      52.1%
 R6     e6676d9    GDS, release run 6   +12.2      0           +10.0      110 (one track)       0      52.2%
 R7     d8201fd    GDS, release run 7   +12.2      0           +10.0      110 (one track)       0      52.2%
-R8     8593871    GDS, release run 8   +12.9      0           +6.5       113 (119 tracks)      0      52.0%
+R8     8593871    GDS, release run 8   +12.9      0           +6.5       113 (two tracks)      0      52.0%
 =====  =========  ===================  =========  ==========  =========  ====================  =====  ============
 
 Records: P1 to P6 in ``placement_trial.rst``, S8 and S24 in ``sb_entries.rst``, I3 and I4 in ``ir_drop.rst``, F1 to F4e in

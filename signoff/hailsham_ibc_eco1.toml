@@ -91,7 +91,7 @@ reason = "the tag slices of lanes 2 and 3 above bit 4 of the 8-bit tag; a return
 [frozen]
 start = "$base/final/hailsham_ibc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "ECO 1 adds the first-illegal-unit capture to the routed layout of release 1.3"
+reason = "ECO 1 adds the first-illegal-unit capture to the routed layout of release 1.3: its flops (u_intake.u_capture), and its gates, tap buffers and repair buffers (eco1_*), are new cells on free sites, and no base cell moves"
 
 [[goal]]
 figure = "cells_added"
