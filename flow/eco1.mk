@@ -79,12 +79,13 @@ ECO_CHECK_VARS = BUILD=$(ECO_BUILD) BASE_BUILD=$(BASE_BUILD) FINAL_GDS= SIGNOFF_
 test-eco1: $(ECO_SRC)/applied
 	signoff run $(ECO_CFG) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1
 
-record-eco1: $(ECO_BUILD)/final/$(DESIGN).gds
+record-eco1: $(BASE_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).gds
 	$(MAKE) --no-print-directory record $(ECO_CHECK_VARS) RECORD_CHECKS=$(RECORD_CHECKS),frozen
 
 # The base's final DEF must be that of release 1.3 byte for byte, so its SHA-256 is printed first.
-signoff: $(ECO_BUILD)/final/$(DESIGN).gds
-	@sha256sum $(BASE_BUILD)/final/$(DESIGN).def | tee $(ECO_BUILD)/base_def.sha256
+signoff: $(BASE_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).gds
+	sha256sum $(BASE_BUILD)/final/$(DESIGN).def > $(ECO_BUILD)/base_def.sha256
+	@cat $(ECO_BUILD)/base_def.sha256
 	$(MAKE) --no-print-directory signoff-base $(ECO_CHECK_VARS)
 
 # One own check on the ECO layout, such as make eco-check-views.
@@ -92,7 +93,7 @@ eco-check-%:
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
 
 # The picture of runs/eco1.rst: the ECO's new cells in red over the base layout.
-eco-picture:
+eco-picture: $(BASE_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).gds
 	$(PYTHON_EXE) flow/eco_picture.py $(BASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def \
 	    $(ECO_BUILD)/eco1_layout.png $(ECO_BUILD)/eco1_zoom.png \
 	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
