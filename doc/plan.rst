@@ -1064,7 +1064,8 @@ centre of the pins it connects to, and legalizes the new cells alone with
 every other cell locked, so they go to free sites beside their drivers and
 loads, between the register and command pins on the south edge. Fill goes
 back into the gaps that are left, so only the fill where new cells now
-stand is new. The new cells add about 100 um2, 0.1% of the core.
+stand is new. The new cells add 82 um2 of cell area (15,810 to 15,892 um2 in
+sign-off), 0.1% of the core.
 
 Clock and scan
 --------------

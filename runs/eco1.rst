@@ -83,6 +83,22 @@ random streams never put a read there in sign-off. The patched bench stops posti
 edges before SYNC 1 leaves; ``core_reset`` then passes at seed 1 in the four-state simulator, and
 the ``gatesim`` of the release run is the check on the netlists.
 
+Mutants
+-------
+
+``signoff run signoff/hailsham_ibc_eco1.toml --only mutants`` passed with the default draw and with
+``--seed 2`` and ``--seed 3``. Their survivors are all in the base's logic (the default draw's are
+release 1.3's two, ``runs/mutants.rst``). Three mutants fell in the new logic, and the ``illegal``
+run caught each::
+
+    22  illegal_capture.sv:60: bit 11 of ... unit_x stuck at 0                 caught, test=illegal
+    15  illegal_capture.sv:60: bit 1 of '{1'b0, last_row} + 5'd1' stuck at 1   caught, test=illegal
+    7   illegal_capture.sv:59: unit_vector_y[5] inverted                       caught, test=illegal
+
+A draw aimed at the new logic, with ``[[mutants.keep]]`` on the other top-level units, did not
+build: sign-off wrote the kept units' array ports (``wr_entry_b``) in a form that the simulator
+refuses. So no survivor of the new logic is known, but only three of its mutants were tried.
+
 Frozen figures
 --------------
 
