@@ -136,30 +136,39 @@ Before and after
      - Release 1.4 (run 9)
    * - Worst setup (SS)
      - +17.8 ps (tx_data[17])
-     - RUN9
+     - +17.8 ps (tx_data[17])
    * - Worst hold
      - +10.2 ps (tx_data[6], SS)
-     - RUN9
+     - +10.2 ps (tx_data[6], SS)
    * - core_clk skew, insertion (SS)
      - 25.9, 240.6 ps
-     - RUN9
+     - 25.5, 240.6 ps
    * - Utilization
      - 52.0%
-     - RUN9
+     - 52.1%
    * - Static IR drop, VDD and VSS
      - 1.22%, 1.84%
-     - RUN9
+     - 1.22%, 1.84%
    * - Power (bench workload, estimate)
      - 146.9 mW
-     - RUN9
+     - 147.2 mW
    * - Placed cells
      - 101,755
-     - RUN9
+     - 102,294
    * - SLVT share
      - 9.5%
-     - RUN9
+     - 9.6%
+   * - Cell area (sign-off)
+     - 15,810 um2
+     - 15,892 um2
+   * - Worst internal setup (SS)
+     - +26.3 ps (``u_intake.u_divider``)
+     - +24.8 ps (``u_intake.u_divider``)
 
-The worst paths of the block are the base's transmit pins, which the ECO does not touch.
+The worst paths of the block are the base's transmit pins, which the ECO does not touch. The
+internal setup of the intake's slice divider, beside the new cells, lost 1.5 ps; that path was not
+traced further. Of the report's worst path in each group, one starts at a new flop:
+the shift-mode output hold of scan_out[14], +54.3 ps at FF.
 
 Not run
 -------

@@ -1,6 +1,66 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Run 9 is ``make signoff`` on a clean checkout of commit ``ad6bc6c`` in a new folder, with an empty
+build folder, from 01:14 UTC. It rebuilt the base of release 1.3 from the frozen RTL and scripts,
+whose final DEF has SHA-256 ``e06501cd7f5dd0bc7796b49d6340db5c5ff87de6e0e72f92d739be8eec8199e7``
+as in the working build, made ECO 1 on it (``eco1.rst``), ran ``signoff run`` with ``--release`` on
+``signoff/hailsham_ibc_eco1.toml`` and then every own check and spoiled-input test on the ECO
+layout. The ECO's final DEF equals, byte for byte, the one built again in the working folder at
+the same commit (SHA-256 ``9ca5bbfe...a02b5c``).
+
+Sign-off (1.4)
+~~~~~~~~~~~~~~
+
+::
+
+    PASS  frozen       5 of 5 items passed, 444 s
+    PASS  lvs          7 of 7 items passed, 649 s
+    PASS  equiv        6 of 6 items passed, 680 s
+    PASS  slack        36 of 36 items passed, 1068 s
+    PASS  ir           2 of 2 items passed, 2116 s
+    PASS  routing      6 of 6 items passed, 3023 s
+    PASS  gatesim      24 of 24 items passed, 3268 s
+    PASS  drc          3 of 3 items passed, 4936 s
+    PASS  mutants      2 of 2 items passed, 5078 s
+    PASS  clocks       34 of 34 items passed, 5621 s
+    PASS  sdc          26 of 26 items passed, 5630 s
+    PASS  goals        9 of 9 items passed, 0 s
+    FAIL  record       15 of 16 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints,
+            exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL hailsham_ibc_eco1 (not signed off): 29 passed; failed: record; not applicable:
+    antenna, rebuilt, levels, faults
+    figures: ... cell_area_um2=15892 power_mw=147.15 setup_slack_ns=0.017849 hold_slack_ns=0.010224
+    timed_endpoints=87406 exceptions=14 excepted_endpoints=712 max_delays_ns=0.8888 ...
+
+Every check that judges the design passed. The one miss is the record: ``make record-eco1`` ran
+the checks of the base's record and ``frozen``, but not ``sdc`` and ``exceptions``, which measure
+the four figures, so ``runs/signoff.csv`` had no row for them under ``hailsham_ibc_eco1``. The record's other 15
+items passed, so every figure that the file did hold lies within 2% of run 9's. ``make record-eco1`` now runs both checks, and the row
+``hailsham_ibc_eco1:record:listed`` in ``signoff/pending`` keeps the miss open until a release run
+passes with the full record. From the report:
+
+- frozen: ports, pins, pin order, outline and placement unchanged; cells_added 539, cells_removed
+  0, cells_resized 0, cells_moved 0, nets_rerouted 767. Goals: 539 of at most 1,000 cells and 767
+  of at most 2,000 nets.
+- slack: worst setup +17.8 ps (tx_data[17], SS), worst internal setup +24.8 ps
+  (``u_intake.u_divider``, SS; +26.3 ps in 1.3), worst hold +10.2 ps (tx_data[6], SS). Of the worst
+  path in each group, one starts at a new flop: the shift-mode output hold of scan_out[14], +54.3 ps
+  at FF.
+- equiv: the ECO netlist against the patched RTL's synthesis, every output and register proved,
+  with scan_en at 0.
+- ir: VDD 1.22% (8.53 mV) and VSS 1.84% (12.9 mV), at the same tag SRAMs as in 1.3.
+- mutants: 29 of 30 and 19 of 20 caught, the survivors of 1.3 (25 and 108).
+- drc: the deck's 162 sampled windows of 806, no violation.
+- power 147.15 mW on the bench workload at TT (146.94 mW in 1.3), with the same 24.8 mW of assumed
+  SRAM power.
+
+``signoff run`` took 94 min (5,630 s at its last check).
+
 Release 1.3
 -----------
 
