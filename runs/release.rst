@@ -61,6 +61,29 @@ passes with the full record. From the report:
 
 ``signoff run`` took 94 min (5,630 s at its last check).
 
+Own checks (1.4)
+~~~~~~~~~~~~~~~~
+
+All 16 own checks and spoiled-input tests on the ECO layout passed (exit status 0 each), and
+``make signoff`` ended with status 2 after 147 min, from ``signoff run``'s exit status 1 alone::
+
+    utilization (%)                    52.1         about 52, at most 56 ok
+    SLVT cells (%)                     9.6 (9857 of 102294) at most 35.0     ok
+    core_clk insertion (ps)            240.6        at most 350      ok
+    core_clk skew (ps)                 25.5         at most 80       ok
+    tx_data spread d - c (ps, slow)    -41.4 to 14.9        -62.0 to 43.0          ok
+    tx_data spread d - c (ps, fast)    -16.7 to 11.8        -62.0 to 43.0          ok
+    SCAN SHIFT PASS: 20 chains
+    XCHECK PASS: 7 outputs known for 600 cycles
+    func slow: 0 of 3718 slacks differ by more than 1 ps, largest difference 0.00 ps (none) ok
+    model slow: 0 of 7297 slacks differ by more than 2 ps ... ok
+    model fast: 0 of 7297 slacks differ by more than 2 ps ... ok
+
+The scan shift passed through the 13 core_clk chains of 1,141 flops, the 3 of 1,142 and the lane
+chains of 1.3. The timing models of the ECO layout agree with flat timing within 1.14 ps at SS and
+0.57 ps at FF (reg_addr[11] setup), and every spoiled input was refused. The lane table is the
+README's; against 1.3 only the slow all-path setup moved, by at most 0.6 ps.
+
 Release 1.3
 -----------
 
