@@ -80,7 +80,7 @@ test-eco1: $(ECO_SRC)/applied
 	signoff run $(ECO_CFG) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1
 
 record-eco1: $(BASE_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).gds
-	$(MAKE) --no-print-directory record $(ECO_CHECK_VARS) RECORD_CHECKS=$(RECORD_CHECKS),frozen,sdc,exceptions
+	$(MAKE) --no-print-directory record $(ECO_CHECK_VARS) RECORD_CHECKS=$(RECORD_CHECKS),frozen,sdc,exceptions,constrained
 
 # The base's final DEF must be that of release 1.3 byte for byte, so its SHA-256 is printed first.
 signoff: $(BASE_BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/final/$(DESIGN).gds

@@ -38,9 +38,10 @@ Sign-off (1.4)
     timed_endpoints=87406 exceptions=14 excepted_endpoints=712 max_delays_ns=0.8888 ...
 
 Every check that judges the design passed. The one miss is the record: ``make record-eco1`` ran
-the checks of the base's record and ``frozen``, but not ``sdc`` and ``exceptions``, which measure
-the four figures, so ``runs/signoff.csv`` had no row for them under ``hailsham_ibc_eco1``. The record's other 15
-items passed, so every figure that the file did hold lies within 2% of run 9's. ``make record-eco1`` now runs both checks, and the row
+the checks of the base's record and ``frozen``, but not ``sdc``, ``exceptions`` and ``constrained``,
+which measure the four figures, so ``runs/signoff.csv`` had no row for them under ``hailsham_ibc_eco1``. The record's other 15
+items passed, so every figure that the file did hold lies within 2% of run 9's. ``make record-eco1`` now runs them, with ``constrained``, which measures timed_endpoints; a
+record run of ``sdc`` and ``exceptions`` afterwards wrote the other three rows. The row
 ``hailsham_ibc_eco1:record:listed`` in ``signoff/pending`` keeps the miss open until a release run
 passes with the full record. From the report:
 

@@ -25,7 +25,10 @@ hailsham_ibc_eco1,cell_area_um2,15891.9
 hailsham_ibc_eco1,core_area_um2,76968.4
 hailsham_ibc_eco1,die_area_um2,79394.5
 hailsham_ibc_eco1,die_aspect_ratio,1.20168
+hailsham_ibc_eco1,excepted_endpoints,712
+hailsham_ibc_eco1,exceptions,14
 hailsham_ibc_eco1,hold_slack_ns,0.010224
+hailsham_ibc_eco1,max_delays_ns,0.8888
 hailsham_ibc_eco1,period_ns,0.8888
 hailsham_ibc_eco1,power_mw,147.147
 hailsham_ibc_eco1,setup_slack_ns,0.017849
