@@ -33,4 +33,5 @@ hailsham_ibc_eco1,period_ns,0.8888
 hailsham_ibc_eco1,power_mw,147.147
 hailsham_ibc_eco1,setup_slack_ns,0.017849
 hailsham_ibc_eco1,synth_cells,82875
+hailsham_ibc_eco1,timed_endpoints,87406
 hailsham_ibc_eco1,wire_length_um,1.47853e+06
