@@ -133,7 +133,7 @@ Before and after
 
    * - Figure
      - Release 1.3 (run 8)
-     - Release 1.4 (run 9)
+     - Release 1.4 (runs 9 and 10)
    * - Worst setup (SS)
      - +17.8 ps (tx_data[17])
      - +17.8 ps (tx_data[17])

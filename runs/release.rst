@@ -1,8 +1,48 @@
 Release runs
 ============
 
-Release 1.4
------------
+Release 1.4, run 10
+-------------------
+
+Run 10 is ``make signoff`` on a clean checkout of commit ``e52e109`` in a new folder, with an empty
+build folder, from 06:36 to 08:53 UTC (137 min). That commit differs from run 9's only in the
+record: ``make record-eco1`` had run its 13 checks on the same layout and written the last row of
+``runs/signoff.csv``, and the pending row was removed. The rebuilt base's final DEF again has SHA-256
+``e06501cd7f5dd0bc7796b49d6340db5c5ff87de6e0e72f92d739be8eec8199e7``, and the ECO's final DEF
+equals run 9's and the working build's byte for byte (``9ca5bbfe...a02b5c``).
+
+::
+
+    PASS  frozen       5 of 5 items passed, 391 s
+    PASS  equiv        6 of 6 items passed, 335 s
+    PASS  lvs          7 of 7 items passed, 622 s
+    PASS  slack        36 of 36 items passed, 1356 s
+    PASS  ir           2 of 2 items passed, 2824 s
+    PASS  gatesim      24 of 24 items passed, 3288 s
+    PASS  drc          3 of 3 items passed, 4484 s
+    PASS  mutants      2 of 2 items passed, 4687 s
+    PASS  sdc          26 of 26 items passed, 5375 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hailsham_ibc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every one of the 30 applicable checks passed (the lines above are a selection), and every figure
+equals run 9's: cells_added 539, cells_moved, cells_resized and cells_removed 0, nets_rerouted
+767; setup +17.8 ps and hold +10.2 ps; IR drop VDD 1.2183% and VSS 1.8426%; 147.15 mW; mutants
+29 of 30 and 19 of 20 caught, with the survivors 25 and 108 of 1.3. ``signoff run`` took 90 min
+(5,375 s at its last check).
+
+The summary of ``make signoff`` (``build/signoff-summary.txt``) gives exit status 0 for
+``signoff run`` and for each of the 16 own checks and spoiled-input tests, and make exited with
+status 0. The own checks' figures are run 9's: utilization 52.1%, SLVT 9.6% (9,857 of 102,294),
+core_clk insertion 240.6 ps and skew 25.5 ps, transmit spread -41.4 to +14.9 ps (SS) and -16.7 to
++11.8 ps (FF), the scan shift through all 20 chains (the core_clk chains of 1,142 and 1,141
+flops), no unknown control output in 600 cycles, views-check 0.00 ps in both modes at both
+corners, and views-compare 0 of 7,297 slacks over 2 ps (largest 1.14 ps at SS and 0.57 ps at FF,
+reg_addr[11] setup).
+
+Release 1.4, run 9
+------------------
 
 Run 9 is ``make signoff`` on a clean checkout of commit ``ad6bc6c`` in a new folder, with an empty
 build folder, from 01:14 UTC. It rebuilt the base of release 1.3 from the frozen RTL and scripts,
