@@ -173,8 +173,9 @@ the shift-mode output hold of scan_out[14], +54.3 ps at FF.
 Not run
 -------
 
-- ``signoff run --only drc --seed 2`` was not run on the ECO layout. The release run's ``drc``
-  judges its own 162 sampled windows.
+- After run 10, ``signoff run --only drc`` with ``--seed`` 2, 3 and 4 drew 162 windows of 806 each
+  on the same ECO layout, and each passed (526, 550 and 626 s). The draws may overlap, so the
+  windows judged in all are not counted, and the rest of the die was not run through the deck.
 - The four-state bench (``make bench-sim``) was run by hand on the patched ``illegal``,
   ``core_reset``, ``registers`` and ``random`` runs only, each passing (``core_reset`` at seeds 1
   to 3 after the fix below).
