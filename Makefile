@@ -71,4 +71,3 @@ scan-sim-placed: $(BUILD)/placed.def
 	$(MAKE) --no-print-directory scan-sim scan-sim-bad NETLIST=$(BUILD)/placed.v
 
 include flow/flow.mk
-include flow/eco1.mk

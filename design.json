@@ -11,6 +11,7 @@
   "rtl/gather_queue.sv",
   "rtl/hailsham_ibc.sv",
   "rtl/ibc_core.sv",
+  "rtl/illegal_capture.sv",
   "rtl/intake.sv",
   "rtl/landing_slots.sv",
   "rtl/legality.sv",

@@ -9,8 +9,9 @@ its south edge, talks to the frame store over the link on its north edge, and
 passes the SoC's through bus from west to east. The ports and registers are
 specified in :doc:`interface` and the design in :doc:`plan`.
 
-Release 1.4 is release 1.3 with ECO 1, made on 1.3's routed layout. The
-open items are listed at the end.
+Release 1.4 is release 1.3 with ECO 1, made on 1.3's routed layout. From
+release 1.5 on, ECO 1 is part of the RTL, and the block is built from it as
+one design. The open items are listed at the end.
 
 Figures in these notes come from the release run of 1.3 (run 8 of
 ``runs/runs.rst``, ``make signoff`` on a clean checkout of commit

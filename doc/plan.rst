@@ -970,24 +970,19 @@ the SoC shares out between its levels (see :doc:`integration`). The analysis tak
 each ``fakeram7_128x64``, 24.8 mW for the 20 macros, and the cells' power
 from the activity of the workload run.
 
-ECO 1: first illegal unit
-=========================
+Illegal unit capture
+====================
 
-Release 1.4 is release 1.3 with one functional change, made as an ECO on the
-routed database of 1.3. The block keeps the first illegal PU since the last
-clear for firmware, in ILLEGAL_PU, ILLEGAL_POS and ILLEGAL_BV
-(:doc:`interface`, Registers). Nothing else seen at the ports or in the other
-registers changes. The RTL of 1.3 stays as it is, and the change is the patch
-``eco/eco1_rtl.patch`` to a copy of it. The layout change is made by
-``flow/eco1.tcl`` on the final database of 1.3, from the netlist of
-``eco/eco1_logic.sv``, which holds the same logic with one port for each net
-of the base that it taps.
+The block keeps the first illegal PU since the last clear for firmware, in
+ILLEGAL_PU, ILLEGAL_POS and ILLEGAL_BV (:doc:`interface`, Registers). It
+came into release 1.4 as ECO 1 on the routed layout of 1.3
+(``runs/eco1.rst``) and is part of the RTL from release 1.5 on.
 
 Capture logic
 -------------
 
-The patch adds ``illegal_capture`` to the intake (``u_intake.u_capture``) and
-three read addresses to the registers. A PU accepted in cycle A is judged in
+``illegal_capture`` sits in the intake (``u_intake.u_capture``), and the
+registers decode its three read addresses. A PU accepted in cycle A is judged in
 A+1 (``checking``, the legality result), and CNT_ILLEGAL counts it in A+2
 from ``cnt_illegal_inc``. This holds whatever the gather generator is doing,
 because the unit waits in the command register (``held_*``), which also
@@ -1013,96 +1008,17 @@ The enable takes ``captured_next`` rather than the legality result, so the
 late legality compare drives only the existing counter pulse, and the clear
 (from the register port, 320 ps into the cycle) reaches 67 enables.
 
-Taps and cuts
--------------
-
-The patch logic is 104 flops and 279 gates. It taps these nets of the base,
-each at the flop's QN pin or at the output of the port's input buffer, and
-cuts only the D nets of ``reg_rdata``. Synthesis keeps every register's
-polarity, so a QN net carries the complement of its register, and the D net
-of a ``reg_rdata`` flop its next value. Each tapped net gets a buffer of its
-own beside its driver, and the new loads hang on that buffer, so a base path
-through a tapped net sees one short stub and one buffer input more:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 38 62
-
-   * - Base net
-     - Use
-   * - QN of ``u_core_reset.rst_reg``
-     - core reset of the flag and of the read terms
-   * - QN of ``u_core.u_tag_pipe.clear_busy``
-     - a register request is taken only while no tag clear runs
-   * - reg_req, reg_write, reg_addr[11:0], reg_wdata[0]
-     - the clear and the read select
-   * - cmd_data[61:54] and [45:18]
-     - the pending offsets and vectors
-   * - QN of ``u_intake.u_gather.held_fresh`` and
-       ``u_intake.cnt_illegal_inc``
-     - checking cycle and counter pulse
-   * - QN of ``held_last_col``, ``held_last_row``, ``held_mask``,
-       ``u_intake.cu_x``, ``u_intake.cu_y``
-     - size, mask and coding unit of the unit under check
-   * - D of ``u_regs.reg_rdata[31:0]`` (cut)
-     - the base's next read data, ORed with the captured value when a read
-       of 0x044 to 0x04C is taken
-
-The base reads 0 at the three addresses, so the OR leaves every other read
-as it was. The base has no net for ``cnt_clear`` or for the read accept,
-which synthesis merged into the counters and the read data, so the patch
-decodes both again from the same inputs. Equivalence of the ECO netlist with
-the patched RTL proves them equal. The new flops keep the names that synthesis gives the patched RTL
-(``u_intake.u_capture.*``), so that equivalence pairs them.
-
-Placement
----------
-
-Every existing cell keeps its place and master. The ECO takes all fill out,
-places each tap buffer at its net's driver and each other new cell at the
-centre of the pins it connects to, and legalizes the new cells alone with
-every other cell locked, so they go to free sites beside their drivers and
-loads, between the register and command pins on the south edge. Fill goes
-back into the gaps that are left, so only the fill where new cells now
-stand is new. The new cells add 82 um2 of cell area (15,810 to 15,892 um2 in
-sign-off), 0.1% of the core.
-
-Clock and scan
---------------
-
-The new flops are on core_clk without a clock gate, like the intake and the
-registers. Each takes the leaf net of the nearest flop of ``u_intake`` or
-``u_regs`` whose clock comes straight from a leaf buffer of the core_clk
-tree (a net ``clknet_leaf_*_core_clk``, never one behind a clock gate), and
-its scan enable from the same flop. At most eight new flops go on one leaf,
-so the tree keeps its buffers and its skew moves by a few picoseconds. The
-flops become scan flops (``SDFHx1``, as in the scan swap) and join the 16
-core_clk chains, which had 1,134 flops (5 chains) and 1,135 (11 chains).
-Each new flop goes to the chain that is shortest at that moment, the lowest
-number first among equals, which gives 13 chains of 1,141 and 3 of 1,142
-(chains 0 to 2). They stay within one flop of each other. The runs of new flops
-go from west to east to the chains in the order of their pins, and each
-chain takes its run ahead of the buffer of its scan_out pin, so no link
-between two base flops changes. Each chain's length and inversion in shift
-change, so the shift test traces the chains from the ECO netlist. The lane
-chains keep their flops, because the new flops are on core_clk.
-
 Timing paths
 ------------
 
-The ECO adds these paths, all single-cycle on core_clk, with no exception:
+The capture adds these paths, all single-cycle on core_clk, with no exception:
 
 * cmd_data (400 ps input budget) to the pending flops, a buffer or two
 * register port (320 ps) through the clear to the flag and the field
   enables, about eight gates and a buffer tree of 67 loads
-* register port through the read select and the OR into ``reg_rdata``, six
-  gates; the base's own read path gains only the OR
+* register port through the read select into ``reg_rdata``
 * pending, coding-unit and held flops through a 13-bit adder to the field
   flops, and field flops through the read terms to ``reg_rdata``
-
-The ECO repairs setup and hold on its own cells and nets only. The budgets
-are those of the base, and the ECO's own goals are at most 1,000 added cells
-and 2,000 rerouted nets.
 
 Verification
 ============

@@ -8,8 +8,7 @@ SHIFT_SDC ?= constraints/shift.sdc
 THREADS ?= 8
 OPENROAD ?= openroad
 
-# The own checks judge the final layout of BUILD. FINAL_GDS is their prerequisite, which the ECO's
-# calls leave empty, since the ECO's final layout has rules of its own (flow/eco1.mk).
+# The own checks judge the final layout of BUILD, which FINAL_GDS builds first.
 FINAL_GDS ?= $(BUILD)/final/$(DESIGN).gds
 FLOORPLAN_BAD_DEF ?= $(BUILD)/placed.def
 
@@ -18,7 +17,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NE
 .PHONY: synth floorplan pdn scan place cts route eco finish picture check-floorplan check-floorplan-bad \
 	check-floorplan-final record \
 	checks checks-bad lane-table views views-open views-check views-check-bad views-compare views-compare-bad \
-	views-load views-load-bad signoff-base placement-picture FORCE
+	views-load views-load-bad signoff placement-picture FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -249,7 +248,7 @@ SIGNOFF_BAD = check-floorplan-bad checks-bad scan-sim-bad xcheck-bad views-check
 	views-load-bad
 SIGNOFF_SUMMARY = build/signoff-summary.txt
 
-signoff-base: $(FINAL_GDS)
+signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) -j 4 --release --out build/signoff-full; rc=$$?; \
 	[ $$rc -eq 0 ] || status=1; \

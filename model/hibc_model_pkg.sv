@@ -39,10 +39,14 @@ package hibc_model_pkg;
   localparam logic [11:0] REG_CNT_REPLAY  = 12'h038;
   localparam logic [11:0] REG_CNT_BADCMD  = 12'h03C;
   localparam logic [11:0] REG_CNT_DROP    = 12'h040;
+  localparam logic [11:0] REG_ILLEGAL_PU  = 12'h044;
+  localparam logic [11:0] REG_ILLEGAL_POS = 12'h048;
+  localparam logic [11:0] REG_ILLEGAL_BV  = 12'h04C;
 
   localparam logic [31:0] ID_VALUE        = 32'h4942_4331;
   localparam int          RESET_PIC_W     = 7680;
   localparam int          RESET_PIC_H     = 4320;
+  localparam int          ILLEGAL_DELAY   = 2;      // edges from acceptance to the count of an illegal unit
 
   // PICTURE, SEGMENT AND CODING UNIT SEEN BY A COMMAND
   typedef struct {
@@ -70,6 +74,18 @@ package hibc_model_pkg;
     int           ref_y;
     longint       command;   // index of the prediction-unit command
   } expect_t;
+
+  // ONE ILLEGAL PREDICTION UNIT
+  typedef struct {
+    longint     counted;     // edge at which CNT_ILLEGAL counts it
+    logic [2:0] mask;
+    int         width;
+    int         height;
+    int         px;
+    int         py;
+    int         bv_x;
+    int         bv_y;
+  } illegal_unit_t;
 
   // KEYS
   function automatic int block_key(int comp, int block_x, int block_y);
@@ -295,7 +311,8 @@ package hibc_model_pkg;
     static longint       commands;
     static longint       predictions;
     static longint       recons;
-    static longint       illegal_pus;
+    static illegal_unit_t illegal_units[$];  // since the last core reset
+    static longint       clear_edges[$];     // counter clears taken since then
     static longint       bad_commands;
     static longint       legal_gathers;
     static longint       error_gathers;
@@ -340,14 +357,15 @@ package hibc_model_pkg;
       geometry = '{RESET_PIC_W, RESET_PIC_H, 0, 127, 0, 127, 0, 0, 0};
       predictions = 0;
       recons = 0;
-      illegal_pus = 0;
+      illegal_units.delete();
+      clear_edges.delete();
       bad_commands = 0;
     endfunction
 
+    // CNT_ILLEGAL and the capture are cleared at the write's own edge, by counter_clear.
     static function void clear_counts();
       predictions = 0;
       recons = 0;
-      illegal_pus = 0;
       bad_commands = 0;
     endfunction
 
@@ -530,7 +548,7 @@ package hibc_model_pkg;
         return;
       end
       if (rule != 0) begin
-        illegal_pus++;
+        illegal_units.push_back('{cycle + ILLEGAL_DELAY, mask, width, height, px, py, bv_x, bv_y});
       end
       total = $countones(mask) * (width / 4) * (height / 4);
       count = 0;
@@ -563,6 +581,62 @@ package hibc_model_pkg;
           end
         end
       end
+    endfunction
+
+    // ILLEGAL UNITS AT THE REGISTER PORT
+    // A write of 1 to CTRL[0] taken at this edge, which wins over a count at the same edge.
+    static function void counter_clear(longint taken);
+      clear_edges.push_back(taken);
+    endfunction
+
+    static function bit follows_illegal(logic [11:0] address);
+      return address inside {REG_CNT_ILLEGAL, REG_ILLEGAL_PU, REG_ILLEGAL_POS, REG_ILLEGAL_BV};
+    endfunction
+
+    // Units counted before a read taken at this edge and after the latest clear before it.
+    static function int illegal_seen(longint taken, output illegal_unit_t first);
+      longint since;
+      int     count;
+      since = -1;
+      foreach (clear_edges[i]) begin
+        if (clear_edges[i] < taken && clear_edges[i] > since) begin
+          since = clear_edges[i];
+        end
+      end
+      count = 0;
+      first = '{-1, 3'b000, 0, 0, 0, 0, 0, 0};
+      foreach (illegal_units[i]) begin
+        if (illegal_units[i].counted > since && illegal_units[i].counted < taken) begin
+          if (count == 0) begin
+            first = illegal_units[i];
+          end
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    static function bit captured(longint taken);
+      illegal_unit_t first;
+      return illegal_seen(taken, first) != 0;
+    endfunction
+
+    // What a read taken at this edge returns from CNT_ILLEGAL or a capture register.
+    static function logic [31:0] illegal_register(logic [11:0] address, longint taken);
+      illegal_unit_t first;
+      int            count;
+      count = illegal_seen(taken, first);
+      if (address == REG_CNT_ILLEGAL) begin
+        return 32'(count);
+      end
+      if (count == 0) begin
+        return 32'h0;
+      end
+      case (address)
+        REG_ILLEGAL_PU:  return {9'h0, 7'(first.height), 1'b0, 7'(first.width), 1'b0, first.mask, 3'b000, 1'b1};
+        REG_ILLEGAL_POS: return {3'b000, 13'(first.py), 3'b000, 13'(first.px)};
+        default:         return {16'(first.bv_y), 16'(first.bv_x)};
+      endcase
     endfunction
 
   endclass

@@ -17,6 +17,9 @@ module gather_gen (
   output logic        room,           // a command can be accepted in the next cycle
   output logic        empty,
   output logic        checking,       // check_legal belongs to a unit accepted in the previous cycle
+  output logic [3:0]  held_cols,      // held unit's fields, for the illegal-unit capture
+  output logic [3:0]  held_rows,
+  output logic [2:0]  held_components,
 
   output logic        g_valid,
   input  logic        g_ready,
@@ -111,6 +114,10 @@ module gather_gen (
   assign room     = !held_valid_next || !state_valid_next;
   assign empty    = !g_valid;
   assign checking = held_fresh;
+
+  assign held_cols       = held_last_col;
+  assign held_rows       = held_last_row;
+  assign held_components = held_mask;
 
   // HELD REGISTERS
   always_ff @(posedge clk) begin

@@ -150,6 +150,14 @@ module hailsham_ibc
   logic [3:0]           lane_held;
   logic [7:0]           sync_sent;
   logic [7:0]           sync_echoed;
+  logic                 illegal_captured;
+  logic [2:0]           illegal_mask;
+  logic [4:0]           illegal_width;
+  logic [4:0]           illegal_height;
+  logic [12:0]          illegal_x;
+  logic [12:0]          illegal_y;
+  logic [13:0]          illegal_vector_x;
+  logic [13:0]          illegal_vector_y;
 
   // INTAKE
   intake u_intake (
@@ -174,7 +182,16 @@ module hailsham_ibc
     .tag_clear_req   (tag_clear_req),
     .picture_hold    (picture_hold),
     .cnt_illegal_inc (cnt_illegal_inc),
-    .cnt_badcmd_inc  (cnt_badcmd_inc)
+    .cnt_badcmd_inc  (cnt_badcmd_inc),
+    .cnt_clear        (cnt_clear),
+    .illegal_captured (illegal_captured),
+    .illegal_mask     (illegal_mask),
+    .illegal_width    (illegal_width),
+    .illegal_height   (illegal_height),
+    .illegal_x        (illegal_x),
+    .illegal_y        (illegal_y),
+    .illegal_vector_x (illegal_vector_x),
+    .illegal_vector_y (illegal_vector_y)
   );
 
   // TAGS, SCOREBOARD, GATHER QUEUE, STORE PATH
@@ -364,6 +381,14 @@ module hailsham_ibc
     .lane_held       (lane_held),
     .sync_sent       (sync_sent),
     .sync_echoed     (sync_echoed),
+    .illegal_captured (illegal_captured),
+    .illegal_mask     (illegal_mask),
+    .illegal_width    (illegal_width),
+    .illegal_height   (illegal_height),
+    .illegal_x        (illegal_x),
+    .illegal_y        (illegal_y),
+    .illegal_vector_x (illegal_vector_x),
+    .illegal_vector_y (illegal_vector_y),
     .pic_w           (pic_w),
     .pic_h           (pic_h),
     .link_enable     (link_enable),

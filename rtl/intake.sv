@@ -25,7 +25,17 @@ module intake (
   output logic        picture_hold,
 
   output logic        cnt_illegal_inc,
-  output logic        cnt_badcmd_inc
+  output logic        cnt_badcmd_inc,
+
+  input  logic        cnt_clear,
+  output logic        illegal_captured,
+  output logic [2:0]  illegal_mask,
+  output logic [4:0]  illegal_width,
+  output logic [4:0]  illegal_height,
+  output logic [12:0] illegal_x,
+  output logic [12:0] illegal_y,
+  output logic [13:0] illegal_vector_x,
+  output logic [13:0] illegal_vector_y
 );
 
   // DECODE
@@ -127,9 +137,12 @@ module intake (
   );
 
   // GATHERS
-  logic room;
-  logic empty;
-  logic checking;
+  logic       room;
+  logic       empty;
+  logic       checking;
+  logic [3:0] held_cols;
+  logic [3:0] held_rows;
+  logic [2:0] held_components;
 
   gather_gen u_gather (
     .clk           (clk),
@@ -146,6 +159,9 @@ module intake (
     .room          (room),
     .empty         (empty),
     .checking      (checking),
+    .held_cols     (held_cols),
+    .held_rows     (held_rows),
+    .held_components (held_components),
     .g_valid       (g_valid),
     .g_ready       (g_ready),
     .g_ref_x       (g_ref_x),
@@ -198,5 +214,31 @@ module intake (
       cnt_badcmd_inc  <= reserved_accept;
     end
   end
+
+  // FIRST ILLEGAL UNIT
+  illegal_capture u_capture (
+    .clk           (clk),
+    .rst           (rst),
+    .clear         (cnt_clear),
+    .offset_x      (cmd_data[61:58]),
+    .offset_y      (cmd_data[57:54]),
+    .vector_x      (cmd_data[45:32]),
+    .vector_y      (cmd_data[31:18]),
+    .checking      (checking),
+    .counted       (cnt_illegal_inc),
+    .last_col      (held_cols),
+    .last_row      (held_rows),
+    .mask          (held_components),
+    .cu_x          (cu_x),
+    .cu_y          (cu_y),
+    .captured      (illegal_captured),
+    .unit_mask     (illegal_mask),
+    .unit_width    (illegal_width),
+    .unit_height   (illegal_height),
+    .unit_x        (illegal_x),
+    .unit_y        (illegal_y),
+    .unit_vector_x (illegal_vector_x),
+    .unit_vector_y (illegal_vector_y)
+  );
 
 endmodule

@@ -29,6 +29,15 @@ module regs (
   input  logic [7:0]  sync_sent,
   input  logic [7:0]  sync_echoed,
 
+  input  logic        illegal_captured,
+  input  logic [2:0]  illegal_mask,
+  input  logic [4:0]  illegal_width,     // in 4-sample blocks
+  input  logic [4:0]  illegal_height,
+  input  logic [12:0] illegal_x,
+  input  logic [12:0] illegal_y,
+  input  logic [13:0] illegal_vector_x,
+  input  logic [13:0] illegal_vector_y,
+
   output logic [12:0] pic_w,
   output logic [12:0] pic_h,
   output logic        link_enable,
@@ -50,6 +59,9 @@ module regs (
   localparam logic [11:0] ADDR_CNT_REPLAY  = 12'h038;
   localparam logic [11:0] ADDR_CNT_BADCMD  = 12'h03C;
   localparam logic [11:0] ADDR_CNT_DROP    = 12'h040;
+  localparam logic [11:0] ADDR_ILLEGAL_PU  = 12'h044;
+  localparam logic [11:0] ADDR_ILLEGAL_POS = 12'h048;
+  localparam logic [11:0] ADDR_ILLEGAL_BV  = 12'h04C;
 
   localparam logic [31:0] BLOCK_ID = 32'h4942_4331;
 
@@ -102,6 +114,18 @@ module regs (
     end
   end
 
+  // FIRST ILLEGAL UNIT
+  // All three registers read 0 until a unit is captured.
+  logic [31:0] illegal_unit;
+  logic [31:0] illegal_position;
+  logic [31:0] illegal_vector;
+
+  assign illegal_unit     = illegal_captured ? {9'd0, illegal_height, 3'd0, illegal_width, 3'd0, illegal_mask,
+                                                3'd0, 1'b1} : 32'd0;
+  assign illegal_position = illegal_captured ? {3'd0, illegal_y, 3'd0, illegal_x} : 32'd0;
+  assign illegal_vector   = illegal_captured ? {{2{illegal_vector_y[13]}}, illegal_vector_y,
+                                                {2{illegal_vector_x[13]}}, illegal_vector_x} : 32'd0;
+
   // READ DATA
   // STATUS bit 1 reads 0: a read is refused for as long as the clear runs.
   logic [31:0] read_value;
@@ -123,6 +147,9 @@ module regs (
       ADDR_CNT_REPLAY:  read_value = counter[6];
       ADDR_CNT_BADCMD:  read_value = counter[7];
       ADDR_CNT_DROP:    read_value = counter[8];
+      ADDR_ILLEGAL_PU:  read_value = illegal_unit;
+      ADDR_ILLEGAL_POS: read_value = illegal_position;
+      ADDR_ILLEGAL_BV:  read_value = illegal_vector;
       default:          read_value = 32'd0;
     endcase
   end

@@ -128,3 +128,9 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.18
 max = 1.22
+
+# Power recovery: the bench workload at the typical corner, with the macro power above, draws at
+# most 128 mW (147.15 mW in release 1.4, of which 24.8 mW is the macros').
+[[goal]]
+figure = "power_mw"
+max = 128

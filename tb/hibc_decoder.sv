@@ -20,6 +20,7 @@ module hibc_decoder
   int  recon_credit_cap = 1;
   int  recon_idle_pct   = 0;
   bit  enabled          = 1;
+  bit  idle_noise       = 0;     // random cmd_data while cmd_valid is low
 
   // STATE
   longint cycle = 0;
@@ -117,6 +118,9 @@ module hibc_decoder
       end
       else begin
         next_valid = 1'b0;
+        if (idle_noise) begin
+          next_word = {$urandom, $urandom};
+        end
       end
     end
     cmd_valid <= next_valid;

@@ -22,6 +22,7 @@ module hibc_reg_port
   bit          answer_optional = 0;
   access_t     in_flight;
   access_t     answering;
+  longint      answering_edge = 0;   // edge at which the design took it
   longint      acks = 0;
   longint      answered = 0;
   longint      unanswered = 0;
@@ -66,6 +67,7 @@ module hibc_reg_port
     // the request the design took at this edge
     answer_due      = presented;
     answering       = in_flight;
+    answering_edge  = cycle;
     answer_optional = ack_optional && !in_flight.must_ack;
 
     // next request
@@ -86,21 +88,33 @@ module hibc_reg_port
     end
   end
 
+  // CNT_ILLEGAL and the capture registers are always judged by the model, at the edge that took the read.
   task automatic check_answer();
+    logic [31:0] expected;
+    logic [31:0] mask;
     acks++;
     if (answering.write) begin
       if (reg_rdata !== 32'h0) begin
         hibc_model::fail($sformatf("write to %h answered with reg_rdata %h", answering.address, reg_rdata));
       end
+      if (answering.address == REG_CTRL && answering.data[0]) begin
+        hibc_model::counter_clear(answering_edge);
+      end
     end
     else begin
       last_read = reg_rdata;
+      expected = answering.expected;
+      mask = answering.mask;
+      if (hibc_model::follows_illegal(answering.address)) begin
+        expected = hibc_model::illegal_register(answering.address, answering_edge);
+        mask = 32'hffff_ffff;
+      end
       if ($isunknown(reg_rdata)) begin
         hibc_model::fail($sformatf("read of %h returned unknown bits %h", answering.address, reg_rdata));
       end
-      else if ((reg_rdata & answering.mask) !== (answering.expected & answering.mask)) begin
-        hibc_model::fail($sformatf("read of %h returned %h, expected %h (mask %h)", answering.address, reg_rdata,
-                                   answering.expected, answering.mask));
+      else if ((reg_rdata & mask) !== (expected & mask)) begin
+        hibc_model::fail($sformatf("read of %h taken at edge %0d returned %h, expected %h (mask %h)",
+                                   answering.address, answering_edge, reg_rdata, expected, mask));
       end
     end
   endtask
@@ -119,6 +133,11 @@ module hibc_reg_port
 
   task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hffff_ffff);
     hibc_stimulus::post(0, address, 32'h0, expected, mask);
+    finish();
+  endtask
+
+  task automatic expect_model(logic [11:0] address);
+    hibc_stimulus::post(0, address, 32'h0, 32'h0, 32'h0);
     finish();
   endtask
 

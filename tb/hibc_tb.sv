@@ -558,7 +558,7 @@ module hibc_tb;
   task automatic check_counters(longint hits = -1, longint misses = -1, longint replays = -1);
     u_regs.expect_read(REG_CNT_PRED, 32'(hibc_model::predictions));
     u_regs.expect_read(REG_CNT_RCN, 32'(hibc_model::recons));
-    u_regs.expect_read(REG_CNT_ILLEGAL, 32'(hibc_model::illegal_pus));
+    u_regs.expect_model(REG_CNT_ILLEGAL);
     u_regs.expect_read(REG_CNT_BADCMD, 32'(hibc_model::bad_commands));
     u_regs.expect_read(REG_CNT_DROP, 32'(stray_beats));
     u_regs.expect_read(REG_CNT_TXBEAT, 32'(u_frame_store.nonidle_beats));
@@ -571,6 +571,29 @@ module hibc_tb;
     if (replays >= 0) begin
       u_regs.expect_read(REG_CNT_REPLAY, 32'(replays));
     end
+    check_capture();
+  endtask
+
+  task automatic check_capture();
+    stim::post(0, REG_ILLEGAL_PU, 32'h0, 32'h0, 32'h0);
+    stim::post(0, REG_ILLEGAL_POS, 32'h0, 32'h0, 32'h0);
+    stim::post(0, REG_ILLEGAL_BV, 32'h0, 32'h0, 32'h0);
+    u_regs.finish();
+  endtask
+
+  // Waits until the model has an illegal unit counted, then reads the capture.
+  task automatic wait_capture(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!hibc_model::captured(cycle - 1)) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        hibc_model::fail("bench case not reached: no illegal unit counted");
+        finish_now();
+      end
+    end
+    check_capture();
   endtask
 
   task automatic read_counter(logic [11:0] address, output longint value);
