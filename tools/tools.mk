@@ -69,7 +69,7 @@ early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/placed.def --out build/signoff-early
 
 # Each step is timed into build/ci_times.txt.
-CI_STEPS = test test-eco1 place eqcheck early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-sim-placed
+CI_STEPS = test place eqcheck early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-sim-placed
 
 ci:
 	@mkdir -p build
@@ -123,7 +123,3 @@ bench-sim:
 
 # Timer settings of the sessions that write the timing models (tools/README.rst, Timing models).
 VIEW_TIMER_SETTINGS = tools/view_timer.tcl
-
-# ECO 1: the patched RTL synthesized as the base, and the patch logic alone (flow/eco1.mk).
-ECO_SYNTHESIS = gatesyn --run-record $(ECO_BUILD)/synth.run.json tools/synth.tcl
-ECO_LOGIC_SYNTHESIS = gatesyn --run-record $(ECO_BUILD)/logic.run.json tools/synth_eco.tcl
