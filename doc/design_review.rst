@@ -9,7 +9,9 @@ R11). A second pass over the plan added six cases (S1 to S6). The change
 after RTL freeze that holds a store-only entry's mark (C1 to C3) was checked
 the same way against the plan's rules, and so was the plan of ECO 1 (E1 to
 E8), against :doc:`interface` and the plan alone, before its layout stage
-was written. Every fault below was fixed in the
+was written. The power recovery of release 1.5 (P1 to P8) was checked the
+same way against the requirements and the plan alone, before the gates went
+into the RTL. Every fault below was fixed in the
 plan, and :doc:`plan` holds the rules as they now stand. Sign-off run 2 is the whole ``signoff run`` of
 ``runs/first_full_pass.rst``.
 
@@ -307,3 +309,82 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
        fill is new only where the new cells now stand. Sign-off's
        ``cells_added`` counts placed cells with a function.
      - * Sign-off ``frozen`` and the goal ``cells_added``
+   * - P1
+     - The scoreboard gates could take their enable from the SC check's
+       result (an allocation or a write-around load), the end of the
+       one-cycle check. A gate's clock is 40 to 80 ps early and its setup
+       is 62 to 72 ps against 25 to 40 ps for a flop, so those paths, which
+       closed near +19 ps, would miss by 55 to 105 ps.
+     - high
+     - Gate enables come only from early terms: the scoreboard gates open
+       when an entry is prepared (an op in SC and the lowest free entry),
+       and the fields that the check decides stay on the free clock.
+     - * Sign-off ``slack`` (gating and setup) in both modes at every corner
+       * ``make gate-count``
+   * - P2
+     - Four banks take their enable from pins (cmd_valid 400 ps, rcn_valid
+       350, reg_req 320, pred_ready 445), which leaves 257 to 382 ps at the
+       gate, not the 500 ps the plan gave. The prediction output register's
+       enable is true in every cycle of the hit run, so its gate never
+       closes.
+     - medium
+     - The plan derives the budget of each pin-driven enable. The
+       prediction output register stays on the free clock.
+     - * Sign-off ``slack`` (gating) at SS
+   * - P3
+     - Gating the lane buffers adds a gate and a buffer to a lane tree of
+       up to 98 ps against 120 ps. Balanced, the lanes reach 121 to 159 ps;
+       unbalanced, the skew within a lane reaches about 44 ps against
+       25 ps.
+     - medium
+     - The lanes are not gated. A trial with gated lane buffers measured
+       159 to 169 ps of insertion and 90 to 102 ps of skew
+       (``runs/power.rst``).
+     - * ``make checks`` and ``make lane-table``
+   * - P4
+     - The transmit spread (SS -41.4 to +14.9 ps against -62 to +43 ps in
+       1.4) was not derived again. Balancing gated branches can move the
+       transmit flops against the tx_fclk gate by more than the 28 ps left.
+     - medium
+     - The spread is measured again on every gated layout; the ECO stage
+       still balances the transmit pins.
+     - * ``make checks`` (transmit spread at SS and FF)
+   * - P5
+     - The edge count matches by construction in the RTL, so it finds a
+       gate held open (an enable tied high) but not an enable that is true
+       too often. It also reaches inside the design, which the sign-off
+       bench never does, and the names do not survive the flat netlist.
+     - medium
+     - The test is an own run beside the sign-off bench (``make
+       gate-count``). It catches a gate held open or one that loses a
+       load, and holds every gate's counts on the workload to a committed
+       table, which catches an enable that is true too often. Each gate's
+       open rate on the workload is given in ``runs/power.rst``.
+     - * ``make gate-count`` and ``make gate-count-bad``
+       * ``make gate-count-bad-mutants`` (sign-off's surviving mutants 8
+         and 103) and ``make gate-count-bad-table``
+   * - P6
+     - The counter gates left out the increments and the clear (a write of
+       CTRL, not of the counter), so a clear would not reach a counter.
+     - low
+     - Each counter's enable is its increment, the clear or reset.
+     - * ``+test=registers`` and ``+test=illegal`` (counter clears)
+       * ``make gate-count``
+   * - P7
+     - The plan said a lane reset acts on the lane pointers, which it does
+       not; built that way, the Gray pointer would drop to 0 under the
+       core's synchronizer.
+     - low
+     - The plan says that a lane reset only blocks writes into the
+       elastic buffer.
+     - * ``+test=lane_reset``
+   * - P8
+     - Checked with no fault: scan_en opens every gate in shift, the latch
+       is closed while the clock is high so scan_en may fall before
+       capture, reset reaches gated registers at the same edge, hold on
+       enables at FF gains from the gate's earlier clock, and core_clk
+       insertion stays near 300 ps.
+     - none
+     - None needed.
+     - * ``make scan-sim`` on the final netlist
+       * ``make xcheck``

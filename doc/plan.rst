@@ -970,6 +970,209 @@ the SoC shares out between its levels (see :doc:`integration`). The analysis tak
 each ``fakeram7_128x64``, 24.8 mW for the 20 macros, and the cells' power
 from the activity of the workload run.
 
+Power recovery
+==============
+
+Release 1.5 has the function of release 1.4 at lower power. The goal is at
+most 128 mW on the bench workload at the typical corner, with the SRAMs'
+assumed power, where release 1.4 drew 147.15 mW. The budget that decides where
+gating pays is measured on the 1.5 baseline, the RTL of 1.4 rebuilt by the
+1.4 flow, and is kept in ``runs/power.rst``.
+
+Where the power goes
+--------------------
+
+Nearly every flop of the block is clocked in every cycle, and most of them
+load only on an enable. The clock pin of a scan flop and its share of the
+clock tree's last level cost more than the logic behind it. The macros'
+figure is not ours to change here. The assumed 24.8 mW is a constant, and
+the typical-only SRAM views charge a fixed energy for every clock edge, so we
+claim nothing for them and leave the SRAM clocks as they are.
+
+Gated banks
+-----------
+
+Every gate is explicit, a ``clock_gate`` instance in the RTL, with one gate
+for each set of registers that loads on one enable. Synthesis infers none.
+We gate by hand for three reasons. An inferred gate has its test enable tied
+low, which would stop the shift clock. A gate in the RTL can be named in the
+layout scripts and counted by a test. The enable of each bank stays in its
+registers as well, so a gate that is held open loads the same values and
+only costs power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 54
+
+   * - Bank
+     - Gates
+     - Bits
+     - Enable
+   * - landing slots (``u_data.u_slots``)
+     - 64
+     - 128
+     - a store or a kept return to that slot and bank
+   * - gather queue bodies (``u_core.u_gather_queue``)
+     - 32
+     - 53
+     - the write of that entry (``write_slot`` at ``wr_ptr``)
+   * - gather queue masks
+     - 32
+     - 16
+     - that entry's write, or any settle
+   * - scoreboard entries (``u_core.u_scoreboard``)
+     - 16
+     - 39
+     - key, slot, new slot and allocation order, when the entry is prepared
+       (an op in SC and the entry the lowest free one)
+   * - store FIFO (``u_core.u_store_path``)
+     - 4
+     - 152
+     - an accepted recon block into that slot
+   * - store register, write-around buffer
+     - 1, 1
+     - 135, 152
+     - a store in SC, and a store in SC with the buffer free
+   * - prediction queue (``u_data.u_buffer``)
+     - 4
+     - 130
+     - a push to that entry
+   * - acknowledgment keys (``u_link.u_ack_table``)
+     - 32
+     - 22
+     - an allocation of that entry
+   * - read queue (``u_link.u_read_queue``)
+     - 4
+     - 27
+     - a write to that slot
+   * - counters (``u_regs``)
+     - 9
+     - 32
+     - an increment, a clear or reset
+   * - PIC_SIZE
+     - 1
+     - 26
+     - a write to it, or reset
+   * - segment and coding-unit registers (``u_intake``)
+     - 1, 1
+     - 41, 26
+     - an accepted command of that kind, or reset
+   * - command register and legality corners
+     - 1, 1
+     - 22, 68
+     - a captured PU
+
+That is 204 gates over 14,849 of the 20,184 flops. In each gated unit, the
+load condition of a bank is one signal, ``<bank>_load``, which is both the
+gate's enable and the condition of the bank's registers, and the gated clock
+is ``<bank>_clock``. ``make gate-count`` counts, for every gate on the bench
+workload, the rising edges of ``<bank>_clock`` against the cycles in which
+``<bank>_load`` is true, and fails where the two differ, which is what a gate
+held open shows.
+
+A load that is true too often keeps the two equal, so the test also holds
+every gate's edges and loads to ``tests/cases/gate_count_expected.tsv``. The
+table is written by ``make gate-count-record`` from a passing run of the RTL
+and must be recorded again with any change that moves a count. A gate that
+opens more often than the table says fails, and so does one that opens less
+often, because that is a lost load.
+
+These stay on the free clock:
+
+* the through bus (1,152 flops), which has no valid and loads in every cycle
+* the tag pipeline stages, the aligner, and the pointers and flags of each
+  unit, which load in every cycle or are under 16 bits
+* the fields that the SC check decides (valid, stored, pending, written,
+  sent), so that no gate enable comes from the check's one-cycle cone
+* the prediction output register, since ``output_free`` is true in every
+  cycle of the workload
+* the lane domains (see Clock trees)
+
+The smallest bank worth a gate is 16 bits. An ``ICGx1`` costs about as much
+clock power as three or four flops, and its enable logic a few gates, so at
+the low load rates of the workload a bank of 16 saves several times its
+gate, and one of 8 only about twice.
+
+Reset and modes
+---------------
+
+Every reset in the block is synchronous, so a register with a reset term
+behind a gate must see its clock while reset is asserted. Its enable
+therefore includes the reset, and the banks with no reset (slots, queue
+bodies, keys, data registers) need none. ``rst`` is a register output on
+core_clk, so the gate's latch takes it in the cycle in which it rises, and
+the registers reset at the same edge as without a gate. The lane resets only
+block writes into their elastic buffers, which are not gated.
+
+Every gate's test enable is scan_en. The cell takes the test enable into its
+latch with the enable, so in shift every gate is open and the 20 chains
+shift at 100 MHz as before. The latch is closed while the clock is high, so
+scan_en may fall before the capture edge without a glitch. The flops keep
+their chains, so the chains stay balanced.
+
+Gate timing
+-----------
+
+The gate sits at the root of its bank's subtree, so its clock pin sees the
+edge earlier than its flops by the delay of that subtree, about 40 to 80 ps
+at SS, and the gate's own setup is 60 to 70 ps. Every enable is a decode of
+registered signals of its own unit, never the SC check's result, except for
+the four that come from pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Enable
+     - Input delay
+     - Left at the gate (SS)
+   * - command register, legality corners (cmd_valid)
+     - 400 ps
+     - about 300 ps
+   * - store FIFO (rcn_valid)
+     - 350 ps
+     - about 350 ps
+   * - registers and counters (reg_req)
+     - 320 ps
+     - about 380 ps
+
+Each is 888.8 ps less the input delay, 27 ps of uncertainty, 80 ps of lead
+and 72 ps of setup, with the OCV of the gate's clock path. A registered
+decode of five levels leaves about 450 ps. Hold on an enable is checked at
+the gate's clock pin, which is earlier than the launching flops', so hold
+gains from the subtree at SS as at FF. Sign-off times every gate in both
+modes at SS, TT and FF (``gating`` slack). In shift, scan_en holds the gates
+open.
+
+Clock trees
+-----------
+
+core_clk is built from its source in one call, so that the tree builder
+balances the gated branches, with the time behind each gate, against the
+free registers. The lane trees are then built again on their own, as before.
+The skew of core_clk must stay under 80 ps and its insertion under 350 ps.
+
+The lanes are not gated. Each lane's elastic buffer is 288 flops, and a gate
+adds one stage to a tree that had up to 98 ps of insertion against the
+limit of 120 ps. A gate cannot drive an entry of 36 flops at the slew limit,
+so a buffer must follow it, and a balanced lane then reaches 121 to 159 ps.
+A trial layout with the lane buffers gated and the gated branches left
+unbalanced reached 159 to 169 ps of insertion and 90 to 102 ps of skew
+(``runs/power.rst``).
+
+The transmit flops and the tx_fclk gate are balanced by the tree as before,
+and the transmit spread at the pins is measured again after the tree
+(``make checks``).
+
+Recovery after routing
+----------------------
+
+Once the gated design is routed, a scripted stage on the routed database
+trades slack for power: cells with setup and hold to spare are sized down or
+moved to a higher threshold, where slack stays positive at every corner and
+the SLVT share stays under 35%. Leakage is small at the typical corner, so
+most of this comes from smaller drive strengths.
+
 Illegal unit capture
 ====================
 
