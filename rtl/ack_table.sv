@@ -2,6 +2,7 @@
 module ack_table (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        link_down,       // retires every write whose header has left
 
   // STORE HAND-OFF
@@ -29,6 +30,8 @@ module ack_table (
   logic [ACK_ENTRIES-1:0] queued;
   logic [21:0]            key [ACK_ENTRIES];
   logic [ACK_ENTRIES-1:0] match;
+  logic [ACK_ENTRIES-1:0] key_load;
+  logic [ACK_ENTRIES-1:0] key_clock;
 
   // FREE ENTRY
   // Lowest free entry of each group of four, then the lowest group with one.
@@ -94,9 +97,20 @@ module ack_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      key[free_index] <= allocate_key;
+  for (genvar i = 0; i < ACK_ENTRIES; i++) begin : g_key
+    assign key_load[i] = allocate & (free_index == 5'(i));
+
+    clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (key_load[i]),
+      .test_enable (scan_en),
+      .gclk        (key_clock[i])
+    );
+
+    always_ff @(posedge key_clock[i]) begin
+      if (key_load[i]) begin
+        key[i] <= allocate_key;
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module data_path
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // ISSUE
   input  logic                 iss_valid,
@@ -76,6 +77,7 @@ module data_path
 
   landing_slots u_slots (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ret_valid  (ret_valid),
     .ret_entry  (ret_entry),
     .ret_bank   (ret_bank),
@@ -162,6 +164,7 @@ module data_path
   pred_buffer u_buffer (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .iss_valid    (iss_valid),
     .dr_valid     (dr_valid),
     .al_valid     (al_valid),

@@ -2,6 +2,7 @@
 module gather_gen (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // command register, written whenever capture is high
   input  logic        capture,
@@ -133,8 +134,20 @@ module gather_gen (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
+  logic command_load;
+  logic command_clock;
+
+  assign command_load = capture;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_load),
+    .test_enable (scan_en),
+    .gclk        (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    if (command_load) begin
       held_last_col <= load_last_col;
       held_last_row <= load_last_row;
       held_mask     <= load_mask;

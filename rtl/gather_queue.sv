@@ -4,6 +4,7 @@ module gather_queue
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // GATHER FROM SC
   input  logic                          offer,          // a gather is in SC
@@ -95,6 +96,10 @@ module gather_queue
   // every cycle and only wr_ptr waits for the check.
   logic [SB_ENTRIES-1:0] settled;
   logic                  write_slot;
+  logic [GQ_DEPTH-1:0]   body_load;
+  logic [GQ_DEPTH-1:0]   body_clock;
+  logic [GQ_DEPTH-1:0]   mask_load;
+  logic [GQ_DEPTH-1:0]   mask_clock;
 
   assign write_slot = offer & ~full;
 
@@ -104,20 +109,40 @@ module gather_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_slot) begin
-      body[wr_ptr[INDEX_W-1:0]] <= incoming;
-    end
-  end
+  // The masks clear on any settle, so their gates open on a settle as well as on a write.
+  for (genvar i = 0; i < GQ_DEPTH; i++) begin : g_entry
+    assign body_load[i] = write_slot & (wr_ptr[INDEX_W-1:0] == INDEX_W'(i));
+    assign mask_load[i] = body_load[i] | settle_valid;
 
-  // A write and a settle never meet, because both come from the one op in SC.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < GQ_DEPTH; i++) begin
-      if (write_slot && wr_ptr[INDEX_W-1:0] == INDEX_W'(i)) begin
-        mask[i] <= push_mask;
+    clock_gate u_body_gate (
+      .clk         (clk),
+      .enable      (body_load[i]),
+      .test_enable (scan_en),
+      .gclk        (body_clock[i])
+    );
+
+    clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (mask_load[i]),
+      .test_enable (scan_en),
+      .gclk        (mask_clock[i])
+    );
+
+    always_ff @(posedge body_clock[i]) begin
+      if (body_load[i]) begin
+        body[i] <= incoming;
       end
-      else begin
-        mask[i] <= mask[i] & ~settled;
+    end
+
+    // A write and a settle never meet, because both come from the one op in SC.
+    always_ff @(posedge mask_clock[i]) begin
+      if (mask_load[i]) begin
+        if (body_load[i]) begin
+          mask[i] <= push_mask;
+        end
+        else begin
+          mask[i] <= mask[i] & ~settled;
+        end
       end
     end
   end

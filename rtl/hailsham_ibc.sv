@@ -163,6 +163,7 @@ module hailsham_ibc
   intake u_intake (
     .clk             (core_clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
     .cmd_data        (cmd_data),
@@ -270,6 +271,7 @@ module hailsham_ibc
   data_path u_data (
     .clk          (core_clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .iss_valid    (iss_valid),
     .iss_need     (iss_need),
     .iss_slot0    (iss_slot0),
@@ -358,6 +360,7 @@ module hailsham_ibc
   regs u_regs (
     .clk             (core_clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

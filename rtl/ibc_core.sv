@@ -213,6 +213,7 @@ module ibc_core
   scoreboard u_scoreboard (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .sc_gather          (sc_gather),
     .sc_store           (sc_store),
     .sc_mark            (sc_mark),
@@ -289,6 +290,7 @@ module ibc_core
   gather_queue u_gather_queue (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .offer        (sc_gather),
     .push_valid   (gather_pass),
     .push_mask    (gather_mask),
@@ -325,6 +327,7 @@ module ibc_core
   store_path u_store_path (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .rcn_valid          (rcn_valid),
     .rcn_ready          (rcn_ready),
     .rcn_data           (rcn_data),

@@ -2,6 +2,7 @@
 module intake (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -65,32 +66,58 @@ module intake (
   logic [12:0] slice_first;
   logic [12:0] cu_x;
   logic [12:0] cu_y;
+  logic        segment_load;
+  logic        segment_clock;
+  logic        cu_load;
+  logic        cu_clock;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tile_left   <= 7'd0;
-      tile_right  <= 7'd127;
-      tile_top    <= 7'd0;
-      tile_bottom <= 7'd127;
-      slice_first <= 13'd0;
-    end
-    else if (segment_accept) begin
-      tile_left   <= cmd_data[60:54];
-      tile_right  <= cmd_data[53:47];
-      tile_top    <= cmd_data[46:40];
-      tile_bottom <= cmd_data[39:33];
-      slice_first <= cmd_data[32:20];
+  assign segment_load = rst || segment_accept;
+
+  clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (segment_load),
+    .test_enable (scan_en),
+    .gclk        (segment_clock)
+  );
+
+  always_ff @(posedge segment_clock) begin
+    if (segment_load) begin
+      if (rst) begin
+        tile_left   <= 7'd0;
+        tile_right  <= 7'd127;
+        tile_top    <= 7'd0;
+        tile_bottom <= 7'd127;
+        slice_first <= 13'd0;
+      end
+      else begin
+        tile_left   <= cmd_data[60:54];
+        tile_right  <= cmd_data[53:47];
+        tile_top    <= cmd_data[46:40];
+        tile_bottom <= cmd_data[39:33];
+        slice_first <= cmd_data[32:20];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cu_x <= 13'd0;
-      cu_y <= 13'd0;
-    end
-    else if (unit_accept) begin
-      cu_x <= cmd_data[61:49];
-      cu_y <= cmd_data[48:36];
+  assign cu_load = rst || unit_accept;
+
+  clock_gate u_cu_gate (
+    .clk         (clk),
+    .enable      (cu_load),
+    .test_enable (scan_en),
+    .gclk        (cu_clock)
+  );
+
+  always_ff @(posedge cu_clock) begin
+    if (cu_load) begin
+      if (rst) begin
+        cu_x <= 13'd0;
+        cu_y <= 13'd0;
+      end
+      else begin
+        cu_x <= cmd_data[61:49];
+        cu_y <= cmd_data[48:36];
+      end
     end
   end
 
@@ -114,6 +141,7 @@ module intake (
 
   legality u_legality (
     .clk         (clk),
+    .scan_en     (scan_en),
     .capture     (cmd_ready),
     .offset_x    (cmd_data[61:58]),
     .offset_y    (cmd_data[57:54]),
@@ -147,6 +175,7 @@ module intake (
   gather_gen u_gather (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .capture       (cmd_ready),
     .load          (prediction_accept),
     .load_last_col (cmd_data[53:50]),

@@ -3,6 +3,7 @@ module landing_slots
   import hibc_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 ret_valid,
   input  logic [ENTRY_W-1:0]   ret_entry,
   input  logic [1:0]           ret_bank,
@@ -22,7 +23,9 @@ module landing_slots
   localparam logic [ENTRY_W-1:0] WRITE_AROUND = 5'd31;   // core's one-block buffer
   localparam int                 INDEX_W      = $clog2(SB_ENTRIES);
 
-  logic return_write;
+  logic                    return_write;
+  logic [4*SB_ENTRIES-1:0] slot_load;
+  logic [4*SB_ENTRIES-1:0] slot_clock;
 
   assign return_write = ret_valid & ret_keep;
 
@@ -43,14 +46,23 @@ module landing_slots
     end
 
     // A store and a return to the same block in one cycle keep the store, because the recon
-    // block is newer than the frame store's copy.
-    always_ff @(posedge clk) begin
-      for (int e = 0; e < SB_ENTRIES; e++) begin
-        if (store_here[e]) begin
-          slot[e] <= st_data;
-        end
-        else if (return_here[e]) begin
-          slot[e] <= ret_data;
+    // block is newer than the frame store's copy. Each slot has its own gate, so the slots are
+    // numbered across the banks.
+    for (genvar i = SB_ENTRIES * b; i < SB_ENTRIES * (b + 1); i++) begin : g_slot
+      localparam int ENTRY = i - SB_ENTRIES * b;
+
+      assign slot_load[i] = store_here[ENTRY] | return_here[ENTRY];
+
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (slot_load[i]),
+        .test_enable (scan_en),
+        .gclk        (slot_clock[i])
+      );
+
+      always_ff @(posedge slot_clock[i]) begin
+        if (slot_load[i]) begin
+          slot[ENTRY] <= store_here[ENTRY] ? st_data : ret_data;
         end
       end
     end

@@ -1,6 +1,7 @@
 // Block-vector legality of a prediction unit, corners in the accept cycle and compares in the next.
 module legality (
   input  logic        clk,
+  input  logic        scan_en,
 
   // command word fields, taken whenever capture is high
   input  logic        capture,
@@ -56,9 +57,20 @@ module legality (
   logic [7:0] far_y;
   logic [7:0] reach_x;               // the vector's CTU part, signed
   logic [7:0] reach_y;
+  logic       corner_load;
+  logic       corner_clock;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
+  assign corner_load = capture;
+
+  clock_gate u_corner_gate (
+    .clk         (clk),
+    .enable      (corner_load),
+    .test_enable (scan_en),
+    .gclk        (corner_clock)
+  );
+
+  always_ff @(posedge corner_clock) begin
+    if (corner_load) begin
       base_x  <= base_x_sum;
       base_y  <= base_y_sum;
       near_x  <= near_x_sum;

@@ -158,6 +158,7 @@ module link (
   // every outstanding refill again on link_resync.
   read_queue u_read_queue (
     .clk          (clk),
+    .scan_en      (scan_en),
     .flush        (~up),
     .push_valid   (rd_req_valid),
     .push_ready   (read_push_ready),
@@ -182,6 +183,7 @@ module link (
   ack_table u_ack_table (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .link_down     (~up),
     .free_found    (ack_free_found),
     .free_index    (ack_free_index),

@@ -4,6 +4,7 @@ module pred_buffer
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               iss_valid,         // gather in DA
   input  logic               dr_valid,          // gather in DR
   input  logic               al_valid,          // gather in AL, written at the end of the cycle
@@ -36,6 +37,8 @@ module pred_buffer
   logic                 push;
   logic [ROOM_W-1:0]    occupancy;
   logic [ROOM_W-1:0]    next_occupancy;
+  logic [PB_DEPTH-1:0]  queue_load;
+  logic [PB_DEPTH-1:0]  queue_clock;
 
   assign queue_empty = (count == '0);
   assign pop         = pred_valid & pred_ready;
@@ -65,11 +68,22 @@ module pred_buffer
 
   // QUEUE
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_data[tail]  <= al_data;
-      queue_last[tail]  <= al_last;
-      queue_error[tail] <= al_error;
+  for (genvar i = 0; i < PB_DEPTH; i++) begin : g_queue
+    assign queue_load[i] = push & (tail == POINTER_W'(i));
+
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_load[i]),
+      .test_enable (scan_en),
+      .gclk        (queue_clock[i])
+    );
+
+    always_ff @(posedge queue_clock[i]) begin
+      if (queue_load[i]) begin
+        queue_data[i]  <= al_data;
+        queue_last[i]  <= al_last;
+        queue_error[i] <= al_error;
+      end
     end
   end
 

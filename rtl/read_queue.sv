@@ -1,6 +1,7 @@
 // Queue of tile reads waiting for the transmit lane.
 module read_queue (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        flush,
 
   input  logic        push_valid,
@@ -26,6 +27,8 @@ module read_queue (
   logic        write;
   logic        advance;
   logic [26:0] write_data;
+  logic [3:0]  slot_load;
+  logic [3:0]  slot_clock;
 
   assign head_valid = read_pointer != write_pointer;
   assign full       = (read_pointer[1:0] == write_pointer[1:0]) & (read_pointer[2] != write_pointer[2]);
@@ -56,9 +59,20 @@ module read_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      slot[write_pointer[1:0]] <= write_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    assign slot_load[i] = write & (write_pointer[1:0] == 2'(i));
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load[i]),
+      .test_enable (scan_en),
+      .gclk        (slot_clock[i])
+    );
+
+    always_ff @(posedge slot_clock[i]) begin
+      if (slot_load[i]) begin
+        slot[i] <= write_data;
+      end
     end
   end
 

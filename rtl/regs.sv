@@ -2,6 +2,7 @@
 module regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -76,17 +77,34 @@ module regs (
   assign read_taken  = taken && !reg_write;
 
   // CONTROL REGISTERS
+  logic pic_size_load;
+  logic pic_size_clock;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       link_enable <= 1'b1;
-      pic_w       <= 13'd7680;
-      pic_h       <= 13'd4320;
     end
-    else if (write_taken) begin
-      if (reg_addr == ADDR_CTRL) begin
-        link_enable <= reg_wdata[1];
+    else if (write_taken && reg_addr == ADDR_CTRL) begin
+      link_enable <= reg_wdata[1];
+    end
+  end
+
+  assign pic_size_load = rst || (write_taken && reg_addr == ADDR_PIC_SIZE);
+
+  clock_gate u_pic_size_gate (
+    .clk         (clk),
+    .enable      (pic_size_load),
+    .test_enable (scan_en),
+    .gclk        (pic_size_clock)
+  );
+
+  always_ff @(posedge pic_size_clock) begin
+    if (pic_size_load) begin
+      if (rst) begin
+        pic_w <= 13'd7680;
+        pic_h <= 13'd4320;
       end
-      if (reg_addr == ADDR_PIC_SIZE) begin
+      else begin
         pic_w <= reg_wdata[12:0];
         pic_h <= reg_wdata[28:16];
       end
@@ -99,17 +117,30 @@ module regs (
   // A clear wins over an increment in the same cycle.
   logic [8:0]  increments;
   logic [31:0] counter [9];
+  logic [8:0]  counter_load;
+  logic [8:0]  counter_clock;
 
   assign increments = {cnt_drop_inc, cnt_badcmd_inc, cnt_replay_inc, cnt_txbeat_inc, cnt_illegal_inc,
                        cnt_rcn_inc, cnt_miss_inc, cnt_hit_inc, cnt_pred_inc};
 
   for (genvar index = 0; index < 9; index++) begin : g_counter
-    always_ff @(posedge clk) begin
-      if (rst || cnt_clear) begin
-        counter[index] <= 32'd0;
-      end
-      else if (increments[index]) begin
-        counter[index] <= counter[index] + 32'd1;
+    assign counter_load[index] = rst || cnt_clear || increments[index];
+
+    clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (counter_load[index]),
+      .test_enable (scan_en),
+      .gclk        (counter_clock[index])
+    );
+
+    always_ff @(posedge counter_clock[index]) begin
+      if (counter_load[index]) begin
+        if (rst || cnt_clear) begin
+          counter[index] <= 32'd0;
+        end
+        else begin
+          counter[index] <= counter[index] + 32'd1;
+        end
       end
     end
   end

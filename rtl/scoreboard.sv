@@ -4,6 +4,7 @@ module scoreboard
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
 
   // SC STAGE
   input  logic                           sc_gather,
@@ -515,11 +516,35 @@ module scoreboard
   // Every field but valid is a don't-care in a free entry, so the lowest free entry takes the
   // initial state of the op in SC every cycle, and the allocation itself sets only valid.
   // The send timer restarts for any store of the tile that reaches SC.
-  logic [3:0] sc_block_onehot;
-  logic       sc_op;
+  logic [3:0]   sc_block_onehot;
+  logic         sc_op;
+  logic [E-1:0] entry_load;
+  logic [E-1:0] entry_clock;
 
   assign sc_block_onehot = 4'b0001 << sc_block;
   assign sc_op = sc_gather | sc_store;
+
+  // The key, slot and allocation order of an entry load only when it is prepared, each entry
+  // behind its own gate.
+  for (genvar e = 0; e < E; e++) begin : g_entry
+    assign entry_load[e] = sc_op & free_onehot[e];
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clock[e])
+    );
+
+    always_ff @(posedge entry_clock[e]) begin
+      if (entry_load[e]) begin
+        key[e] <= alloc_key;
+        slot[e] <= alloc_slot;
+        new_slot[e] <= alloc_new_slot;
+        alloc_seq[e] <= queue_wr_ptr;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < E; e++) begin
@@ -532,7 +557,7 @@ module scoreboard
       logic [3:0] stored_next;
       logic [3:0] sent_next;
       logic [3:0] join_bank;
-      prepare = sc_op & free_onehot[e];
+      prepare = entry_load[e];
       converts = convert & convert_onehot[e];
       resync = link_resync & refilling[e];
       lands = return_hit[e] & ~stored[e][ret_bank] & ~keep[e][ret_bank];
@@ -545,11 +570,7 @@ module scoreboard
       written_next = (written[e] | settle[e]) & ~converts & ~(join_store & store_match[e]);
 
       if (prepare) begin
-        key[e] <= alloc_key;
-        slot[e] <= alloc_slot;
         keep[e] <= alloc_keep;
-        new_slot[e] <= alloc_new_slot;
-        alloc_seq[e] <= queue_wr_ptr;
         timer[e] <= '0;
       end
       else begin

@@ -4,6 +4,7 @@ module store_path
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // RECON PORT
   input  logic                 rcn_valid,
@@ -69,6 +70,8 @@ module store_path
   logic               rewind;
   logic               room;
   logic               store_hold;
+  logic [3:0]         fifo_load;
+  logic [3:0]         fifo_clock;
 
   assign accept = rcn_valid & rcn_ready;
   assign retire = sc_store & ~sc_replay;
@@ -76,10 +79,21 @@ module store_path
   assign occupancy = accepted[2:0] - retired[2:0];
   assign room = (occupancy + {2'b00, accept}) < 3'd4;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      fifo_data[accepted[1:0]] <= rcn_data;
-      fifo_pos[accepted[1:0]] <= rcn_pos;
+  for (genvar i = 0; i < 4; i++) begin : g_fifo
+    assign fifo_load[i] = accept & (accepted[1:0] == 2'(i));
+
+    clock_gate u_fifo_gate (
+      .clk         (clk),
+      .enable      (fifo_load[i]),
+      .test_enable (scan_en),
+      .gclk        (fifo_clock[i])
+    );
+
+    always_ff @(posedge fifo_clock[i]) begin
+      if (fifo_load[i]) begin
+        fifo_data[i] <= rcn_data;
+        fifo_pos[i] <= rcn_pos;
+      end
     end
   end
 
@@ -170,8 +184,20 @@ module store_path
   end
 
   // Fields load for every store in SC and count only with st_valid.
-  always_ff @(posedge clk) begin
-    if (sc_store) begin
+  logic st_load;
+  logic st_clock;
+
+  assign st_load = sc_store;
+
+  clock_gate u_st_gate (
+    .clk         (clk),
+    .enable      (st_load),
+    .test_enable (scan_en),
+    .gclk        (st_clock)
+  );
+
+  always_ff @(posedge st_clock) begin
+    if (st_load) begin
       st_entry <= st_write_entry;
       st_bank <= sc_block;
       st_data <= fifo_data[sc_index];
@@ -181,6 +207,8 @@ module store_path
   // WRITE-AROUND BUFFER
   logic wa_handed;
   logic wa_done;
+  logic wa_buffer_load;
+  logic wa_buffer_clock;
 
   assign wa_done = st_send_done & (st_send_done_entry == ENTRY_W'(31));
 
@@ -199,8 +227,17 @@ module store_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sc_store && !wa_busy) begin
+  assign wa_buffer_load = sc_store & ~wa_busy;
+
+  clock_gate u_wa_buffer_gate (
+    .clk         (clk),
+    .enable      (wa_buffer_load),
+    .test_enable (scan_en),
+    .gclk        (wa_buffer_clock)
+  );
+
+  always_ff @(posedge wa_buffer_clock) begin
+    if (wa_buffer_load) begin
       wa_data <= fifo_data[sc_index];
       wa_key <= sc_key;
       wa_bank <= sc_block;
