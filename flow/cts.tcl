@@ -55,14 +55,29 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off core_clk: [llength $srams]"
 
+# GATED BRANCHES
+# Every register bank's gate is on core_clk. The transmit gate drives its pin inverter alone.
+set gated 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $gate} continue
+    set source [[[$inst findITerm CLK] getNet] getName]
+    if {$source ne "core_clk"} {
+        error "clock gate [$inst getName] is clocked by $source, not core_clk"
+    }
+    incr gated
+}
+puts "register bank clock gates: $gated"
+
 # TREES
-# The lane trees are built first and on their own, so that each stays a short local tree at its
-# pins and is not balanced against core_clk. A slower slew at their leaves saves a level.
+# core_clk is built from its source, so that the tree builder balances the banks' gated branches,
+# with the time behind each gate, against the free registers. That call also builds the lane trees,
+# which are then built again on their own, so that each stays a short local tree at its pins and is
+# not balanced against core_clk. A slower slew at their leaves saves a level.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_tree_buffers -max_skew $clock_max_skew -apply_ndr none
 clock_tree_synthesis -clk_nets {rx_lclk0 rx_lclk1 rx_lclk2 rx_lclk3} -buf_list $clock_tree_buffers \
     -max_skew $lane_max_skew -max_slew $lane_max_slew -apply_ndr none -no_tree_balance
-clock_tree_synthesis -clk_nets core_clk -buf_list $clock_tree_buffers -max_skew $clock_max_skew -apply_ndr none
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM takes the core_clk leaf net whose driver stands nearest its clock pin.

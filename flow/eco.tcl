@@ -92,4 +92,62 @@ foreach port [lsort -dictionary $tx_ports] {
 }
 puts "tx_data drivers swapped: $swaps"
 
+# THRESHOLD RECOVERY
+# Logic cells with setup slack to spare at the slow corner take the next higher-threshold twin,
+# which has the same footprint and pins, so no wire changes. A slower cell on a data path only adds
+# to hold. Clock-tree cells, clock gates, flops and the transmit pin drivers keep their masters.
+# The cells go in batches, most slack first, and a batch that leaves less than recovery_margin of
+# setup slack anywhere is taken back, which ends the stage.
+set held [dict create [$driver getName] 1]
+foreach port $tx_ports {
+    dict set held [[pin_driver $port] getName] 1
+}
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(\w+_ASAP7_75t_)(SL|L)$} $master -> stem vt]} continue
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TAP|FILL|DECAP)} $master] || [dict exists $held [$inst getName]]} continue
+    set output ""
+    set clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set clock 1
+        }
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    if {$clock || $output eq ""} continue
+    set pin_name [string map {[ \\[ ] \\]} [$inst getName]]/[[$output getMTerm] getName]
+    set slack [get_property [get_pins $pin_name] slack_max]
+    if {$slack eq "INF" || $slack < $recovery_slack} continue
+    lappend candidates [list $inst $stem $vt $slack]
+}
+set candidates [lsort -real -decreasing -index 3 $candidates]
+puts "threshold recovery candidates: [llength $candidates]"
+set floor [expr {min([sta::worst_slack_cmd max] * 1e12, $recovery_margin)}]
+puts [format "threshold recovery: worst setup %.1f ps before, kept above %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] $floor]
+set swapped 0
+set next_vt [dict create SL L L R]
+for {set first 0} {$first < [llength $candidates]} {incr first $recovery_batch} {
+    set batch [lrange $candidates $first [expr {$first + $recovery_batch - 1}]]
+    foreach item $batch {
+        lassign $item inst stem vt
+        $inst swapMaster [[ord::get_db] findMaster $stem[dict get $next_vt $vt]]
+    }
+    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {$worst < $floor} {
+        foreach item $batch {
+            lassign $item inst stem vt
+            $inst swapMaster [[ord::get_db] findMaster $stem$vt]
+        }
+        puts [format "threshold recovery: batch at %d taken back (worst setup %.1f ps)" $first $worst]
+        break
+    }
+    incr swapped [llength $batch]
+}
+puts "threshold recovery: $swapped cells to a higher threshold"
+report_worst_slack -max
+
 write_db $build/eco.odb

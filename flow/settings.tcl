@@ -94,6 +94,11 @@ foreach vt {R L SL} {
     }
 }
 
+# ECO
+set recovery_slack 60.0               ;# setup slack at SS that a cell needs to take a higher threshold
+set recovery_margin 5.0               ;# least setup slack at SS that the swaps leave
+set recovery_batch 500
+
 # LOADING
 proc read_libraries {} {
     foreach file $::liberty_files {
