@@ -55,7 +55,7 @@ rate-probe:
 # change of the RTL or of the workload that moves a count.
 GATE_COUNT ?= build/gate_count
 GATE_RTL ?= rtl
-GATE_MIN ?= 205
+GATE_MIN ?= 19
 GATE_ENABLE_ONLY ?= u_link.u_tx_gate
 GATE_LIST ?= 40
 GATE_EXPECTED ?= tests/cases/gate_count_expected.tsv

@@ -11,8 +11,8 @@ the same way against the plan's rules, and so was the plan of ECO 1 (E1 to
 E8), against :doc:`interface` and the plan alone, before its layout stage
 was written. The power recovery of release 1.5 (P1 to P8) was checked the
 same way against the requirements and the plan alone, before the gates went
-into the RTL. Every fault below was fixed in the
-plan, and :doc:`plan` holds the rules as they now stand. Sign-off run 2 is the whole ``signoff run`` of
+into the RTL; P9 was found afterwards, on the first gated layout. Every
+fault below was fixed in the plan, and :doc:`plan` holds the rules as they now stand. Sign-off run 2 is the whole ``signoff run`` of
 ``runs/first_full_pass.rst``.
 
 Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
@@ -367,7 +367,8 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
      - The counter gates left out the increments and the clear (a write of
        CTRL, not of the counter), so a clear would not reach a counter.
      - low
-     - Each counter's enable is its increment, the clear or reset.
+     - Each counter's load is its increment, the clear or reset. The
+       counters later went back to the free clock (P9).
      - * ``+test=registers`` and ``+test=illegal`` (counter clears)
        * ``make gate-count``
    * - P7
@@ -388,3 +389,18 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
      - None needed.
      - * ``make scan-sim`` on the final netlist
        * ``make xcheck``
+   * - P9
+     - Found on the first gated layout, not by the plan check: with one gate
+       for each entry (204), sign-off's netlist simulations run 8.8 times as
+       long as without gates (the workload's activity run 2,821 s against
+       320 s). Sign-off's gate-level check runs the bench eight times on
+       each of two netlists, which took about 50 minutes in 1.4, so a
+       release run would take most of a day.
+     - high
+     - One gate for each structure, 18 in all, each opening when any
+       register behind it loads; the nine counters, which together count in
+       96% of the workload's cycles, go back to the free clock. The same
+       run then takes 3.8 times as long as without gates
+       (``runs/power.rst``, Simulation time).
+     - * Sign-off ``power`` and ``gatesim`` run times on the gated layouts
+       * ``make gate-count``

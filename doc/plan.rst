@@ -992,64 +992,67 @@ claim nothing for them and leave the SRAM clocks as they are.
 Gated banks
 -----------
 
-Every gate is explicit, a ``clock_gate`` instance in the RTL, with one gate
-for each set of registers that loads on one enable. Synthesis infers none.
-We gate by hand for three reasons. An inferred gate has its test enable tied
-low, which would stop the shift clock. A gate in the RTL can be named in the
-layout scripts and counted by a test. The enable of each bank stays in its
-registers as well, so a gate that is held open loads the same values and
-only costs power.
+Every gate is explicit, a ``clock_gate`` instance in the RTL. Synthesis infers
+none. We gate by hand for three reasons. An inferred gate has its test enable
+tied low, which would stop the shift clock. A gate in the RTL can be named in
+the layout scripts and counted by a test. The load condition of each register
+stays in the register as well, so a gate that is held open loads the same
+values and only costs power.
+
+There is one gate for each structure, not one for each entry. A gate opens
+when any register behind it loads, and each entry keeps its own load
+condition. A first build had one gate for each entry, 204 in all. It met the
+goal (123.67 mW), but sign-off's simulations of the netlist took 8.8 times as
+long as without gates (``runs/power.rst``, Simulation time). The block could
+then not be signed off in a working day, so the entries of a structure share
+one gate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 8 54
+   :widths: 32 8 10 50
 
    * - Bank
      - Gates
-     - Bits
-     - Enable
+     - Flops
+     - Gate enable
    * - landing slots (``u_data.u_slots``)
-     - 64
-     - 128
-     - a store or a kept return to that slot and bank
-   * - gather queue bodies (``u_core.u_gather_queue``)
-     - 32
-     - 53
-     - the write of that entry (``write_slot`` at ``wr_ptr``)
-   * - gather queue masks
-     - 32
-     - 16
-     - that entry's write, or any settle
-   * - scoreboard entries (``u_core.u_scoreboard``)
-     - 16
-     - 39
-     - key, slot, new slot and allocation order, when the entry is prepared
-       (an op in SC and the entry the lowest free one)
-   * - store FIFO (``u_core.u_store_path``)
      - 4
-     - 152
-     - an accepted recon block into that slot
+     - 4 x 2,048
+     - a store or a kept return to a slot of that data bank
+   * - gather queue bodies (``u_core.u_gather_queue``)
+     - 1
+     - 1,696
+     - a write (``write_slot``)
+   * - gather queue masks
+     - 1
+     - 512
+     - a write, or any settle
+   * - scoreboard entries (``u_core.u_scoreboard``)
+     - 1
+     - 624
+     - key, slot, new slot and allocation order of an entry, when an entry
+       is prepared (an op in SC and a free entry)
+   * - store FIFO (``u_core.u_store_path``)
+     - 1
+     - 608
+     - an accepted recon block
    * - store register, write-around buffer
      - 1, 1
-     - 135, 152
+     - 134, 152
      - a store in SC, and a store in SC with the buffer free
    * - prediction queue (``u_data.u_buffer``)
-     - 4
-     - 130
-     - a push to that entry
+     - 1
+     - 520
+     - a push
    * - acknowledgment keys (``u_link.u_ack_table``)
-     - 32
-     - 22
-     - an allocation of that entry
+     - 1
+     - 704
+     - an allocation
    * - read queue (``u_link.u_read_queue``)
-     - 4
-     - 27
-     - a write to that slot
-   * - counters (``u_regs``)
-     - 9
-     - 32
-     - an increment, a clear or reset
-   * - PIC_SIZE
+     - 1
+     - 108
+     - a write
+   * - PIC_SIZE (``u_regs``)
      - 1
      - 26
      - a write to it, or reset
@@ -1062,13 +1065,13 @@ only costs power.
      - 22, 68
      - a captured PU
 
-That is 204 gates over 14,849 of the 20,184 flops. In each gated unit, the
-load condition of a bank is one signal, ``<bank>_load``, which is both the
-gate's enable and the condition of the bank's registers, and the gated clock
-is ``<bank>_clock``. ``make gate-count`` counts, for every gate on the bench
-workload, the rising edges of ``<bank>_clock`` against the cycles in which
-``<bank>_load`` is true, and fails where the two differ, which is what a gate
-held open shows.
+That is 18 gates over 13,433 of the 20,184 flops, counted in the final
+netlist. In each gated unit, the gate's enable is one signal,
+``<bank>_load``, the OR of the load conditions of the registers behind it,
+and the gated clock is ``<bank>_clock``. ``make gate-count`` counts, for
+every gate on the bench workload, the rising edges of ``<bank>_clock``
+against the cycles in which ``<bank>_load`` is true, and fails where the two
+differ, which is what a gate held open shows.
 
 A load that is true too often keeps the two equal, so the test also holds
 every gate's edges and loads to ``tests/cases/gate_count_expected.tsv``. The
@@ -1086,12 +1089,17 @@ These stay on the free clock:
   sent), so that no gate enable comes from the check's one-cycle cone
 * the prediction output register, since ``output_free`` is true in every
   cycle of the workload
+* the nine event counters, which together count in 96% of the workload's
+  cycles, so a gate shared by the nine would almost never close
 * the lane domains (see Clock trees)
 
 The smallest bank worth a gate is 16 bits. An ``ICGx1`` costs about as much
 clock power as three or four flops, and its enable logic a few gates, so at
 the low load rates of the workload a bank of 16 saves several times its
-gate, and one of 8 only about twice.
+gate, and one of 8 only about twice. A shared gate opens as often as the
+loads of all its entries together; on the workload the slot gates open in
+9 to 10% of the cycles, against 0.6% for one slot, which still leaves the
+slots' clock pins idle nine cycles in ten.
 
 Reset and modes
 ---------------
@@ -1132,7 +1140,7 @@ the four that come from pins:
    * - store FIFO (rcn_valid)
      - 350 ps
      - about 350 ps
-   * - registers and counters (reg_req)
+   * - PIC_SIZE (reg_req)
      - 320 ps
      - about 380 ps
 

@@ -30,8 +30,9 @@ module ack_table (
   logic [ACK_ENTRIES-1:0] queued;
   logic [21:0]            key [ACK_ENTRIES];
   logic [ACK_ENTRIES-1:0] match;
-  logic [ACK_ENTRIES-1:0] key_load;
-  logic [ACK_ENTRIES-1:0] key_clock;
+  logic [ACK_ENTRIES-1:0] key_write;
+  logic                   key_load;
+  logic                   key_clock;
 
   // FREE ENTRY
   // Lowest free entry of each group of four, then the lowest group with one.
@@ -97,18 +98,21 @@ module ack_table (
     end
   end
 
+  // One gate for the keys, open on an allocation; each entry keeps its own load.
+  assign key_load = |key_write;
+
+  clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (key_load),
+    .test_enable (scan_en),
+    .gclk        (key_clock)
+  );
+
   for (genvar i = 0; i < ACK_ENTRIES; i++) begin : g_key
-    assign key_load[i] = allocate & (free_index == 5'(i));
+    assign key_write[i] = allocate & (free_index == 5'(i));
 
-    clock_gate u_key_gate (
-      .clk         (clk),
-      .enable      (key_load[i]),
-      .test_enable (scan_en),
-      .gclk        (key_clock[i])
-    );
-
-    always_ff @(posedge key_clock[i]) begin
-      if (key_load[i]) begin
+    always_ff @(posedge key_clock) begin
+      if (key_write[i]) begin
         key[i] <= allocate_key;
       end
     end

@@ -96,10 +96,11 @@ module gather_queue
   // every cycle and only wr_ptr waits for the check.
   logic [SB_ENTRIES-1:0] settled;
   logic                  write_slot;
-  logic [GQ_DEPTH-1:0]   body_load;
-  logic [GQ_DEPTH-1:0]   body_clock;
-  logic [GQ_DEPTH-1:0]   mask_load;
-  logic [GQ_DEPTH-1:0]   mask_clock;
+  logic [GQ_DEPTH-1:0]   body_write;
+  logic                  body_load;
+  logic                  body_clock;
+  logic                  mask_load;
+  logic                  mask_clock;
 
   assign write_slot = offer & ~full;
 
@@ -109,35 +110,38 @@ module gather_queue
     end
   end
 
-  // The masks clear on any settle, so their gates open on a settle as well as on a write.
+  // One gate for the bodies, open on a write, and one for the masks, which clear on any settle, so
+  // it opens on a settle as well as on a write. Each entry keeps its own load.
+  assign body_load = write_slot;
+  assign mask_load = write_slot | settle_valid;
+
+  clock_gate u_body_gate (
+    .clk         (clk),
+    .enable      (body_load),
+    .test_enable (scan_en),
+    .gclk        (body_clock)
+  );
+
+  clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (mask_load),
+    .test_enable (scan_en),
+    .gclk        (mask_clock)
+  );
+
   for (genvar i = 0; i < GQ_DEPTH; i++) begin : g_entry
-    assign body_load[i] = write_slot & (wr_ptr[INDEX_W-1:0] == INDEX_W'(i));
-    assign mask_load[i] = body_load[i] | settle_valid;
+    assign body_write[i] = write_slot & (wr_ptr[INDEX_W-1:0] == INDEX_W'(i));
 
-    clock_gate u_body_gate (
-      .clk         (clk),
-      .enable      (body_load[i]),
-      .test_enable (scan_en),
-      .gclk        (body_clock[i])
-    );
-
-    clock_gate u_mask_gate (
-      .clk         (clk),
-      .enable      (mask_load[i]),
-      .test_enable (scan_en),
-      .gclk        (mask_clock[i])
-    );
-
-    always_ff @(posedge body_clock[i]) begin
-      if (body_load[i]) begin
+    always_ff @(posedge body_clock) begin
+      if (body_write[i]) begin
         body[i] <= incoming;
       end
     end
 
     // A write and a settle never meet, because both come from the one op in SC.
-    always_ff @(posedge mask_clock[i]) begin
-      if (mask_load[i]) begin
-        if (body_load[i]) begin
+    always_ff @(posedge mask_clock) begin
+      if (body_write[i] | settle_valid) begin
+        if (body_write[i]) begin
           mask[i] <= push_mask;
         end
         else begin

@@ -23,9 +23,9 @@ module landing_slots
   localparam logic [ENTRY_W-1:0] WRITE_AROUND = 5'd31;   // core's one-block buffer
   localparam int                 INDEX_W      = $clog2(SB_ENTRIES);
 
-  logic                    return_write;
-  logic [4*SB_ENTRIES-1:0] slot_load;
-  logic [4*SB_ENTRIES-1:0] slot_clock;
+  logic       return_write;
+  logic [3:0] slots_load;
+  logic [3:0] slots_clock;
 
   assign return_write = ret_valid & ret_keep;
 
@@ -45,24 +45,22 @@ module landing_slots
       end
     end
 
+    // One gate for the bank's slots, open when any of them loads; each slot keeps its own load.
     // A store and a return to the same block in one cycle keep the store, because the recon
-    // block is newer than the frame store's copy. Each slot has its own gate, so the slots are
-    // numbered across the banks.
-    for (genvar i = SB_ENTRIES * b; i < SB_ENTRIES * (b + 1); i++) begin : g_slot
-      localparam int ENTRY = i - SB_ENTRIES * b;
+    // block is newer than the frame store's copy.
+    assign slots_load[b] = (st_valid & (st_bank == 2'(b))) | (return_write & (ret_bank == 2'(b)));
 
-      assign slot_load[i] = store_here[ENTRY] | return_here[ENTRY];
+    clock_gate u_slots_gate (
+      .clk         (clk),
+      .enable      (slots_load[b]),
+      .test_enable (scan_en),
+      .gclk        (slots_clock[b])
+    );
 
-      clock_gate u_slot_gate (
-        .clk         (clk),
-        .enable      (slot_load[i]),
-        .test_enable (scan_en),
-        .gclk        (slot_clock[i])
-      );
-
-      always_ff @(posedge slot_clock[i]) begin
-        if (slot_load[i]) begin
-          slot[ENTRY] <= store_here[ENTRY] ? st_data : ret_data;
+    for (genvar e = 0; e < SB_ENTRIES; e++) begin : g_slot
+      always_ff @(posedge slots_clock[b]) begin
+        if (store_here[e] | return_here[e]) begin
+          slot[e] <= store_here[e] ? st_data : ret_data;
         end
       end
     end

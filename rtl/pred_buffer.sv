@@ -37,8 +37,9 @@ module pred_buffer
   logic                 push;
   logic [ROOM_W-1:0]    occupancy;
   logic [ROOM_W-1:0]    next_occupancy;
-  logic [PB_DEPTH-1:0]  queue_load;
-  logic [PB_DEPTH-1:0]  queue_clock;
+  logic [PB_DEPTH-1:0]  queue_write;
+  logic                 queue_load;
+  logic                 queue_clock;
 
   assign queue_empty = (count == '0);
   assign pop         = pred_valid & pred_ready;
@@ -68,18 +69,21 @@ module pred_buffer
 
   // QUEUE
 
+  // One gate for the queue, open on a push; each entry keeps its own load.
+  assign queue_load = |queue_write;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_load),
+    .test_enable (scan_en),
+    .gclk        (queue_clock)
+  );
+
   for (genvar i = 0; i < PB_DEPTH; i++) begin : g_queue
-    assign queue_load[i] = push & (tail == POINTER_W'(i));
+    assign queue_write[i] = push & (tail == POINTER_W'(i));
 
-    clock_gate u_queue_gate (
-      .clk         (clk),
-      .enable      (queue_load[i]),
-      .test_enable (scan_en),
-      .gclk        (queue_clock[i])
-    );
-
-    always_ff @(posedge queue_clock[i]) begin
-      if (queue_load[i]) begin
+    always_ff @(posedge queue_clock) begin
+      if (queue_write[i]) begin
         queue_data[i]  <= al_data;
         queue_last[i]  <= al_last;
         queue_error[i] <= al_error;

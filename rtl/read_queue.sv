@@ -27,8 +27,9 @@ module read_queue (
   logic        write;
   logic        advance;
   logic [26:0] write_data;
-  logic [3:0]  slot_load;
-  logic [3:0]  slot_clock;
+  logic [3:0]  slot_write;
+  logic        slot_load;
+  logic        slot_clock;
 
   assign head_valid = read_pointer != write_pointer;
   assign full       = (read_pointer[1:0] == write_pointer[1:0]) & (read_pointer[2] != write_pointer[2]);
@@ -59,18 +60,21 @@ module read_queue (
     end
   end
 
+  // One gate for the slots, open on a write; each slot keeps its own load.
+  assign slot_load = |slot_write;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gclk        (slot_clock)
+  );
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    assign slot_load[i] = write & (write_pointer[1:0] == 2'(i));
+    assign slot_write[i] = write & (write_pointer[1:0] == 2'(i));
 
-    clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (slot_load[i]),
-      .test_enable (scan_en),
-      .gclk        (slot_clock[i])
-    );
-
-    always_ff @(posedge slot_clock[i]) begin
-      if (slot_load[i]) begin
+    always_ff @(posedge slot_clock) begin
+      if (slot_write[i]) begin
         slot[i] <= write_data;
       end
     end

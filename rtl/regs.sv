@@ -117,24 +117,18 @@ module regs (
   // A clear wins over an increment in the same cycle.
   logic [8:0]  increments;
   logic [31:0] counter [9];
-  logic [8:0]  counter_load;
-  logic [8:0]  counter_clock;
+  logic [8:0]  counter_step;
 
   assign increments = {cnt_drop_inc, cnt_badcmd_inc, cnt_replay_inc, cnt_txbeat_inc, cnt_illegal_inc,
                        cnt_rcn_inc, cnt_miss_inc, cnt_hit_inc, cnt_pred_inc};
 
+  // The counters stay on the free clock: together they count in nearly every cycle of the
+  // workload, so a gate shared by the nine would almost never close (doc/plan.rst, Power recovery).
   for (genvar index = 0; index < 9; index++) begin : g_counter
-    assign counter_load[index] = rst || cnt_clear || increments[index];
+    assign counter_step[index] = rst || cnt_clear || increments[index];
 
-    clock_gate u_counter_gate (
-      .clk         (clk),
-      .enable      (counter_load[index]),
-      .test_enable (scan_en),
-      .gclk        (counter_clock[index])
-    );
-
-    always_ff @(posedge counter_clock[index]) begin
-      if (counter_load[index]) begin
+    always_ff @(posedge clk) begin
+      if (counter_step[index]) begin
         if (rst || cnt_clear) begin
           counter[index] <= 32'd0;
         end

@@ -511,33 +511,35 @@ module scoreboard
     end
   end
 
-
   // ENTRY UPDATE
   // Every field but valid is a don't-care in a free entry, so the lowest free entry takes the
   // initial state of the op in SC every cycle, and the allocation itself sets only valid.
   // The send timer restarts for any store of the tile that reaches SC.
   logic [3:0]   sc_block_onehot;
   logic         sc_op;
-  logic [E-1:0] entry_load;
-  logic [E-1:0] entry_clock;
+  logic [E-1:0] entry_prepare;
+  logic         entry_load;
+  logic         entry_clock;
 
   assign sc_block_onehot = 4'b0001 << sc_block;
   assign sc_op = sc_gather | sc_store;
 
-  // The key, slot and allocation order of an entry load only when it is prepared, each entry
-  // behind its own gate.
+  // The key, slot and allocation order of an entry load only when it is prepared. One gate serves
+  // every entry's prepared fields, open when any entry is prepared; each entry keeps its own load.
+  assign entry_load = |entry_prepare;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_load),
+    .test_enable (scan_en),
+    .gclk        (entry_clock)
+  );
+
   for (genvar e = 0; e < E; e++) begin : g_entry
-    assign entry_load[e] = sc_op & free_onehot[e];
+    assign entry_prepare[e] = sc_op & free_onehot[e];
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (entry_load[e]),
-      .test_enable (scan_en),
-      .gclk        (entry_clock[e])
-    );
-
-    always_ff @(posedge entry_clock[e]) begin
-      if (entry_load[e]) begin
+    always_ff @(posedge entry_clock) begin
+      if (entry_prepare[e]) begin
         key[e] <= alloc_key;
         slot[e] <= alloc_slot;
         new_slot[e] <= alloc_new_slot;
@@ -557,7 +559,7 @@ module scoreboard
       logic [3:0] stored_next;
       logic [3:0] sent_next;
       logic [3:0] join_bank;
-      prepare = entry_load[e];
+      prepare = entry_prepare[e];
       converts = convert & convert_onehot[e];
       resync = link_resync & refilling[e];
       lands = return_hit[e] & ~stored[e][ret_bank] & ~keep[e][ret_bank];

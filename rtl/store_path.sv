@@ -70,8 +70,9 @@ module store_path
   logic               rewind;
   logic               room;
   logic               store_hold;
-  logic [3:0]         fifo_load;
-  logic [3:0]         fifo_clock;
+  logic [3:0]         fifo_write;
+  logic               fifo_load;
+  logic               fifo_clock;
 
   assign accept = rcn_valid & rcn_ready;
   assign retire = sc_store & ~sc_replay;
@@ -79,18 +80,21 @@ module store_path
   assign occupancy = accepted[2:0] - retired[2:0];
   assign room = (occupancy + {2'b00, accept}) < 3'd4;
 
+  // One gate for the FIFO, open on an accepted block; each slot keeps its own load.
+  assign fifo_load = |fifo_write;
+
+  clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (fifo_load),
+    .test_enable (scan_en),
+    .gclk        (fifo_clock)
+  );
+
   for (genvar i = 0; i < 4; i++) begin : g_fifo
-    assign fifo_load[i] = accept & (accepted[1:0] == 2'(i));
+    assign fifo_write[i] = accept & (accepted[1:0] == 2'(i));
 
-    clock_gate u_fifo_gate (
-      .clk         (clk),
-      .enable      (fifo_load[i]),
-      .test_enable (scan_en),
-      .gclk        (fifo_clock[i])
-    );
-
-    always_ff @(posedge fifo_clock[i]) begin
-      if (fifo_load[i]) begin
+    always_ff @(posedge fifo_clock) begin
+      if (fifo_write[i]) begin
         fifo_data[i] <= rcn_data;
         fifo_pos[i] <= rcn_pos;
       end

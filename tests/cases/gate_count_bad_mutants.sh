@@ -1,7 +1,8 @@
 #!/bin/sh
-# make gate-count on two copies of the RTL, each with one of the mutants that sign-off's mutation run
-# left alive. Both make a <bank>_load true too often, so edges still equal loads and the bench still
-# passes, and only the table of expected counts can see them. Passes only when gate-count refuses each
+# make gate-count on two copies of the RTL, each with one of the two mutants that sign-off's mutation
+# run of the per-entry gates left alive, as they fall in the shared gates. Both make a <bank>_load true
+# too often, so edges still equal loads and the bench still passes, and only the table of expected
+# counts can see them. Passes only when gate-count refuses each
 # copy with the affected gates, and no other, named as opening more often than expected.
 set -eu
 work=${1:-build/gate_count_bad_mutants}
@@ -55,15 +56,17 @@ mutant() {
 }
 
 # SURVIVOR 8
-# mask_load[i] is true in every cycle, so all 32 mask gates open in every cycle.
+# Sign-off's mutation run of the per-entry gates left this one alive: mask_load true in every cycle.
+# With one gate for the 32 masks, it holds that gate open.
 mutant survivor_8 gather_queue.sv \
-    'body_load\[i\] | settle_valid' "body_load[i] | 1'b1" \
-    'hibc_tb\.dut\.u_core\.u_gather_queue\.g_entry\[[0-9]+\]\.u_mask_gate' 32
+    'assign mask_load = write_slot | settle_valid;' "assign mask_load = write_slot | 1'b1;" \
+    'hibc_tb\.dut\.u_core\.u_gather_queue\.u_mask_gate' 1
 
 # SURVIVOR 103
-# entry_load[e] is true whenever entry e is the lowest free one, whether or not an op is in SC.
+# Likewise: an entry is prepared whenever it is the lowest free one, whether or not an op is in SC,
+# so the entries' gate opens whenever any entry is free.
 mutant survivor_103 scoreboard.sv \
     'sc_op & free_onehot\[e\]' "1'b1 \\& free_onehot[e]" \
-    'hibc_tb\.dut\.u_core\.u_scoreboard\.g_entry\[[0-9]+\]\.u_entry_gate' 1
+    'hibc_tb\.dut\.u_core\.u_scoreboard\.u_entry_gate' 1
 
 exit $status
