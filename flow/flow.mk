@@ -228,8 +228,9 @@ lane-table: $(FINAL_GDS)
 	    grep -A4 "^lane " $(BUILD)/checks/lane_table.$$corner.log || exit 1; \
 	done
 
-# The figures of the checks that a layout or bench change moves, written to runs/signoff.csv.
-RECORD_CHECKS = placement,routing,parasitics,slack,corners,power,bench,size,goals
+# The figures of the checks that a layout or bench change moves, written to runs/signoff.csv. sdc,
+# exceptions and constrained count the timed and excepted endpoints, which the gates move.
+RECORD_CHECKS = placement,routing,parasitics,slack,corners,power,bench,size,goals,sdc,exceptions,constrained
 
 record: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CFG) -j 4 --only $(RECORD_CHECKS) --record --out build/signoff-record
