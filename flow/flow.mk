@@ -14,7 +14,7 @@ FLOORPLAN_BAD_DEF ?= $(BUILD)/placed.def
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) FUNC_SDC=$(FUNC_SDC) NETLIST=$(BUILD)/synth.v
 
-.PHONY: synth floorplan pdn scan place cts route eco finish picture check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan pdn scan place cts route eco finish picture gated-picture check-floorplan check-floorplan-bad \
 	check-floorplan-final record \
 	checks checks-bad lane-table views views-open views-check views-check-bad views-compare views-compare-bad \
 	views-load views-load-bad signoff placement-picture FORCE
@@ -88,6 +88,13 @@ picture: $(BUILD)/placed.def
 # The README's picture: placed cells, macros, and the cells of the through-bus and lane regions.
 placement-picture: $(BUILD)/placed.def
 	$(PYTHON_EXE) flow/placement_picture.py $(BUILD)/placed.def $(BUILD)/placement.png \
+	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+# The final layout with the flops behind each clock gate coloured by structure and the gates marked.
+gated-picture: $(FINAL_GDS)
+	$(PYTHON_EXE) flow/gated_picture.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v \
+	    $(BUILD)/gated_banks.png \
 	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
