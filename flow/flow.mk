@@ -250,10 +250,10 @@ checks-bad: $(FINAL_GDS)
 # a run of its own (make record) and committed. Every own check and every spoiled-input test runs
 # even after a miss, each in a make call of its own, and the table of results is printed at the end
 # and kept in build/signoff-summary.txt.
-SIGNOFF_CHECKS = check-floorplan-final checks lane-table scan-sim xcheck views views-check views-compare \
-	views-load
-SIGNOFF_BAD = check-floorplan-bad checks-bad scan-sim-bad xcheck-bad views-check-bad views-compare-bad \
-	views-load-bad
+SIGNOFF_CHECKS = check-floorplan-final checks lane-table scan-sim xcheck gate-count views views-check \
+	views-compare views-load
+SIGNOFF_BAD = check-floorplan-bad checks-bad scan-sim-bad xcheck-bad gate-count-bad gate-count-bad-mutants \
+	gate-count-bad-table views-check-bad views-compare-bad views-load-bad
 SIGNOFF_SUMMARY = build/signoff-summary.txt
 
 signoff: $(FINAL_GDS)
