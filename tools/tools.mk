@@ -69,7 +69,8 @@ early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/placed.def --out build/signoff-early
 
 # Each step is timed into build/ci_times.txt.
-CI_STEPS = test place eqcheck early check-floorplan check-floorplan-bad xcheck xcheck-bad scan-sim-placed
+CI_STEPS = test gate-count gate-count-bad gate-count-bad-mutants gate-count-bad-table place eqcheck early \
+	check-floorplan check-floorplan-bad xcheck xcheck-bad scan-sim-placed
 
 ci:
 	@mkdir -p build
