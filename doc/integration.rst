@@ -11,12 +11,42 @@ specified in :doc:`interface` and the design in :doc:`plan`.
 
 Release 1.4 is release 1.3 with ECO 1, made on 1.3's routed layout. From
 release 1.5 on, ECO 1 is part of the RTL, and the block is built from it as
-one design. The open items are listed at the end.
+one design, with clock gates for lower power (Changes in release 1.5). The
+open items are listed at the end.
 
 Figures in these notes come from the release run of 1.3 (run 8 of
 ``runs/runs.rst``, ``make signoff`` on a clean checkout of commit
 ``8593871``), unless they name another run. What ECO 1 changes is given in
 the next section, with the figures of 1.4 where they differ.
+
+Changes in release 1.5
+======================
+
+Release 1.5 is the function of 1.4 at lower power. Its release run has not
+been made yet; the figures here come from the layout built from commit
+``097a701`` (``runs/power.rst``, trial M1) and may still move in that run.
+
+- Ports, pin order and the register map are those of 1.4. The outline,
+  floorplan, power grid and pin placement scripts are unchanged, but the
+  block is placed and routed afresh, so every view (GDS, LEF, netlist,
+  SPEF, timing models, hand-off SDCs) is new and the SoC's views must be
+  rebuilt from the 1.5 hand-off. The chains are stitched again by
+  location, so scan patterns must be generated again.
+- Power on the bench workload at the typical corner is 126.80 mW, against
+  147.15 mW in 1.4, with the SRAMs' assumed 24.8 mW in both. The clock tree
+  and flops draw 23.7 mW against 44.9 mW. The saving is on the workload's
+  load rates; a stream with more stores or misses opens the gates more.
+- core_clk's tree now has 18 clock gates (``ICGx1``) in it, one for each
+  register structure, built from the clock's source so that the gated
+  branches are balanced against the free registers. core_clk insertion at
+  SS is 283.5 ps (240.6 ps in 1.4) and skew 31.6 ps; the SoC's clock tree
+  balancing must take the new insertion from the 1.5 timing models. The
+  lane trees are not gated (83.7 to 92.6 ps of insertion).
+- Every gate takes scan_en as its test enable, so in shift every gated
+  clock runs. In functional mode scan_en must be low, as before; a gate
+  then opens only in cycles in which a register behind it loads.
+- Resets are as in 1.4: a gated register with a reset sees its clock while
+  reset is asserted.
 
 Changes in release 1.4
 ======================

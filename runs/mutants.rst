@@ -81,6 +81,29 @@ The machine was shared with layout runs, so the times move with the load. In sim
 store_order went from 8 to 9 us and lane_reset stayed at 7 us. Coverage stays at 100% of lines and
 branches on ``67b1156``, and the workload figures are unchanged (mixed rate 372.1).
 
+Release 1.5 draw
+----------------
+
+The RTL with the shared clock gates (``097a701``) gives a new default draw, run by ``signoff run
+signoff/hailsham_ibc.toml --only lock,design,bench,coverage,mutants -j 4``: 29 of 30 caught over all
+modules and 18 of 20 in control logic, with survivors 26, 93 and 110.
+
+* 26 (all) inverts bit 33 of tag way 1's write data, the bit that is written as 0 and never
+  compared, as survivor 24 of the earlier draws.
+* 110 (control) holds ``store_blocked`` at 0, the replay of a store whose block is still being read
+  for transmission, as survivor 108 of the earlier draws (``doc/plan.rst``, Verification).
+* 93 (control) inverts ``free_index == i`` in the acknowledgment table's key load, so an allocation
+  writes the new key into every entry but the free one, which keeps an old key. The shared key gate
+  opens on every allocation either way, so ``make gate-count`` cannot see it. The bench passes; why
+  was not shown here. The likely reason is that a tile read that should wait for its store's
+  acknowledgment still returns the stored block, because the bench's frame store answers in order.
+  It is a known gap of the locked bench.
+
+Mutant 15 holds the enable of bank 3's slot gate at 1, and sign-off judged it equivalent, which it
+is in function; ``make gate-count-bad`` holds bank 2's slot gate open in the same way and sees the
+gate count fail on it. The two held-open mutants of the per-entry gates (8 and 103 of the draw on ``7c64514``) no longer
+arise in this RTL; ``make gate-count-bad-mutants`` applies them to the shared gates by hand.
+
 Not run or unchecked
 --------------------
 

@@ -38,9 +38,12 @@ R7     d8201fd    GDS, release run 7   +12.2      0           +10.0      110 (on
 R8     8593871    GDS, release run 8   +12.9      0           +6.5       113 (two tracks)      0      52.0%
 R9     ad6bc6c    ECO, release run 9   +12.9      0           +6.5       5 (two tracks)        0      52.1%
 R10    e52e109    ECO, release run 10  +12.9      0           +6.5       5 (two tracks)        0      52.1%
+B0     2c33079    GDS, power           +13.1      0           +12.0      111 (four tracks)     0      -
+G3     713e07e    GDS, power           +1.6       0           +0.5       184 (four tracks)     0      53.1%
+M1     097a701    GDS, power, gatesim  +16.1      0           +3.7       171 (four tracks)     0      52.4%
 =====  =========  ===================  =========  ==========  =========  ====================  =====  ============
 
-Records: P1 to P6 in ``placement_trial.rst``, S8 and S24 in ``sb_entries.rst``, I3 and I4 in ``ir_drop.rst``, F1 to F4e in
+Records: B0, G3 and M1 (release 1.5's baseline and gated trials, with G1 and G2, which have no row here) in ``power.rst``; P1 to P6 in ``placement_trial.rst``, S8 and S24 in ``sb_entries.rst``, I3 and I4 in ``ir_drop.rst``, F1 to F4e in
 ``first_full_pass.rst``, F5 to M2 in ``closure.rst`` and runs 5 to 10 in ``release.rst``. F5 onwards are on
 the fixed outline (core 304.56 x 252.72 um). T20 is ``2e6e0e1`` with ``SB_ENTRIES`` = 20. M1 and M2
 carry the held store marks; M2 adds the transmit pin balance of the ECO, I1 and I2 are M2 with
