@@ -1,6 +1,42 @@
 Release runs
 ============
 
+Release 1.5, run 11
+-------------------
+
+Run 11 is ``make signoff`` on a clean checkout of commit ``c68ad75`` in a new folder (``/work/rel15``
+beside the working copy), with an empty build folder and an empty HOME, started at 20:15 UTC. That
+commit holds the record that ``make record`` wrote on the working build of the same final DEF
+(SHA-256 ``98c90772...e23ed315``). At 22:16 UTC (6,000 s into ``signoff run``) these checks had
+passed, and ``drc`` and the timing audit behind ``sdc`` and ``clocks`` were still running:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 71 s
+    PASS  placement    4 of 4 items passed, 75 s
+    PASS  structure    7 of 7 items passed, 81 s
+    PASS  design       14 of 14 items passed, 97 s
+    PASS  grid         7 of 7 items passed, 133 s
+    PASS  equiv        6 of 6 items passed, 170 s
+    PASS  crossings    6 of 6 items passed, 348 s
+    PASS  lvs          7 of 7 items passed, 482 s
+    PASS  parasitics   3 of 3 items passed, 1051 s
+    PASS  electrical   13 of 13 items passed, 1051 s
+    PASS  slack        36 of 36 items passed, 1056 s
+    PASS  corners      11 of 11 items passed, 1056 s
+    PASS  rtl          7 of 7 items passed, 1411 s
+    PASS  bench        19 of 19 items passed, 1436 s
+    PASS  coverage     3 of 3 items passed, 1570 s
+    PASS  macros       11 of 11 items passed, 1690 s
+    PASS  power        7 of 7 items passed, 3913 s
+    PASS  routing      6 of 6 items passed, 5245 s
+    PASS  ir           2 of 2 items passed, 5606 s
+
+Static IR drop is VDD 1.36% and VSS 1.84% (``ir/VDD.log`` and ``ir/VSS.log``), against 1.22% and
+1.84% in 1.4. The verdict, the remaining checks and the own checks are not in this record; the
+README says whether the run ended.
+
 Release 1.4, run 10
 -------------------
 
