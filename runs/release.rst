@@ -5,37 +5,42 @@ Release 1.5, run 11
 -------------------
 
 Run 11 is ``make signoff`` on a clean checkout of commit ``c68ad75`` in a new folder (``/work/rel15``
-beside the working copy), with an empty build folder and an empty HOME, started at 20:15 UTC. That
+beside the working copy), with an empty build folder and an empty HOME, started at 20:14 UTC. That
 commit holds the record that ``make record`` wrote on the working build of the same final DEF
-(SHA-256 ``98c90772...e23ed315``). At 22:16 UTC (6,000 s into ``signoff run``) these checks had
-passed, and ``drc`` and the timing audit behind ``sdc`` and ``clocks`` were still running:
+(SHA-256 ``98c90772...e23ed315``). ``signoff run`` with ``--release`` ended at 8,833 s (147 min):
 
 ::
 
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  size         2 of 2 items passed, 71 s
-    PASS  placement    4 of 4 items passed, 75 s
-    PASS  structure    7 of 7 items passed, 81 s
-    PASS  design       14 of 14 items passed, 97 s
-    PASS  grid         7 of 7 items passed, 133 s
     PASS  equiv        6 of 6 items passed, 170 s
-    PASS  crossings    6 of 6 items passed, 348 s
     PASS  lvs          7 of 7 items passed, 482 s
-    PASS  parasitics   3 of 3 items passed, 1051 s
-    PASS  electrical   13 of 13 items passed, 1051 s
     PASS  slack        36 of 36 items passed, 1056 s
-    PASS  corners      11 of 11 items passed, 1056 s
     PASS  rtl          7 of 7 items passed, 1411 s
-    PASS  bench        19 of 19 items passed, 1436 s
-    PASS  coverage     3 of 3 items passed, 1570 s
-    PASS  macros       11 of 11 items passed, 1690 s
     PASS  power        7 of 7 items passed, 3913 s
     PASS  routing      6 of 6 items passed, 5245 s
     PASS  ir           2 of 2 items passed, 5606 s
+    PASS  gatesim      24 of 24 items passed, 7142 s
+    PASS  drc          3 of 3 items passed, 8441 s
+    PASS  mutants      2 of 2 items passed, 8584 s
+    PASS  clocks       34 of 34 items passed, 8831 s
+    PASS  sdc          26 of 26 items passed, 8833 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hailsham_ibc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Static IR drop is VDD 1.36% and VSS 1.84% (``ir/VDD.log`` and ``ir/VSS.log``), against 1.22% and
-1.84% in 1.4. The verdict, the remaining checks and the own checks are not in this record; the
-README says whether the run ended.
+Every one of the 29 applicable checks passed (the lines above are a selection). Figures of the run
+(``report.json``): power 126.80 mW (internal 80.78, switching 18.45, leakage 2.77; clock 7.23,
+sequential 16.46, combinational 14.75, macro 88.36), setup +22.2 ps (func, FF) and hold +10.0 ps
+(func, SS), core_clk arrival 259.0 ps at SS and clock skew 27.2 ps, lane arrivals 77.7 to 87.7 ps at
+SS, static IR drop VDD 1.36% and VSS 1.84% (12.8 mV), 104,662 placed cells at 52.43%, 84,155
+synthesized cells, 1,482,290 um of wire, no router or DRC violation, mutants 29 of 30 and 18 of 20
+caught, coverage 100% of lines and 98.3% of branches, and the bench figures of 1.4 (hit 1000, mixed
+372.1, latency 7). ``gatesim`` took 119 min of the run against about 50 in 1.4, since the
+simulations of the gated netlists are slower (``power.rst``, Simulation time).
+
+After ``signoff run``, ``make signoff`` went on to the own checks and spoiled-input tests at 22:42
+UTC; they had not ended when this record was written, so their statuses and the exit status of
+``make signoff`` are not in it (the README says whether they are known).
 
 Release 1.4, run 10
 -------------------
