@@ -38,9 +38,16 @@ caught, coverage 100% of lines and 98.3% of branches, and the bench figures of 1
 372.1, latency 7). ``gatesim`` took 119 min of the run against about 50 in 1.4, since the
 simulations of the gated netlists are slower (``power.rst``, Simulation time).
 
-After ``signoff run``, ``make signoff`` went on to the own checks and spoiled-input tests at 22:42
-UTC; they had not ended when this record was written, so their statuses and the exit status of
-``make signoff`` are not in it (the README says whether they are known).
+After ``signoff run``, ``make signoff`` ran the own checks and spoiled-input tests from 22:42 UTC
+and exited with status 0 at 23:41 (207 min in all); ``build/signoff-summary.txt`` gives status 0
+for ``signoff run`` and each of its 20 steps, ``gate-count`` and its three spoiled-input tests
+among them. Their figures: utilization 52.4%, SLVT 9.7% (10,132 of 104,662), core_clk insertion
+283.5 ps and skew 31.6 ps, lanes 83.7 to 92.6 ps of insertion and 4.1 to 5.2 ps of skew at SS,
+transmit spread -39.4 to +13.0 ps (SS) and -15.3 to +12.9 ps (FF), the scan shift through all 20
+chains, no unknown control output in 600 cycles, every gate's edges equal to its loads and to the
+table (2,080,303 edges over 19 gates), views-check 0 of 3,718 slacks over 1 ps in both modes at
+both corners, and views-compare 0 of 7,297 over 2 ps at SS and at FF (largest 0.71 ps at SS,
+pred_data[15] late rise).
 
 Release 1.4, run 10
 -------------------
