@@ -22,9 +22,9 @@ the next section, with the figures of 1.4 where they differ.
 Changes in release 1.5
 ======================
 
-Release 1.5 is the function of 1.4 at lower power. Its release run has not
-been made yet; the figures here come from the layout built from commit
-``097a701`` (``runs/power.rst``, trial M1) and may still move in that run.
+Release 1.5 is the function of 1.4 at lower power, signed off by run 11
+(``make signoff`` on a clean checkout of ``c68ad75``, ``runs/release.rst``),
+whose layout is that of commit ``097a701`` (``runs/power.rst``, trial M1).
 
 - Ports, pin order and the register map are those of 1.4. The outline,
   floorplan, power grid and pin placement scripts are unchanged, but the
