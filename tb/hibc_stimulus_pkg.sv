@@ -136,14 +136,16 @@ package hibc_stimulus_pkg;
     endfunction
 
     static function void prediction(int offset_x, int offset_y, int width, int height, int bv_x, int bv_y,
-                              logic [2:0] mask, bit last = 1);
-      push_command(cmd_pu(offset_x, offset_y, width, height, bv_x, bv_y, mask, last), !accepted_only);
+                              logic [2:0] mask, bit last = 1, bit with_last_recon = 0);
+      push_command(cmd_pu(offset_x, offset_y, width, height, bv_x, bv_y, mask, last), !accepted_only,
+                   with_last_recon);
     endfunction
 
     // Prediction of a reference rectangle given by its top-left sample, from the current coding unit.
     static function void reference(int left, int top, int width, int height, logic [2:0] mask, int offset_x = 0,
-                             int offset_y = 0);
-      prediction(offset_x, offset_y, width, height, left - plan.cu_x - offset_x, top - plan.cu_y - offset_y, mask);
+                             int offset_y = 0, bit with_last_recon = 0);
+      prediction(offset_x, offset_y, width, height, left - plan.cu_x - offset_x, top - plan.cu_y - offset_y, mask,
+                 1, with_last_recon);
     endfunction
 
     static function bit legal_now(int left, int top, int width, int height, int offset_x = 0,

@@ -1543,6 +1543,7 @@
     // A store into the data macro that every gather of a hit stream reads
     starved_write();
     forced_write_timing();
+    same_cycle_tile();
     final_checks();
   endtask
 
@@ -1694,6 +1695,74 @@
     end
     return (text == "") ? "no" : text;
   endfunction
+
+  // SAME-CYCLE UNITS ON ONE TILE
+  // Tile (258,465) of component 1 is neither stored nor read before this case. Block 0 and a unit that
+  // reads only it are taken in one cycle, and later block 3 and a unit that reads only it, while the tile
+  // is still cached. The stores supply every block these units read, so the tile must never be read. A
+  // gather let into TR ahead of its block's store misses on the first pair, and that refill marks every
+  // block of the tile valid, so the second gather hits before its own block is stored.
+  task automatic same_cycle_tile();
+    int     key;
+    longint taken[2];
+    int     latency[2];
+
+    key = tile_key(1, 258, 465);
+    u_frame_store.set_latency(20, 60, 20, 60);
+    stim::coding_unit(7616, 4288, 32);
+    wait_idle();
+    if (u_frame_store.reads_per_key.exists(key)) begin
+      hibc_model::fail("bench case not reached: tile (258,465) of component 1 was read before the case");
+    end
+
+    // A lone store of another tile goes ahead of each pair, so that the pair's gather has the next turn
+    // at TR and is held back only by the recon count of its command.
+    stim::recon_block(1, 512, 930);
+    wait_idle();
+    same_cycle_pair(1, 516, 930, 12, 12, taken[0], latency[0]);
+    wait_idle();
+    stim::recon_block(1, 512, 931);
+    wait_idle();
+    same_cycle_pair(1, 517, 931, 0, 20, taken[1], latency[1]);
+    wait_idle();
+    $display("INFO tile (258,465) of component 1: block 0 and its unit taken at cycle %0d, prediction %0d %s",
+             taken[0], latency[0], "cycles later");
+    $display("INFO tile (258,465) of component 1: block 3 and its unit taken at cycle %0d, prediction %0d %s",
+             taken[1], latency[1], "cycles later");
+    if (u_frame_store.reads_per_key.exists(key)) begin
+      hibc_model::fail($sformatf("%0d tile reads of tile (258,465) of component 1, the last at cycle %0d, %s",
+                                 u_frame_store.reads_per_key[key], u_frame_store.read_at[key],
+                                 "where stores supply every block its units read"));
+    end
+  endtask
+
+  // Block (block_x, block_y) of one component and a 4x4 unit at the offset that reads exactly that block,
+  // offered to the two ports together. Both must be taken in the same cycle, or the case is not reached.
+  task automatic same_cycle_pair(int comp, int block_x, int block_y, int offset_x, int offset_y,
+                                 output longint taken, output int latency);
+    longint pushed;
+
+    if (!stim::legal_now(4 * block_x, 4 * block_y, 4, 4, offset_x, offset_y)) begin
+      hibc_model::fail($sformatf("bench case at (%0d,%0d) 4x4 is not legal by the rules", 4 * block_x, 4 * block_y));
+    end
+    pushed = stim::recons_pushed;
+    stim::recon_block(comp, block_x, block_y);
+    if (stim::recons_pushed == pushed) begin
+      hibc_model::fail($sformatf("bench case not reached: block c%0d (%0d,%0d) was sent before", comp, block_x,
+                                 block_y));
+    end
+    u_checker.arm();
+    stim::reference(4 * block_x, 4 * block_y, 4, 4, 3'(1 << comp), offset_x, offset_y, 1);
+    wait_predictions();
+
+    taken = u_decoder.last_command_cycle;
+    latency = int'(u_checker.first_valid - taken);
+    if (u_decoder.last_recon_cycle != u_decoder.last_command_cycle) begin
+      hibc_model::fail($sformatf("bench case not reached: block c%0d (%0d,%0d) taken in cycle %0d and its unit %s %0d",
+                                 comp, block_x, block_y, u_decoder.last_recon_cycle, "in cycle",
+                                 u_decoder.last_command_cycle));
+    end
+  endtask
 
   // RANDOM MIX
   task automatic test_random();
