@@ -83,7 +83,7 @@ module hailsham_ibc
   logic                 picture_hold;
   logic                 cache_idle;
   logic                 clear_busy;
-  logic [9:0]           rcn_seq;
+  logic [9:0]           command_seq;
 
   logic                 iss_valid;
   logic [3:0]           iss_need;
@@ -179,7 +179,7 @@ module hailsham_ibc
     .pic_h           (pic_h),
     .cache_idle      (cache_idle),
     .clear_busy      (clear_busy),
-    .rcn_seq         (rcn_seq),
+    .command_seq     (command_seq),
     .tag_clear_req   (tag_clear_req),
     .picture_hold    (picture_hold),
     .cnt_illegal_inc (cnt_illegal_inc),
@@ -212,7 +212,7 @@ module hailsham_ibc
     .picture_hold       (picture_hold),
     .cache_idle         (cache_idle),
     .clear_busy         (clear_busy),
-    .rcn_seq            (rcn_seq),
+    .command_seq        (command_seq),
     .rcn_valid          (rcn_valid),
     .rcn_ready          (rcn_ready),
     .rcn_data           (rcn_data),

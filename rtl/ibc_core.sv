@@ -21,7 +21,7 @@ module ibc_core
   input  logic                        picture_hold,
   output logic                        cache_idle,
   output logic                        clear_busy,
-  output logic [9:0]                  rcn_seq,
+  output logic [9:0]                  command_seq,
 
   // RECON PORT
   input  logic                        rcn_valid,
@@ -91,6 +91,7 @@ module ibc_core
   logic                     store_avail;
   logic [1:0]               store_index;
   logic [23:0]              store_pos;
+  logic [9:0]               rcn_seq;
   logic [9:0]               store_entered;
   logic                     store_take;
   logic                     st_write;
@@ -333,6 +334,7 @@ module ibc_core
     .rcn_data           (rcn_data),
     .rcn_pos            (rcn_pos),
     .rcn_seq            (rcn_seq),
+    .command_seq        (command_seq),
     .cnt_rcn_inc        (cnt_rcn_inc),
     .link_up            (link_up),
     .clear_busy         (clear_busy),

@@ -21,7 +21,7 @@ module intake (
   input  logic [12:0] pic_h,
   input  logic        cache_idle,
   input  logic        clear_busy,
-  input  logic [9:0]  rcn_seq,
+  input  logic [9:0]  command_seq,
   output logic        tag_clear_req,
   output logic        picture_hold,
 
@@ -181,7 +181,7 @@ module intake (
     .load_last_col (cmd_data[53:50]),
     .load_last_row (cmd_data[49:46]),
     .load_mask     (cmd_data[17:15]),
-    .load_seq      (rcn_seq),
+    .load_seq      (command_seq),
     .first_x       (first_x),
     .first_y       (first_y),
     .check_legal   (legal),

@@ -12,6 +12,7 @@ module store_path
   input  logic [BLOCK_W-1:0]   rcn_data,
   input  logic [23:0]          rcn_pos,
   output logic [9:0]           rcn_seq,
+  output logic [9:0]           command_seq,
   output logic                 cnt_rcn_inc,
   input  logic                 link_up,
   input  logic                 clear_busy,
@@ -176,6 +177,11 @@ module store_path
   assign store_pos = fifo_pos[entered[1:0]];
   assign store_entered = entered;
   assign fifo_empty = fence_active ? (retired == fence) : (occupancy == 3'd0);
+
+  // A command counts a recon block taken in its own cycle, so that its gathers wait for that
+  // block's store. The fence above keeps the count before the cycle, which leaves out a block
+  // taken with a new-picture segment.
+  assign command_seq = accepted + {9'd0, accept};
 
   // LANDING SLOT WRITE
   always_ff @(posedge clk) begin

@@ -251,7 +251,7 @@ module tag_pipe
 
   // TR SELECTION
   // Marks go first, then stores and gathers take turns. A buffered gather goes before any new
-  // gather, and a gather enters only after every store accepted before its command.
+  // gather, and a gather enters only after every store accepted before or with its command.
   assign buffer_go = buffer_valid & sequence_ok(store_accepted, store_entered, buffer_head.rcn_seq);
   assign new_ok = sequence_ok(store_accepted, store_entered, g_rcn_seq);
   assign store_first = store_avail & prefer_store;
