@@ -210,9 +210,9 @@ Clocks
      - Assumptions
    * - core_clk
      - SoC PLL, south pin
-     - 888.8 ps. Duty cycle 45 to 55% at the pin. Insertion 240.6 ps and
-       skew 25.9 ps at SS (``make checks``), against limits of 350 and
-       80 ps.
+     - 888.8 ps. Duty cycle 45 to 55% at the pin. Insertion 283.5 ps and
+       skew 31.6 ps at SS (``make checks`` in run 11), against limits of 350
+       and 80 ps.
    * - rx_lclk0-3
      - frame store, one with each lane, north pins
      - 888.8 ps from the same source as core_clk, with a phase that is
@@ -476,9 +476,9 @@ beat formats of :doc:`interface` on all four lanes. Every answer must come
 within 1,000 cycles of its message, core resets included, because the block
 waits 1,024 cycles before its first SYNC. The block sends nothing of a new
 picture before it has taken the new-picture segment, and nothing of the old
-picture after. The SoC must see that the frame store applies each message to
-the right picture, because old-picture stores may still await acknowledgment
-when the new picture starts.
+picture once the new picture's tag clear has begun. The SoC must see that the
+frame store applies each message to the right picture, because old-picture
+stores may still await acknowledgment when the new picture starts.
 
 Register port
 =============

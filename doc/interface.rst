@@ -374,12 +374,15 @@ still acknowledged. Bits not listed read 0 and ignore writes.
      - CNT_HIT
      - RO
      - 0
-     - legal gathers issued that needed no refill
+     - legal gathers issued that needed no refill. A gather that waits for
+       a refill, its own or another gather's, is not counted, and one that
+       waits only for a store's mark is
    * - 0x028
      - CNT_MISS
      - RO
      - 0
-     - refills requested
+     - refills requested, each once. A tile read sent again after a
+       resynchronization is not counted
    * - 0x02C
      - CNT_RCN
      - RO
@@ -430,10 +433,44 @@ still acknowledged. Bits not listed read 0 and ignore writes.
        complement, the command's 14 bits sign-extended
 
 Counters are 32 bits and wrap. They clear on a core reset and on a write of 1
-to CTRL[0]. A clear wins over an event in the same cycle. STATUS idle means
-no entry in use, an empty gather queue, no store operation waiting and an
-empty transmit queue. STATUS[1] reads 0 in practice, because requests are
-ignored while the tags are cleared.
+to CTRL[0]. Each counter counts its event in the cycle given below, and a
+clear wins over an event counted in the clear's request cycle. An event
+counted in a later cycle is kept, so a prediction taken in the clear's own
+cycle is still counted after the clear. The pipeline stages are those of
+:doc:`plan` (Pipeline and hit latency).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Counter
+     - Counts in
+   * - CNT_PRED
+     - the cycle after the transfer at the pred port
+   * - CNT_HIT
+     - the cycle after the gather issues, which is its DA cycle
+   * - CNT_MISS
+     - the cycle after the SC cycle of the gather that requests the refill
+   * - CNT_RCN
+     - the transfer cycle at the rcn port
+   * - CNT_ILLEGAL
+     - the second cycle after the transfer of the PU's command
+   * - CNT_TXBEAT
+     - the cycle in which the beat is on tx_data
+   * - CNT_REPLAY
+     - the cycle after the SC cycle in which the operation is sent back
+   * - CNT_BADCMD
+     - the cycle after the transfer of the command
+   * - CNT_DROP
+     - the second cycle after the core takes the beat from the four lane
+       buffers
+
+STATUS idle means no entry in use, an empty gather queue, no store operation
+waiting and an empty transmit queue. A recon block counts as a waiting store
+operation from a read two cycles after its transfer. A block taken with a
+new-picture segment does not count until the tag clear has ended, and counts
+from a read in the second cycle after the clear. STATUS[1] reads 0 in
+practice, because requests are ignored while the tags are cleared.
 
 From release 1.4 the first illegal PU since the last clear is kept in
 ILLEGAL_PU, ILLEGAL_POS and ILLEGAL_BV. The capture takes an illegal PU in the
@@ -529,9 +566,10 @@ The tile key is ``{comp[1:0], tile_y[9:0], tile_x[9:0]}``. A tile store is a
 header, then for each block in the mask, in order 0 to 3, a half-0 beat and a
 half-1 beat. The beats of one message are consecutive, and tile reads go
 first between messages. tx_data changes on the rising edge of core_clk, so it
-is centred on the tx_fclk rising edge. tx_fclk toggles whenever core_clk
-does, in reset too. The frame store's obligations are listed in :doc:`plan`
-(Link).
+is centred on the tx_fclk rising edge. tx_fclk toggles with core_clk while
+CTRL[1] is set, in reset too (a core reset sets CTRL[1]), and rests high
+while CTRL[1] is clear. The frame store's obligations are listed in
+:doc:`plan` (Link).
 
 Reset at the ports
 ==================
@@ -579,9 +617,12 @@ acknowledged it.
 A new-picture segment also clears the tags for 128 cycles. During that clear
 cmd_ready and rcn_ready are low and register requests are ignored.
 
-After a core reset a register request can be taken in the first cycle after
-the tag clear, a command one cycle later, and a recon block once the link is
-up. A register request that got no reg_ack must be sent again.
+After a core reset we count as cycle 0 the cycle that begins with the first
+core_clk rising edge that samples core_rst_n high. The core is in reset
+through cycle 1 and the tag clear takes cycles 2 to 129. The first register
+request taken is the one in cycle 130, cmd_ready is first high in cycle 131,
+and a recon block can be taken once the link is up. A register request that
+got no reg_ack must be sent again.
 
 Scan
 ====
@@ -609,9 +650,11 @@ Refill and store to one tile
 
 Two stores to one tile
   They join one entry and leave in one tile store with both blocks in its
-  mask, in block order. A store that comes after the entry was handed to the
-  transmit queue goes in a later message for the same tile. The frame store
-  gets both in order.
+  mask, in block order. The block mask is fixed when the entry is picked for
+  sending, one or more cycles before it is handed to the transmit queue. A
+  store that joins after that goes in a later message for the same tile,
+  which carries only the blocks stored after the earlier mask was fixed. The
+  frame store gets both in order.
 
 Register write then read
   A read in the cycle after a write to the same register returns the written
@@ -620,7 +663,8 @@ Register write then read
 Register access right after reset
   A request while core_rst_n is low, during the synchronizer's cycles or
   during the 128-cycle tag clear is ignored and gets no reg_ack. The first
-  request taken is the one in the first cycle after the clear.
+  request taken is the one in cycle 130, counted as in `Reset at the ports`_,
+  and its reg_ack is in cycle 131.
 
 Command that references a block taken in the same cycle
   The block counts as taken before the command, so the command's gathers wait

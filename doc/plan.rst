@@ -407,9 +407,11 @@ Reservation and write-around
 A gather may not allocate when only one entry is free, so the last entry is
 kept for stores. A store operation that can get no entry, or no way (both ways
 of its set held by entries), is sent alone to the frame store as a one-block
-tile store through a one-block buffer in the core (send entry 31). If its
-tile is cached, its block's valid bit is cleared by that operation's tag
-write. The recon port therefore never waits on the prediction port.
+tile store through a one-block buffer in the core. The buffer's send index
+inside the core is 31, in place of an entry number, and its message takes an
+acknowledgment index from the table like any other tile store. If its tile
+is cached, its block's valid bit is cleared by that operation's tag write.
+The recon port therefore never waits on the prediction port.
 
 A write-around happens only when no entry holds its tile, because a store to
 a tile with an entry joins it. The block belongs to no entry until the
@@ -609,8 +611,11 @@ store has acknowledged it by then. The core retires these entries as the
 link goes down, which is the same, since no header leaves while the link is
 down. A store that is still waiting in the transmit queue for its header
 keeps its entry and leaves after the echo. A message that was being sent
-when the link went down is finished first. If a lane is reset again during
-resynchronization, the procedure starts over with the next number.
+when the link went down is finished first. Clearing link enable stops
+tx_fclk at once, so a message cut by it is held, and its remaining beats
+leave first once link enable is set again, ahead of the SYNC. If a lane is
+reset again during resynchronization, the procedure starts over with the
+next number.
 
 Clocks and modes
 ================
@@ -1297,11 +1302,21 @@ The workload run prints:
 * ``FIGURE hit_blocks_per_kcycle``: predictions per 1,000 cycles with
   commands always available, predictions always accepted, prediction units
   from 8x8 to 64x64 and every gather hitting (at least 995).
-* ``FIGURE mixed_blocks_per_kcycle``: the same while CTU row 1 is
-  reconstructed from CTU 2 on, with recon blocks offered every third cycle,
-  nine references in ten within the current CTU and the one to its left,
-  exactly one in each ten in the CTU row above, and a frame-store latency of
-  64 cycles (at least 334).
+* ``FIGURE mixed_blocks_per_kcycle``: predictions per 1,000 cycles with
+  commands queued ahead and predictions always accepted, while CTU row 1 is
+  reconstructed from CTU 2 on, with recon blocks offered every third cycle
+  and a frame-store latency of 64 cycles (at least 334). Each CTU is sent as
+  four 32x32 coding units in z-order, each tile by tile in raster order with
+  components 0, 1 and 2 in turn, and the prediction units lie in the coding
+  unit being sent. Nine references in ten have a width and height of 8 to 32
+  in steps of 4 and a non-empty mask, all drawn uniformly, and fall in the
+  CTU to the left or in a finished coding unit of the current CTU, never the
+  one being sent. Exactly one in each ten, at a random place in the group,
+  falls in the three CTUs of row 0 above-left, above and above-right of the
+  current one, with its width and height (8 to 32 in steps of 4) and mask
+  (1 to 7) dealt from shuffled decks that hold every value once. Every
+  reference is placed at a random sample position where it is legal and
+  reads only blocks already taken.
 * ``FIGURE tx_load_pct``: the transmit lane's load in that run.
 
 Both rates are taken after the pipeline has filled, the hit rate over 3,000
