@@ -242,7 +242,7 @@ lane-table: $(FINAL_GDS)
 RECORD_CHECKS = placement,routing,parasitics,slack,corners,power,bench,size,goals
 
 record: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CFG) -j 4 --only $(RECORD_CHECKS) --record --out build/signoff-record
+	signoff run $(SIGNOFF_CFG) -j 8 --only $(RECORD_CHECKS) --record --out build/signoff-record
 
 checks-bad: $(FINAL_GDS)
 	$(FINAL_ENV) tests/cases/own_checks_bad.sh
@@ -260,7 +260,7 @@ SIGNOFF_SUMMARY = build/signoff-summary.txt
 
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run $(SIGNOFF_CFG) -j 4 --release --out build/signoff-full; rc=$$?; \
+	signoff run $(SIGNOFF_CFG) -j 8 --release --out build/signoff-full; rc=$$?; \
 	[ $$rc -eq 0 ] || status=1; \
 	printf '%-24s %s\n' "signoff run" "$$rc" > $(SIGNOFF_SUMMARY); \
 	for target in $(SIGNOFF_CHECKS) $(SIGNOFF_BAD); do \
