@@ -221,8 +221,9 @@ Clocks
        +/-60 ps at the pins.
    * - tx_fclk
      - core_clk inverted through the clock gate at the north edge, output
-     - Runs whenever core_clk runs, reset included, and rests high while
-       CTRL[1] (link enable) is clear.
+     - Toggles with core_clk while CTRL[1] (link enable) is set, reset
+       included, and rests high while it is clear. A core reset sets
+       CTRL[1].
 
 The timing of both modes assumes 27 ps of setup and 8 ps of hold
 uncertainty on every clock, 5% on-chip variation (derates of 0.95 and 1.05)
@@ -459,7 +460,8 @@ a reset is asserted, because every flop has a synchronous reset or none.
      - passes data during a core reset
    * - tx_fclk
      - none
-     - runs through every reset
+     - toggles through every reset while CTRL[1] is set, and a core reset
+       sets CTRL[1]
 
 At power-up we expect the SoC to start all five clocks, hold core_rst_n and
 rx_rst_n0-3 low for at least 4 cycles and then release them, the lanes in

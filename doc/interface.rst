@@ -611,8 +611,8 @@ acknowledged it.
        cycles have passed
      - the message in progress is finished, then SYNC with the next number
    * - tx_fclk
-     - runs
-     - runs
+     - toggles, since the reset sets CTRL[1]
+     - unaffected
 
 A new-picture segment also clears the tags for 128 cycles. During that clear
 cmd_ready and rcn_ready are low and register requests are ignored.
@@ -661,8 +661,10 @@ Register write then read
   value.
 
 Register access right after reset
-  A request while core_rst_n is low, during the synchronizer's cycles or
-  during the 128-cycle tag clear is ignored and gets no reg_ack. The first
+  The core enters reset in the cycle that begins with the third core_clk
+  rising edge that samples core_rst_n low, and a request before that cycle
+  is taken as usual. From that cycle until the 128-cycle tag clear has ended
+  a request is ignored and gets no reg_ack. The first
   request taken is the one in cycle 130, counted as in `Reset at the ports`_,
   and its reg_ack is in cycle 131.
 

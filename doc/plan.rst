@@ -396,8 +396,9 @@ Entry life
   wait, because the echo follows every earlier return.
 * The entry is handed to the transmit queue when all four blocks are
   stored, 32 cycles after its last store joined, when its refill completes,
-  or when no more than 2 entries are free. Its block mask is then fixed, and
-  the message takes its acknowledgment-table entry. The hand-off waits while
+  or when no more than 2 entries are free. Its block mask is fixed when the
+  entry is picked for sending, one or more cycles before the hand-off, and
+  the message takes its acknowledgment-table entry at the hand-off. The hand-off waits while
   the table is full. Tile stores, write-arounds included, leave in the order
   they were handed to the transmit queue.
 
