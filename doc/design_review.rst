@@ -148,11 +148,13 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
        SC first, refills the tile, and gets the samples from before the
        block.
      - high
-     - A gather enters TR only after every store taken before its command,
-       replays included.
+     - A gather enters TR only after every store taken before or with its
+       command, replays included. A block taken in the command's own cycle
+       is counted in the command's recon count.
      - * ``+test=store_order`` (a recon block and at once a gather that
-         reads it while every entry is busy, and a command taken in the same
-         cycle as its recon block)
+         reads it while every entry is busy, a command taken in the same
+         cycle as its recon block, and two such pairs on one fresh tile,
+         each given the next turn at TR, with no tile read allowed)
        * ``sc_pipeline.m``
    * - S3
      - A tag operation one stage behind another on the same set carries the

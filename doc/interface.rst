@@ -402,7 +402,8 @@ still acknowledged. Bits not listed read 0 and ignore writes.
      - CNT_REPLAY
      - RO
      - 0
-     - operations that SC sends back to TR, not counting those behind them
+     - operations that SC sends back to TR, not counting those behind them,
+       and marks that SC drops to be requested again
    * - 0x03C
      - CNT_BADCMD
      - RO
@@ -465,8 +466,10 @@ cycle is still counted after the clear. The pipeline stages are those of
      - the second cycle after the core takes the beat from the four lane
        buffers
 
-STATUS idle means no entry in use, an empty gather queue, no store operation
-waiting and an empty transmit queue. A recon block counts as a waiting store
+STATUS idle means no entry in use, an empty gather queue, no operation in TC,
+SC or the replay buffer, the write-around buffer free, no store operation
+waiting and an empty transmit queue. Gathers still in the intake and
+predictions waiting at the pred port are not counted. A recon block counts as a waiting store
 operation from a read two cycles after its transfer. A block taken with a
 new-picture segment does not count until the tag clear has ended, and counts
 from a read in the second cycle after the clear. STATUS[1] reads 0 in
@@ -677,8 +680,10 @@ Return for an entry that is not outstanding
 
 New picture with work outstanding
   The new-picture segment is taken at the port. From the next cycle
-  cmd_ready and rcn_ready are low until the block is idle: outstanding
-  refills return and are written, predictions drain and stores are sent.
+  cmd_ready and rcn_ready are low until the intake has drained and the block
+  is idle: outstanding refills return and are written, gathers issue and
+  stores are sent. Predictions already issued may still wait at the pred
+  port during the clear.
   Then the tags are cleared for 128 cycles. rcn_ready and the register port
   open in the first cycle after the clear and cmd_ready one cycle later.
   Unacknowledged stores do not hold the clear.
