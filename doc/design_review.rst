@@ -153,8 +153,9 @@ Bench runs are ``+test=`` runs of ``hibc_tb``. The Murphi models run with
        is counted in the command's recon count.
      - * ``+test=store_order`` (a recon block and at once a gather that
          reads it while every entry is busy, a command taken in the same
-         cycle as its recon block, and two such pairs on one fresh tile,
-         each given the next turn at TR, with no tile read allowed)
+         cycle as its recon block, two such pairs on one fresh tile and
+         one pair at each of the recon counts 1022 and 1, each given the
+         next turn at TR, with no tile read allowed)
        * ``sc_pipeline.m``
    * - S3
      - A tag operation one stage behind another on the same set carries the

@@ -1734,6 +1734,59 @@
                                  u_frame_store.reads_per_key[key], u_frame_store.read_at[key],
                                  "where stores supply every block its units read"));
     end
+
+    // The recon count that a command carries is 10 bits and wraps. Counts 1022 and 1025 (3FE and 001
+    // once wrapped) hold every bit both set and clear, so one pair is run at each.
+    same_cycle_at(1022, 261);
+    same_cycle_at(1025, 263);
+  endtask
+
+  // Filler blocks bring the count that the pair's command carries to count modulo 1024. Block 0 of tile
+  // (tile_x - 1, 465) of component 1 is then stored alone, and block 0 of the fresh tile (tile_x, 465) is
+  // sent with a unit that reads only it. The tile must never be read.
+  // The core counts recon blocks from its reset and a new picture does not restart the count, so the
+  // decoder's own count stands for it as long as the test has no core reset after power-up.
+  task automatic same_cycle_at(int count, int tile_x);
+    static int filler_blocks = 0;   // sent so far in tile row 500 of component 2
+    int     key;
+    int     filler;
+    int     carried;
+    longint pushed;
+    longint taken;
+    int     latency;
+
+    key = tile_key(1, tile_x, 465);
+    if (u_frame_store.reads_per_key.exists(key)) begin
+      hibc_model::fail($sformatf("bench case not reached: tile (%0d,465) of component 1 was read before the case",
+                                 tile_x));
+    end
+
+    // filler, whole tiles in raster order
+    filler = (count - 2 - int'(u_decoder.recons_accepted % 1024) + 2048) % 1024;
+    pushed = stim::recons_pushed;
+    while (stim::recons_pushed < pushed + filler && filler_blocks < 4 * 960) begin
+      stim::recon_block(2, 2 * (filler_blocks / 4) + filler_blocks % 2, 1000 + (filler_blocks / 2) % 2);
+      filler_blocks++;
+    end
+    wait_idle();
+
+    // lone store, then the pair
+    stim::recon_block(1, 2 * tile_x - 2, 930);
+    wait_idle();
+    same_cycle_pair(1, 2 * tile_x, 930, 12, 12, taken, latency);
+    carried = int'(u_decoder.recons_accepted % 1024);
+    wait_idle();
+    $display("INFO tile (%0d,465) of component 1: block 0 and its unit taken at cycle %0d, recon count %0d, %s %0d %s",
+             tile_x, taken, carried, "prediction", latency, "cycles later");
+    if (carried != count % 1024) begin
+      hibc_model::fail($sformatf("bench case not reached: the unit on tile (%0d,465) carried recon count %0d, not %0d",
+                                 tile_x, carried, count % 1024));
+    end
+    if (u_frame_store.reads_per_key.exists(key)) begin
+      hibc_model::fail($sformatf("%0d tile reads of tile (%0d,465) of component 1, the last at cycle %0d, %s",
+                                 u_frame_store.reads_per_key[key], tile_x, u_frame_store.read_at[key],
+                                 "where a store supplies the block its unit reads"));
+    end
   endtask
 
   // Block (block_x, block_y) of one component and a 4x4 unit at the offset that reads exactly that block,
