@@ -1527,6 +1527,7 @@
                                  u_frame_store.most_unacked));
     end
     u_frame_store.set_latency(20, 80, 20, 80);
+    ack_wait_read();
 
     // a command accepted in the same cycle as the recon block it references
     for (int t = 0; t < 4; t++) begin
@@ -1880,4 +1881,129 @@
     end
     u_checker.set_ready(100);
     final_checks();
+  endtask
+
+  // TILE READ BEHIND ITS OWN STORE
+  // Tiles are stored, evicted by the same tile positions of two other CTUs of their sets, and gathered
+  // again while their acknowledgments are still about 900 cycles away, so every tile read must wait in
+  // the transmit queue. Stores of other sets go first in each round, so that over the rounds the gathered
+  // tiles take every acknowledgment index. The gathers come last, because a held gather keeps every later
+  // entry on a new slot from writing, which would stop the evictions.
+  int ack_ctu_x[3] = '{128, 640, 384};
+  int ack_ctu_y[3] = '{192, 192, 256};
+  int ack_leading[10] = '{0, 8, 16, 21, 24, 26, 28, 29, 30, 31};
+  int ack_targets[10] = '{8, 8, 5, 3, 2, 2, 1, 1, 1, 1};
+
+  task automatic wait_unacked(int count);
+    int waited;
+    waited = 0;
+    while (u_frame_store.stores_unacked < count) begin
+      cycles(1);
+      waited++;
+      if (waited > 2000) begin
+        hibc_model::fail($sformatf("%0d stores unacknowledged, %0d wanted", u_frame_store.stores_unacked, count));
+        finish_now();
+      end
+    end
+    cycles(8);
+  endtask
+
+  task automatic ack_wait_read();
+    int     covered[32];
+    int     filler;
+    int     position;
+    int     lead_least;
+    int     lead_most;
+
+    wait_idle();
+    u_frame_store.set_latency(10, 20, 900, 940);
+    foreach (covered[i]) begin
+      covered[i] = -1;
+    end
+    filler = 0;
+    position = 0;
+    lead_least = 1000;
+    lead_most = 0;
+
+    foreach (ack_targets[round]) begin
+      int     key[8];
+      int     index[8];
+      longint gathered;
+
+      // leading stores in row 3 from CTU 12, eight at a time
+      for (int f = 0; f < ack_leading[round]; f++) begin
+        stim::recon_rect(3'b001, 768 + 64 * (filler / 64) + 8 * (filler % 8), 192 + 8 * ((filler % 64) / 8), 8, 8);
+        filler++;
+        if (f % 8 == 7 || f == ack_leading[round] - 1) begin
+          wait_unacked(f + 1);
+        end
+      end
+
+      // tiles, then the two tiles of each set that evict them
+      for (int ctu = 0; ctu < 3; ctu++) begin
+        for (int t = 0; t < ack_targets[round]; t++) begin
+          int p;
+          p = position + t;
+          stim::recon_rect(3'b001, ack_ctu_x[ctu] + 8 * (p % 8), ack_ctu_y[ctu] + 8 * (p / 8), 8, 8);
+        end
+        wait_unacked((ack_leading[round] + (ctu + 1) * ack_targets[round] < 32) ?
+                     ack_leading[round] + (ctu + 1) * ack_targets[round] : 32);
+      end
+      cycles(40);
+
+      for (int t = 0; t < ack_targets[round]; t++) begin
+        int p;
+        p = position + t;
+        key[t] = tile_key(0, (ack_ctu_x[0] >> 3) + p % 8, (ack_ctu_y[0] >> 3) + p / 8);
+        index[t] = -1;
+        foreach (u_frame_store.ack_index_key[i]) begin
+          if (u_frame_store.ack_index_key[i] == key[t] && u_frame_store.ack_index_count[i] > 0) begin
+            index[t] = i;
+          end
+        end
+        if (!stim::legal_now(ack_ctu_x[0] + 8 * (p % 8) + 2, ack_ctu_y[0] + 8 * (p / 8) + 2, 4, 4)) begin
+          hibc_model::fail($sformatf("bench case at (%0d,%0d) 4x4 is not legal by the rules",
+                                     ack_ctu_x[0] + 8 * (p % 8) + 2, ack_ctu_y[0] + 8 * (p / 8) + 2));
+        end
+        stim::reference(ack_ctu_x[0] + 8 * (p % 8) + 2, ack_ctu_y[0] + 8 * (p / 8) + 2, 4, 4, 3'b001);
+      end
+      while (!u_decoder.idle()) begin
+        cycles(1);
+      end
+      gathered = u_decoder.last_command_cycle;
+      wait_idle();
+
+      // every gather missed and was taken before its tile's acknowledgment
+      for (int t = 0; t < ack_targets[round]; t++) begin
+        int lead;
+        if (!u_frame_store.read_at.exists(key[t])) begin
+          hibc_model::fail($sformatf("bench case not reached: tile %h was never read, so it hit after its eviction",
+                                     key[t]));
+          continue;
+        end
+        lead = int'(u_frame_store.acked_at[key[t]] - gathered);
+        if (lead <= 0) begin
+          hibc_model::fail($sformatf("bench case not reached: tile %h acknowledged before its gather was taken",
+                                     key[t]));
+          continue;
+        end
+        if (index[t] >= 0) begin
+          covered[index[t]] = key[t];
+        end
+        lead_least = (lead < lead_least) ? lead : lead_least;
+        lead_most = (lead > lead_most) ? lead : lead_most;
+      end
+      position += ack_targets[round];
+    end
+
+    foreach (covered[i]) begin
+      if (covered[i] < 0) begin
+        hibc_model::fail($sformatf("bench case not reached: no tile gathered behind acknowledgment index %0d", i));
+      end
+    end
+    $display("INFO tile %h on acknowledgment index 0: acknowledged at cycle %0d and read at cycle %0d",
+             covered[0], u_frame_store.acked_at[covered[0]], u_frame_store.read_at[covered[0]]);
+    $display("INFO tiles on all 32 acknowledgment indices gathered %0d to %0d cycles before their acknowledgment",
+             lead_least, lead_most);
+    u_frame_store.set_latency(20, 80, 20, 80);
   endtask
