@@ -191,8 +191,13 @@ module hibc_frame_store
     end
   endfunction
 
+  // The lookup stays behind the exists test, because a simulator may evaluate both arms of a
+  // conditional operator and so insert a zero entry for a block that was never stored.
   function automatic logic [127:0] read_block(int key);
-    return memory.exists(key) ? memory[key] : background(key);
+    if (memory.exists(key)) begin
+      return memory[key];
+    end
+    return background(key);
   endfunction
 
   function automatic int random_between(int low, int high);
