@@ -94,10 +94,36 @@ modules and 18 of 20 in control logic, with survivors 26, 93 and 110.
   for transmission, as survivor 108 of the earlier draws (``doc/plan.rst``, Verification).
 * 93 (control) inverts ``free_index == i`` in the acknowledgment table's key load, so an allocation
   writes the new key into every entry but the free one, which keeps an old key. The shared key gate
-  opens on every allocation either way, so ``make gate-count`` cannot see it. The bench passes; why
-  was not shown here. The likely reason is that a tile read that should wait for its store's
-  acknowledgment still returns the stored block, because the bench's frame store answers in order.
-  It is a known gap of the locked bench.
+  opens on every allocation either way, so ``make gate-count`` cannot see it. The bench of 1.5
+  passed it; the case added in 1.6 catches faults of this kind (Release 1.6 draw).
+
+Release 1.6 draw
+----------------
+
+The recon count of a command now includes a block taken in the command's own cycle (``cfbcd92``).
+``make test`` on ``fb0248c`` (``signoff run --only lock,design,bench,mutants,coverage``) drew 28 of 30
+over all modules and 18 of 20 in control logic. Survivors 26, 93 and 110 were as above, and a new
+one, 12, held bit 7 of ``command_seq`` at 1. Every ordering case of the bench ran at recon counts
+with bit 7 set, so the fault changed nothing there.
+
+Two cases went into ``store_order`` against them, each tried on copies of the RTL with the fault
+put in by hand:
+
+* A same-cycle pair (a recon block and a 4x4 unit that reads only it) at each of the recon counts
+  1022 and 1, which are complements, so each bit of the count is seen set and clear at a gather that
+  must wait for its store. All 20 single-bit stuck-at faults of ``command_seq`` fail store_order,
+  each on the tile-read check of the pair that its bit predicts. Three of them (bit 7 at 1, bits 3
+  and 5 at 0) passed the bench before.
+* Tiles stored, evicted and gathered again while their acknowledgments are still 600 to 900 cycles
+  away, over ten rounds that put the gathered tiles on all 32 acknowledgment indices. The twelve-tile
+  case reads back only its first twelve stores, so a key-load fault of one higher index passed: with
+  ``free_index == i`` inverted for entry 17 alone or for entry 31 alone, the old bench passed and the
+  new case fails on the frame store's check of a tile read behind an unacknowledged store. Survivor
+  93 is most likely such a one-entry fault, since sign-off mutates the flattened design, where each
+  entry has its own comparator; its CSV row does not name the entry.
+
+``make test`` on ``5c891a3``, with both cases in: 29 of 30 and 19 of 20 caught, survivors 26 and 110
+alone, bench 19 of 19, coverage passing.
 
 Mutant 15 holds the enable of bank 3's slot gate at 1, and sign-off judged it equivalent, which it
 is in function; ``make gate-count-bad`` holds bank 2's slot gate open in the same way and sees the
