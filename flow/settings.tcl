@@ -70,7 +70,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
 set place_density 0.50
-set max_wire_length 90                ;# cuts the 235 um through-bus hop in three; shorter nets are left to timing repair
+set max_wire_length 90                ;# cuts the 231.6 um through-bus hop in three; shorter nets are left to timing repair
 set scan_chains_core 16
 set thru_region_height 60.0
 set lane_region_margin 2.0
