@@ -205,3 +205,47 @@ gates whose enables change, not the number of gated flops, and grows more slowly
 In 1.4 ``gatesim`` took about 50 minutes of a 90-minute ``signoff run``. At G3's factor it would
 take most of a day. M1's ``gatesim`` took 1,790 s (30 minutes) with ``-j 4`` beside two other
 sign-off runs, and its power check 2,086 s against B0's 847 s and G3's 3,357 s.
+
+Release 1.6 layouts
+-------------------
+
+Release 1.6 changes one adder in the store path (a command's recon count includes a block taken in
+its own cycle), and its layout is built afresh. The first layout, L1, from ``cfbcd92`` with the flow
+of 1.5, failed the goal in ``make record``::
+
+    FAIL  goals        7 of 8 items passed, 0 s
+            fail power_mw: 128.32 (at most 128)
+
+The netlist had grown by 115 synthesized cells, but the layout by 4,804 placed cells. To find where,
+release 1.5's layout was rebuilt from ``c68ad75`` (its final DEF as in run 11) and its power run
+again with ``signoff run --only power`` (126.80 mW, as recorded). Both instance tables were summed
+by the kind of cell, the buffers by the name the layout tool gives them:
+
+==========================  ===============  ===============  ===============  ===============
+Cells (count, mW)           1.5 (M1)         L1 (60 um)       W120             W90
+==========================  ===============  ===============  ===============  ===============
+Long-wire repeaters         1,962  1.42      3,951  3.20      377  0.49        1,339  1.71
+Slew and load buffers       755  0.78        1,590  1.77      674  1.07        1,102  1.55
+Timing repair buffers       4,412  1.29      4,739  1.23      5,143  1.51      5,216  1.51
+Hold buffers                4,262  0.76      5,096  0.91      4,448  0.80      5,608  1.08
+Inverters                   18,818  5.61     19,063  4.30     18,671  5.84     18,958  4.74
+Other logic                 51,817  2.60     52,118  2.46     52,153  2.67     52,009  2.47
+Clock buffers               590  6.74        846  6.95        728  6.60        601  6.62
+Flops                       20,184  16.46    20,184  16.39    20,184  16.46    20,184  16.01
+Power (sign-off)            126.80           128.32           126.57           126.88
+Setup, hold (sign-off, ps)  +22.2, +10.0     +24.0, +13.7     +22.4, +3.3      +15.8, +12.8
+==========================  ===============  ===============  ===============  ===============
+
+The repeaters that ``repair_design`` puts on every net over 60 um doubled, and the slew and load
+buffers nearly did: after placement the timing repair removed 6,637 buffers in L1 against 7,888 in
+1.5, and wire length rose 3.2% (1,482,290 to 1,530,100 um). Most of those repeaters are on nets
+driven by logic rather than by the through bus, which is what the 60 um length was set for
+(``placement_trial.rst``, run 4), so timing does not need them. The through bus's longest hop,
+between its stage regions in bank 0's and bank 3's channels, is 231.6 um (``doc/plan.rst``,
+Clocking and budgets).
+
+W120 and W90 are ``1f0e5d8``'s flow with long wires repeated every 120 um and every 90 um, both
+built and recorded with ``make record`` in worktrees of their own. Both meet the goal. W90 is taken,
+because it keeps 12.8 ps of hold at sign-off where W120 keeps 3.3 ps, and a 90 um length still cuts
+the through bus's long hop in three. W90 is the layout of release 1.6 (final DEF SHA-256
+``d06f3a93...ea63733``).

@@ -41,9 +41,12 @@ R10    e52e109    ECO, release run 10  +12.9      0           +6.5       5 (two 
 B0     2c33079    GDS, power           +13.1      0           +12.0      111 (four tracks)     0      -
 G3     713e07e    GDS, power           +1.6       0           +0.5       184 (four tracks)     0      53.1%
 M1     097a701    GDS, power, gatesim  +16.1      0           +3.7       171 (four tracks)     0      52.4%
+L1     cfbcd92    GDS, record          +12.6      0           +9.1       2,323 (five tracks)   0      52.8%
+W120   1f0e5d8 +  GDS, record          +8.2       0           +2.2       215 (five tracks)     0      -
+W90    1f0e5d8    GDS, record          +5.6       0           +8.2       2,289 (five tracks)   0      -
 =====  =========  ===================  =========  ==========  =========  ====================  =====  ============
 
-Records: B0, G3 and M1 (release 1.5's baseline and gated trials, with G1 and G2, which have no row here) in ``power.rst``; P1 to P6 in ``placement_trial.rst``, S8 and S24 in ``sb_entries.rst``, I3 and I4 in ``ir_drop.rst``, F1 to F4e in
+Records: B0, G3 and M1 (release 1.5's baseline and gated trials, with G1 and G2, which have no row here) and L1, W120 and W90 (the layouts of release 1.6) in ``power.rst``; P1 to P6 in ``placement_trial.rst``, S8 and S24 in ``sb_entries.rst``, I3 and I4 in ``ir_drop.rst``, F1 to F4e in
 ``first_full_pass.rst``, F5 to M2 in ``closure.rst`` and runs 5 to 10 in ``release.rst``. F5 onwards are on
 the fixed outline (core 304.56 x 252.72 um). T20 is ``2e6e0e1`` with ``SB_ENTRIES`` = 20. M1 and M2
 carry the held store marks; M2 adds the transmit pin balance of the ECO, I1 and I2 are M2 with
