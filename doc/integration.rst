@@ -11,13 +11,37 @@ specified in :doc:`interface` and the design in :doc:`plan`.
 
 Release 1.4 is release 1.3 with ECO 1, made on 1.3's routed layout. From
 release 1.5 on, ECO 1 is part of the RTL, and the block is built from it as
-one design, with clock gates for lower power (Changes in release 1.5). The
-open items are listed at the end.
+one design, with clock gates for lower power (Changes in release 1.5).
+Release 1.6 corrects the order of a command against a recon block taken in
+the same cycle (Changes in release 1.6). The open items are listed at the
+end.
 
 Figures in these notes come from the release run of 1.3 (run 8 of
 ``runs/runs.rst``, ``make signoff`` on a clean checkout of commit
 ``8593871``), unless they name another run. What ECO 1 changes is given in
 the next section, with the figures of 1.4 where they differ.
+
+Changes in release 1.6
+======================
+
+Release 1.6 is signed off by run 12 (``make signoff`` on a clean checkout of
+``ed5d0db``, ``runs/release.rst``).
+
+- A command's recon count includes a recon block taken in the command's own
+  cycle, as :doc:`interface` (Requests that meet) states. In 1.5 a command
+  sent in the same cycle as the last block it references could get older
+  samples of that block and caused a needless tile read; a command sent one
+  cycle after its last block was served correctly. In 1.6 a command may be
+  sent together with the last block it references.
+- Ports, pin order, the register map and the floorplan are those of 1.5.
+  The block is placed and routed afresh, with long wires repeated every
+  90 um at placement rather than every 60 um (``runs/power.rst``, Release
+  1.6 layouts), so every view (GDS, LEF, netlist, SPEF, timing models,
+  hand-off SDCs) is new, and the scan chains are stitched again, so scan
+  patterns must be generated again.
+- Power on the bench workload at the typical corner is 126.88 mW (126.80 in
+  1.5). core_clk insertion at SS is 291.6 ps and skew 39.5 ps; the SoC's
+  clock tree balancing must take the insertion from the 1.6 timing models.
 
 Changes in release 1.5
 ======================
@@ -210,9 +234,9 @@ Clocks
      - Assumptions
    * - core_clk
      - SoC PLL, south pin
-     - 888.8 ps. Duty cycle 45 to 55% at the pin. Insertion 283.5 ps and
-       skew 31.6 ps at SS (``make checks`` in run 11), against limits of 350
-       and 80 ps.
+     - 888.8 ps. Duty cycle 45 to 55% at the pin. Insertion 291.6 ps and
+       skew 39.5 ps at SS (``make checks`` on the layout of release 1.6),
+       against limits of 350 and 80 ps.
    * - rx_lclk0-3
      - frame store, one with each lane, north pins
      - 888.8 ps from the same source as core_clk, with a phase that is
