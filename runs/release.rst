@@ -1,6 +1,55 @@
 Release runs
 ============
 
+Release 1.6, run 12
+-------------------
+
+Run 12 is ``make signoff`` on a clean checkout of commit ``ed5d0db`` in a new folder
+(``/work/rel16`` beside the working copy), with an empty build folder and an empty HOME, started at
+10:04 UTC. That commit holds the record that ``make record`` wrote on layout W90 (``power.rst``,
+Release 1.6 layouts), and the run rebuilt W90's final DEF byte for byte (SHA-256
+``d06f3a93...ea63733``). ``signoff run`` with ``--release`` ran with ``-j 8``:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  structure    7 of 7 items passed, 127 s
+    PASS  bench        19 of 19 items passed, 175 s
+    PASS  equiv        6 of 6 items passed, 320 s
+    PASS  lvs          7 of 7 items passed, 1387 s
+    PASS  slack        36 of 36 items passed, 2124 s
+    PASS  corners      11 of 11 items passed, 2125 s
+    PASS  gatesim      24 of 24 items passed, 3420 s
+    PASS  routing      6 of 6 items passed, 4399 s
+    PASS  power        7 of 7 items passed, 4827 s
+    PASS  drc          3 of 3 items passed, 5250 s
+    PASS  mutants      2 of 2 items passed, 5327 s
+    PASS  ir           2 of 2 items passed, 5371 s
+
+These are a selection of the checks that had ended at 13:55 UTC, when this was written; all 23
+that had ended passed. The timing audits behind ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` had been running since 10:48 (two single-threaded sessions, one for each mode), so the
+run had given no verdict yet, and ``goals`` and ``record`` follow them. Run 12 therefore has no
+SIGNOFF line, and release 1.6 is not signed off by it. In run 11 the same audits ended at 8,833 s.
+
+Figures of the ended checks: power 126.88 mW, static IR drop VDD 1.29% and VSS 1.83% (12.8 mV),
+mutants 29 of 30 and 19 of 20 caught (survivors 26 and 110), gatesim 24 of 24 in 57 min (119 min
+with ``-j 4`` in run 11), bench 19 of 19 with hit 1000, mixed 372.1 and latency 7.
+
+The project's own checks and spoiled-input tests, which ``make signoff`` runs after ``signoff run``,
+had not started. The same make targets were run on a second clean checkout of ``ed5d0db``
+(``/work/own16``), with a copy of run 12's build folder so that nothing was rebuilt, from 12:52 UTC,
+in two sequences side by side. Every step exited with status 0: ``check-floorplan-final``,
+``checks`` (utilization 52.6%, SLVT 6.5%, core_clk insertion 291.6 ps and skew 39.5 ps, lanes 81.9
+to 93.6 ps and 5.3 to 6.3 ps, transmit spread -38.7 to +16.5 ps at SS and -17.2 to +14.0 ps at FF),
+``lane-table``, ``scan-sim`` (20 chains), ``xcheck``, ``gate-count`` (19 gates equal to the table),
+``views``, ``views-check`` (0 of 3,718 slacks over 1 ps in both modes at both corners),
+``views-compare`` (0 of 7,297 over 2 ps at SS and FF), ``views-load``, and the spoiled-input tests
+``check-floorplan-bad``, ``checks-bad``, ``scan-sim-bad``, ``xcheck-bad``, ``gate-count-bad``,
+``gate-count-bad-mutants`` and ``gate-count-bad-table``, each of which refused its inputs. The
+spoiled-input tests of the views (``views-check-bad``, ``views-compare-bad``, ``views-load-bad``)
+had not ended when this was written.
+
 Release 1.5, run 11
 -------------------
 
