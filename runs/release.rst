@@ -26,7 +26,7 @@ Release 1.6 layouts), and the run rebuilt W90's final DEF byte for byte (SHA-256
     PASS  mutants      2 of 2 items passed, 5327 s
     PASS  ir           2 of 2 items passed, 5371 s
 
-These are a selection of the checks that had ended at 13:55 UTC, when this was written; all 23
+These are a selection of the checks that had ended at 13:53 UTC, when this was written; all 23
 that had ended passed. The timing audits behind ``clocks``, ``sdc``, ``constrained`` and
 ``exceptions`` had been running since 10:48 (two single-threaded sessions, one for each mode), so the
 run had given no verdict yet, and ``goals`` and ``record`` follow them. Run 12 therefore has no
