@@ -46,9 +46,8 @@ to 93.6 ps and 5.3 to 6.3 ps, transmit spread -38.7 to +16.5 ps at SS and -17.2 
 ``views``, ``views-check`` (0 of 3,718 slacks over 1 ps in both modes at both corners),
 ``views-compare`` (0 of 7,297 over 2 ps at SS and FF), ``views-load``, and the spoiled-input tests
 ``check-floorplan-bad``, ``checks-bad``, ``scan-sim-bad``, ``xcheck-bad``, ``gate-count-bad``,
-``gate-count-bad-mutants`` and ``gate-count-bad-table``, each of which refused its inputs. The
-spoiled-input tests of the views (``views-check-bad``, ``views-compare-bad``, ``views-load-bad``)
-had not ended when this was written.
+``gate-count-bad-mutants``, ``gate-count-bad-table``, ``views-check-bad``, ``views-compare-bad``
+and ``views-load-bad``, each of which refused its inputs. The last of them ended at 14:07 UTC.
 
 Release 1.5, run 11
 -------------------
