@@ -24,9 +24,9 @@ the next section, with the figures of 1.4 where they differ.
 Changes in release 1.6
 ======================
 
-Release 1.6's release run is run 12 (``make signoff`` on a clean checkout of
-``ed5d0db``, ``runs/release.rst``). It had not ended when these notes were
-written, so release 1.6 is not yet signed off.
+Release 1.6 is signed off by run 13 (``make signoff`` on a clean checkout
+of ``ed5d0db``, ``runs/release.rst``), whose ``signoff run`` with
+``--release`` gave SIGNOFF PASS.
 
 - A command's recon count includes a recon block taken in the command's own
   cycle, as :doc:`interface` (Requests that meet) states. In 1.5 a command

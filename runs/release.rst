@@ -1,6 +1,60 @@
 Release runs
 ============
 
+Release 1.6, run 13
+-------------------
+
+Run 13 is ``make signoff`` on a clean checkout of commit ``ed5d0db`` in a new folder
+(``/work/rel16b`` beside the working copy), with an empty build folder and an empty HOME, started at
+14:31 UTC with nothing else running on the machine. It rebuilt W90's final DEF byte for byte
+(SHA-256 ``d06f3a93...ea63733``, as in run 12) by 14:37, and ``signoff run`` with ``--release``
+and ``-j 8`` ended at 18,474 s (5.1 h), at 19:49 UTC:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        19 of 19 items passed, 211 s
+    PASS  equiv        6 of 6 items passed, 269 s
+    PASS  lvs          7 of 7 items passed, 1073 s
+    PASS  slack        36 of 36 items passed, 1976 s
+    PASS  gatesim      24 of 24 items passed, 3507 s
+    PASS  power        7 of 7 items passed, 5340 s
+    PASS  drc          3 of 3 items passed, 5650 s
+    PASS  mutants      2 of 2 items passed, 5720 s
+    PASS  ir           2 of 2 items passed, 5924 s
+    PASS  exceptions   3 of 3 items passed, 18469 s
+    PASS  constrained  19 of 19 items passed, 18470 s
+    PASS  clocks       34 of 34 items passed, 18470 s
+    PASS  sdc          26 of 26 items passed, 18474 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hailsham_ibc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every one of the 29 applicable checks passed (the lines above are a selection). Figures of the run
+(``report.json``): power 126.88 mW (internal 80.74, switching 18.61, leakage 2.72; clock 7.09,
+sequential 16.01, combinational 15.45, macro 88.33), setup +15.8 ps (func, SS) and hold +12.8 ps
+(func, FF), core_clk arrival 261.3 ps at SS and clock skew 35.1 ps, lane arrivals 76.5 to 91.5 ps
+at SS, static IR drop VDD 1.29% and VSS 1.83% (12.8 mV), 106,872 placed cells at 52.58%, 84,270
+synthesized cells, 1,529,590 um of wire, no router or DRC violation, mutants 29 of 30 and 19 of 20
+caught (survivors 26 and 110), coverage 100% of lines and 98.3% of branches, and bench hit 1000,
+mixed 372.1 and latency 7. The ``record`` check held them to ``runs/signoff.csv``, which ``make
+record`` wrote on the same layout.
+
+The timing audits behind ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` set the length of
+the run. They started at 15:09 UTC, one single-threaded session for each mode, and ended at 19:24
+(shift) and 19:49 (func). Each session searches the timing graph from each of the block's 981
+timed inputs twice, before and after the path exceptions are applied. One such search from a single
+input took 8.7 to 10.8 s in an open-timer session of our own on the final layout (a probe that is not
+kept in the tree), on 1.6's layout and on a rebuild of 1.5's alike, so the audit's length comes from
+the number of inputs and not from the change of 1.6. The session's time-out is 60 minutes times the
+configuration's ``patience`` of 5, and the func session ended 20 minutes before it. Run 12's
+audits, which ran beside CI and the own checks, had not ended after 3 h 20 min.
+
+After ``signoff run``, ``make signoff`` went on with the own checks and spoiled-input tests from
+19:49 UTC, the first of them ``check-floorplan-final`` and ``checks`` (utilization 52.6%, SLVT 6.5%).
+They were still running when this was written. The same make targets had all exited with status 0
+on a copy of run 12's build of the same final DEF (run 12, below).
+
 Release 1.6, run 12
 -------------------
 

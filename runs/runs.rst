@@ -45,6 +45,7 @@ L1     cfbcd92    GDS, record          +12.6      0           +9.1       2,323 (
 W120   1f0e5d8 +  GDS, record          +8.2       0           +2.2       215 (five tracks)     0      -
 W90    1f0e5d8    GDS, record          +5.6       0           +8.2       2,289 (five tracks)   0      -
 R12    ed5d0db    GDS, release run 12  +5.6       0           +8.2       2,289 (five tracks)   0      52.6%
+R13    ed5d0db    GDS, release run 13  +5.6       0           +8.2       2,289 (five tracks)   0      52.6%
 =====  =========  ===================  =========  ==========  =========  ====================  =====  ============
 
 Records: B0, G3 and M1 (release 1.5's baseline and gated trials, with G1 and G2, which have no row here) and L1, W120 and W90 (the layouts of release 1.6) in ``power.rst``; P1 to P6 in ``placement_trial.rst``, S8 and S24 in ``sb_entries.rst``, I3 and I4 in ``ir_drop.rst``, F1 to F4e in
@@ -52,5 +53,5 @@ Records: B0, G3 and M1 (release 1.5's baseline and gated trials, with G1 and G2,
 the fixed outline (core 304.56 x 252.72 um). T20 is ``2e6e0e1`` with ``SB_ENTRIES`` = 20. M1 and M2
 carry the held store marks; M2 adds the transmit pin balance of the ECO, I1 and I2 are M2 with
 through-bus regions 140 um high and with the M9 mesh 1.66 um further west, and its WNS and hold are the
-layout tool's with both corners loaded, which misjudges the forwarded clock (``closure.rst``). I3 has the M9 straps of each net every 5.4 um, and I4 adds strips at the channel edges for the through-bus port buffers (``ir_drop.rst``). R6, the release run of 1.1, built the same layout as I3, and R7, the release run of 1.2, the same layout again (its final DEF equals R6's byte for byte). R8, the release run of 1.3, is the same floorplan and settings with FAx1 barred in synthesis and in the layout stages, so its netlist and layout are new (``views.rst``, Third attempt). R9, the release run of 1.4, rebuilt the base from the frozen RTL and scripts of R8 (final DEF SHA-256 e06501cd...8199e7, as in every rebuild here) and made ECO 1 on it (``eco1.rst``); its overflow is that of the ECO's incremental global route. R10, the release run of 1.4 after the record, built the same layouts as R9 (both final DEFs equal byte for byte). R12, the release run of 1.6, built W90's layout again (final DEFs equal byte for byte) and had not ended when this was written (``release.rst``). The bench's mixed-rate runs, which build no layout, are in ``mixed_rate.rst``, and the mutant runs in ``mutants.rst``. F4e is F4 with the ECO stage and the SRAM via pads of ``1d6fff6``. P1 to P5 ran on RTL that was committed later as b314103, with small changes.
+layout tool's with both corners loaded, which misjudges the forwarded clock (``closure.rst``). I3 has the M9 straps of each net every 5.4 um, and I4 adds strips at the channel edges for the through-bus port buffers (``ir_drop.rst``). R6, the release run of 1.1, built the same layout as I3, and R7, the release run of 1.2, the same layout again (its final DEF equals R6's byte for byte). R8, the release run of 1.3, is the same floorplan and settings with FAx1 barred in synthesis and in the layout stages, so its netlist and layout are new (``views.rst``, Third attempt). R9, the release run of 1.4, rebuilt the base from the frozen RTL and scripts of R8 (final DEF SHA-256 e06501cd...8199e7, as in every rebuild here) and made ECO 1 on it (``eco1.rst``); its overflow is that of the ECO's incremental global route. R10, the release run of 1.4 after the record, built the same layouts as R9 (both final DEFs equal byte for byte). R12 and R13, the release runs of 1.6, built W90's layout again (final DEFs equal byte for byte); R12 was stopped before its timing audits ended, and R13 gave SIGNOFF PASS (``release.rst``). The bench's mixed-rate runs, which build no layout, are in ``mixed_rate.rst``, and the mutant runs in ``mutants.rst``. F4e is F4 with the ECO stage and the SRAM via pads of ``1d6fff6``. P1 to P5 ran on RTL that was committed later as b314103, with small changes.
 F2 is F1 with the macro row gap of ``115737b``. The tx_data paths of P1 to S24 are judged against an ideal tx_fclk.
