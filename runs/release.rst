@@ -51,9 +51,11 @@ configuration's ``patience`` of 5, and the func session ended 20 minutes before 
 audits, which ran beside CI and the own checks, had not ended after 3 h 20 min.
 
 After ``signoff run``, ``make signoff`` went on with the own checks and spoiled-input tests from
-19:49 UTC, the first of them ``check-floorplan-final`` and ``checks`` (utilization 52.6%, SLVT 6.5%).
-They were still running when this was written. The same make targets had all exited with status 0
-on a copy of run 12's build of the same final DEF (run 12, below).
+19:49 UTC. By 20:20, when this was written, ``check-floorplan-final``, ``checks`` (utilization
+52.6%, SLVT 6.5%), ``lane-table``, ``scan-sim``, ``xcheck`` and ``gate-count`` had exited with
+status 0 (``build/signoff-summary.txt``), and ``make views`` was running; the views' checks and the
+ten spoiled-input tests had not started. The same make targets had all exited with status 0 on a copy
+of run 12's build of the same final DEF (run 12, below).
 
 Release 1.6, run 12
 -------------------
